@@ -1,0 +1,133 @@
+===========================
+Berneray-PRM design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it, and again after the
+changes that followed. Each finding was shown with a failing case. R1 to R9 come from the first review and
+S1 to S6 from the second. The specification carries every fix, and the last column names the main bench
+runs (``+test=NAME``) and the own tests that cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a steady offset of x +0.25 px and y +0.3 px every beat writes words ``2k`` to ``2k+2`` of two
+       rows, so the banks of one half are written on every beat and the clears find no free write slot.
+       The rate falls to about 6.4 pixels a cycle.
+     - serious
+     - A fresh bit for every word. A retire read sets it, an update of a fresh word takes zero without a
+       macro read, and its write clears the bit. The retire budget is two words a beat.
+     - ``steady``, ``workload``, and the model's check that no pass asks a bank for two words
+       (``model/test_model.py``)
+   * - R2
+     - Beams 40 to 43 at dy -0.75 px and 44 to 47 at +1.25 px touch rows ``r-1`` to ``r+2`` and need two
+       passes. Under a single registered stall, stage 8 cannot hand on the first pass and keep the beat,
+       so one row's shares are lost, and a lookahead that reads the held beat again stalls for ever.
+     - serious
+     - Two hold scopes. A conflict holds stages 1 to 8 while stages 9 to 13 take one pass a cycle, and the
+       pass count is taken once, as the beat enters stage 8.
+     - ``conflict``, ``tests/unit/merge_bank_tb.sv``
+   * - R3
+     - Two stripes of three rows with samples s0 to s5. The plan took ``R+1`` samples a stripe, so the
+       second stripe used the wrong samples and then waited for s6 for ever, and the last rows of the final
+       stripe never became final.
+     - serious
+     - Sample ``r`` is the error at the end of row ``r``, the first row of a stripe is flat, and the last
+       rows of a stripe become final once its last beat has left the banks.
+     - ``short`` (every row out, no stall at the end), ``tests/unit/front_tb.sv``
+   * - R4
+     - A map load right after a swap request overwrote the map about to serve, and a swap between two
+       writes of one word split the word between the maps.
+     - serious
+     - The ring address names the map. Writes to the serving map or during a pending swap are refused,
+       a swap is refused while a word is partly gathered, and a pending swap takes effect on the stripe's
+       last beat with the loader idle.
+     - ``maps``, ``tests/unit/ring_map_tb.sv``
+   * - R5
+     - A pipeline read in cycle ``n``, a stall in ``n+1`` and a retire read of the same bank in ``n+1``
+       left stage 11 with the retire's word. The map word had the same exposure.
+     - serious
+     - The data of every macro read is captured in the next cycle, held or not, and stage 11 and the map
+       path take the captured data while held.
+     - ``stalls``, ``tests/unit/merge_bank_tb.sv``
+   * - R6
+     - The gate enable "valid and not stall" either repeated a stripe's last beat in every later stage or
+       never moved a beat out of an empty stage.
+     - serious
+     - Data registers load when a beat arrives and the stage is not held. Valid bits load at every edge
+       without a hold.
+     - ``stalls`` (gaps of one to three cycles, idle time after the last beat), ``workload`` (idle window)
+   * - R7
+     - The kit's only model of ``fakeregfile_128x64`` is single-port, ORs writes into the word and drives
+       unknown data when idle, so clears would change nothing and the netlist could not bind to it.
+     - minor
+     - Our own 1R1W model on the LEF's pins, with the write mask, output held while not reading, and
+       unknown data for a read and a write of one address at one edge.
+     - ``tests/unit/merge_bank_tb.sv``, gate-level runs of the main bench
+   * - R8
+     - A 3 ns ring reset reset one side of the crossing before the other and replayed five old entries.
+       A reset 200 ps before an edge let a registered ready complete a transfer into logic in reset. A
+       mirror read right after a ring reset returned stale data with ``ack``.
+     - minor
+     - Each side of the FIFO stays in reset until the other has seen it. The domain's synchronized reset
+       gates every ready and valid (see S5). Mirror reads get no ``ack`` until the first refresh.
+     - ``reset_core``, ``reset_ring``, ``tests/unit/ring_map_tb.sv``, ``tests/unit/latency_tb.sv``
+   * - R9
+     - Sixteen chains balanced within one flop and each in one clock domain cannot both hold with a few
+       hundred ring flops and several thousand core flops.
+     - minor
+     - Chains are balanced within one flop inside each domain, and no ring chain is longer than the core
+       chains.
+     - floorplan and scan check in CI, scan shift simulation
+   * - S1
+     - Two stripes of 64 rows, every dose 255, dy +8/16. The shares that fall below the first stripe's
+       last row land in the row id of the next stripe's first row, which then reads 255 instead of 128.
+     - serious
+     - The row id skips two after each stripe. The two overhang rows are dead rows, cleared by the retire
+       unit without output, and their shares count as dropped.
+     - ``overhang``, ``model/test_model.py``
+   * - S2
+     - After a reset no stripe is open. A swap that waits for a stripe's last beat can only take effect
+       after the first stripe, which the wrong map then serves.
+     - serious
+     - A swap that reaches the core with no stripe open takes effect at once, and ``pix_ready`` is low in
+       that cycle.
+     - ``maps`` (first image swapped in before the first beat), ``tests/unit/ring_map_tb.sv``
+   * - S3
+     - With one capture register for each bank, a retire read in the cycle after a held pipeline read
+       loads the retire's data over the held beat's.
+     - serious
+     - Retire reads return their data on a separate path. The pipeline's capture register loads only after
+       a pipeline read.
+     - ``stalls``, ``tests/unit/merge_bank_tb.sv``
+   * - S4
+     - Back-to-back stripes of three rows. With row ids restarting at each stripe, the second stripe's
+       first row (id 0) meets a retire pointer still on the first stripe's rows and is held by the slot
+       check, while those rows wait for the second stripe to end them.
+     - serious
+     - Row ids run on across stripes. A stripe ends when its last beat has left the bank pipelines, which
+       makes its last rows final without further input. The slot check needs only rows at least six back.
+     - ``short``, ``overhang``, ``steady`` (slot stall count)
+   * - S5
+     - The synchronizer's output falls at any time in the cycle into registers with synchronous reset, so a
+       late reset reaches some of them at one edge and others at the next, with no timing check (a valid
+       bit cleared while its data loads).
+     - minor
+     - Two plain flops follow each synchronizer, so the reset is asserted and released on clock edges, and
+       the same reset gates the handshakes. Transfers at the first two edges after assertion complete into
+       logic that is still running.
+     - ``reset_core``, ``reset_ring`` (short pulses at several phases), ``tests/unit/latency_tb.sv``,
+       ``tests/unit/ring_map_tb.sv``
+   * - S6
+     - A map write acknowledged on the ring just before a core reset was emptied from the FIFO with the
+       core's side, so an image could miss a word although every write had been acknowledged.
+     - minor
+     - A core reset pauses the FIFO's read side and keeps its entries and the partly gathered word. Only
+       a ring reset empties the FIFO.
+     - ``reset_core``, ``tests/unit/ring_map_tb.sv``

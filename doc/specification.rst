@@ -1,0 +1,640 @@
+==========================
+Berneray-PRM specification
+==========================
+
+Berneray-PRM is the pixel remapper of one channel of a multibeam mask writer's data path. The chip has 16
+such channels, one for each column group of the beam array. The block takes rasterized doses eight pixels
+at a time, moves every pixel by its beam's calibrated offset plus the stage error of the moment, and splits
+its dose bilinearly onto the four grid points around the place where it lands. The shares are summed in
+accumulators held in SRAM. When no later pixel can reach a row, the row is read out, rounded and sent to
+the blanker serializer, and its accumulators are cleared.
+
+The block is one flat level named ``prm`` on ASAP7, closed at 1.1 GHz (``clk``, 0.909 ns), with about
+50,000 placed cells and ten SRAM macros. The register ring runs on its own 100 MHz clock (``ring_clk``),
+asynchronous to the core. The ports and registers, and the outcome of every collision that can be seen at
+them, are given in the interface specification. This document gives the design behind them.
+
+
+Data flow
+=========
+
+A row is 512 pixels wide and arrives as 64 beats of eight pixels. Pixel ``j`` of beat ``k`` is column
+``8k + j`` and is written by beam ``8k + j``. Rows are grouped into stripes, and a stripe is one pass of
+the stage. The metrology interface delivers one stage-error sample for every row.
+
+Every beat goes through one pipeline of 13 stages. The input stage registers the beat and reads the map
+word that holds the offsets of its eight beams. Eight remap lanes compute where each pixel lands and its
+four shares. The merge crossbar sums the shares bound for one accumulator and steers them to eight bank
+pipelines, which add them to the accumulators with a read-modify-write. The retire unit reads the rows
+that are complete, rounds them to 10-bit doses and sends them out.
+
+.. table:: Units, one module a file
+
+   ======================================= ================== ============================
+   unit                                    module             instances
+   ======================================= ================== ============================
+   input stage, row and stripe counts      ``prm_input``      1
+   trace buffer and interpolator           ``prm_trace``      1
+   remap lane                              ``prm_lane``       8
+   merge crossbar                          ``prm_merge``      1
+   read-modify-write bank pipeline         ``prm_bank``       8
+   conflict and stall controller, counters ``prm_stall``      1
+   retire unit and output stage            ``prm_retire``     1
+   map loader and map select               ``prm_map``        1
+   register ring node and crossing         ``prm_ring``       1
+   bank macro wrapper                      ``prm_bank_ram``   8
+   map macro wrapper                       ``prm_map_ram``    2
+   clock gate wrapper                      ``prm_clock_gate`` one for each register bank
+   synchronizer                            ``prm_sync``       one for each crossing signal
+   reset synchronizer                      ``prm_reset_sync`` 2
+   ======================================= ================== ============================
+
+The lane count is the sizing parameter ``LANES``, built at 8. At 6 or 7 lanes an input gearbox would pass
+``LANES`` consecutive pixels a cycle with their doses and offsets, and the footprint argument in
+`Merge and passes`_ would still hold. Only the 8-lane build is implemented and verified.
+
+
+Arithmetic
+==========
+
+All intermediate values are exact integers and there are exactly two roundings, so the reference model
+and the RTL agree bit for bit. Beam offsets ``o`` and trace samples ``s`` are signed 16-bit numbers in
+1/4096 pixel, separately for x and y. Sample ``s_r`` is the stage error at the end of row ``r``, and the
+error is interpolated linearly from the previous sample to the current one across the row.
+
+For column ``c`` of row ``r`` the displacement on one axis, in units of 2^-21 pixel, is
+
+.. code-block:: text
+
+   D = 512*o + 512*s_prev + (s_cur - s_prev)*c
+
+with ``s_prev = s_(r-1)`` and ``s_cur = s_r``. The first row of a stripe has no earlier sample in its
+stripe, so it takes ``s_prev = s_cur`` and is flat. The sum can reach about 2^26 in magnitude and must be
+formed in full before it is clamped. For example, ``o = -32768``, ``s_prev = -32768``, ``s_cur = 32767``
+and ``c = 511`` give ``D = -66047``, which is not clamped.
+
+If ``D > 2^22`` it is set to ``2^22``, and if ``D < -2^22`` it is set to ``-2^22``. Either case counts once
+for its axis (``CLAMP_X`` or ``CLAMP_Y``) for every accepted pixel, whatever its dose. A value of exactly
+±2^22 (2 pixels) is not clamped. The displacement is then rounded half-up to 1/16 pixel.
+
+.. code-block:: text
+
+   d  = (D + 2^16) >>> 17      arithmetic shift, d = floor((D + 2^16) / 2^17), -32..32
+   di = d >>> 4                whole pixels, -2..2
+   f  = d & 15                 sixteenths, 0..15
+
+The pixel lands at column ``c + dxi`` plus ``fx/16`` and at stripe row ``rho + dyi`` plus ``fy/16``, where
+``rho`` is the row's place in its stripe. Its dose splits onto four points with the weights below, indexed
+``a + 2b``, where ``a`` moves one column east and ``b`` one row down.
+
+.. table:: Bilinear weights, each 0 to 256
+
+   ===== =================== =========== =============
+   index weight              column      stripe row
+   ===== =================== =========== =============
+   0     ``(16-fx)*(16-fy)`` ``c+dxi``   ``rho+dyi``
+   1     ``fx*(16-fy)``      ``c+dxi+1`` ``rho+dyi``
+   2     ``(16-fx)*fy``      ``c+dxi``   ``rho+dyi+1``
+   3     ``fx*fy``           ``c+dxi+1`` ``rho+dyi+1``
+   ===== =================== =========== =============
+
+A share is ``(dose*w + 8) >> 4``, which lies in 0 to 4080 (12 bits). A share of zero makes no request and
+is never counted. Accumulators are unsigned 16-bit and saturate at 65535. Every share is positive, so the
+saturated sum does not depend on the order of the additions. The output dose is ``min(1023, (acc + 8) >> 4)``.
+
+A nonzero share is dropped and counted in ``DROPPED`` when its column lies outside 0 to 511, when its row
+lies above the stripe's first row, or when its row lies below the stripe's last row. A share that is out
+of bounds in both ways counts once. The last kind is counted when the stripe ends (see
+`Rows, stripes and row ids`_).
+
+As an example, take column 100 of stripe row 5 with dose 200, a beam offset of x +0.25 px and y +0.3 px
+(1024 and 1229) and samples ``s_prev = (-410, 205)`` and ``s_cur = (-380, 190)``.
+
+.. table:: Worked example
+
+   ====================== ======== =======
+   step                   x        y
+   ====================== ======== =======
+   ``512*o``              524,288  629,248
+   ``512*s_prev``         -209,920 104,960
+   ``(s_cur - s_prev)*c`` 3,000    -1,500
+   ``D``                  317,368  732,708
+   ``d``, ``di``, ``f``   2, 0, 2  6, 0, 6
+   ====================== ======== =======
+
+The weights are 140, 20, 84 and 12, and the shares are 1750 at (100, 5), 250 at (101, 5), 1050 at
+(100, 6) and 150 at (101, 6). They add up to 3200, the dose times 16, so a lone pixel that lands exactly on
+a point reads back its own dose.
+
+
+Rows, stripes and row ids
+=========================
+
+The block counts beats. A row is exactly 64 beats, and it ends after the 64th beat whatever the marks say.
+A stripe ends with a beat 63 that carries ``pix_stripe_last``. The marks are only checked. A beat counts
+once in ``MARK_ERRORS`` if ``pix_row_last`` differs from "this is beat 63", or if ``pix_stripe_last`` is set
+on any other beat. A ``pix_stripe_last`` on another beat has no other effect.
+
+Each row has a 12-bit row id that runs on across stripes and wraps. It starts at 0 after a core reset and
+goes up by 1 after beat 63 of a row, but by 3 after the last row of a stripe. The two ids skipped are the
+overhang rows ``R`` and ``R+1`` of a stripe of ``R`` rows, which take the shares that fall below its last
+row. The retire unit clears them without output (they are dead rows), and the shares in them count as
+dropped. For example, a stripe of three rows takes ids 0, 1 and 2, ids 3 and 4 are its overhang rows, and
+the next stripe starts at id 5.
+
+Without the skipped ids, the next stripe's first row would take the id of row ``R`` and with it the
+previous stripe's overhang. With every dose at 255 and ``dy`` at +8/16, that row would read 255 instead of
+128 (design review S1).
+
+The slot of a row is ``row_id[2:0]``, so the accumulator memory holds eight rows. Two flags travel with
+each beat so that the lanes can drop shares above the stripe, ``srow0`` on the stripe's first row and
+``srow1`` on its second.
+
+A stripe of ``R`` rows takes exactly ``R`` samples and gives exactly ``R`` output rows, in order. Row ``t``
+of a stripe comes out once input row ``t+2`` of the same stripe has left the bank pipelines, or once the
+stripe has ended if that comes first. If the input stops in the middle of a stripe, the rows that are not
+final yet wait for more input.
+
+
+Pipeline
+========
+
+The pipeline takes one beat a cycle. Stage ``n`` is the set of registers that hold a beat during its
+``n``-th cycle in the block. The edge that accepts a beat at the ``pix_*`` port loads stage 1 (edge E0),
+and edge ``En`` loads stage ``n+1``.
+
+.. table:: Stages
+
+   ===== ===== ==============================================================================
+   stage unit  work in the stage
+   ===== ===== ==============================================================================
+   1     input beat and tags registered, map word read from the serving map
+   2     lane  ``512*o + 512*s_prev + (s_cur - s_prev)*c`` from the registered broadcast
+   3     lane  clamp and flag, round half-up to 1/16 pixel
+   4     lane  landing point, fractions, four weights
+   5     lane  dose times weight, four products
+   6     lane  share rounding, drops at the column edges and above the stripe
+   7     merge rows touched in each half, pass count, conflict lookahead
+   8     merge shares of the current pass routed to the point adders
+   9     merge point sums packed into one word update for each bank
+   10    bank  compare with the words in flight and the fresh bit, macro read made if neither
+   11    bank  old value from the macro, the capture register, a forwarded word or zero
+   12    bank  four saturating 16-bit additions
+   13    bank  write sent, captured by the macro at edge E13
+   ===== ===== ==============================================================================
+
+Pixel-to-bank latency is counted from the edge that accepts a beat to the edge at which the bank macro
+captures the last write that the beat causes. Without contention it is 13 cycles, one less than the limit
+of 14 against which the metrology trace is timed. A beat of ``n`` passes has its last write captured
+``n - 1`` cycles later.
+
+The tags that travel with a beat are its valid bit, the beat index ``k``, the row id, ``row_first``
+(``k == 0``), ``row_last`` (``k == 63``), ``stripe_last``, ``srow0`` and ``srow1``. The input stage carries
+them to stage 7 and the merge from stage 8 to 13. The exit of a beat's last pass from stage 13 is the event
+that the retire unit follows.
+
+
+Merge and passes
+================
+
+The shares of beat ``k`` in row ``r`` reach only columns ``8k-2`` to ``8k+9`` and rows ``r-2`` to ``r+2``,
+because a displacement of ``di = 2`` has ``f = 0`` and so a zero share beyond it. The columns are words
+``2k-1`` to ``2k+2`` of a row, four consecutive words and so four different banks. Rows of different
+parity never share a bank.
+
+The rows of a beat therefore fall into two groups by bank half. Group A holds the relative rows -2, 0
+and +2, and group B holds -1 and +1. A row is touched when some kept nonzero share lands in it. The beat
+needs ``max(1, touched rows in A, touched rows in B)`` passes, one to three, and pass ``i`` takes the
+``i``-th touched row of A and of B in ascending order. Extra passes are the only bank conflict. They are
+rare when the eight lanes of a beat land within 1/16 pixel of each other in y.
+
+For example, beams 40 to 43 at dy -0.75 px and beams 44 to 47 at +1.25 px touch rows ``r-1`` to ``r+2``.
+Group A has rows 0 and +2 and group B has -1 and +1, so beat 5 takes two passes. Lanes at -2 px, 0 and
++1.5 px in one beat touch rows -2, 0 and +2 of group A and take three passes.
+
+For each pass the merge adds up the shares bound for each point of the 16 columns ``8k-4`` to ``8k+11``,
+in both groups. A point gets at most one share from each lane, so a point sum is at most 8 x 4080 and fits
+in 15 bits. Stage 9 packs the sums into one update of four points for each bank.
+
+Stage 8 keeps the beat while its extra passes go out, one a cycle. The pass count is taken once, when the
+beat moves from stage 7 to stage 8, so a held beat is never counted twice. The beat's clamps and drops
+are counted at the same move.
+
+The merge also counts the overhang. For every beat it counts the kept nonzero shares that land on
+relative rows +1 and +2. When a stripe's last beat moves into stage 8, the shares of its last row on +1 and
++2, and those of the row before on +2 if the stripe has two rows or more, are added to ``DROPPED``.
+
+
+Memories
+========
+
+.. table:: Macros
+
+   ================= ================================= ===== ====================================================
+   memory            macro                             count use
+   ================= ================================= ===== ====================================================
+   accumulator banks ``fakeregfile_128x64`` (1R1W)     8     eight rows of 512 points, four 16-bit points a word
+   calibration maps  ``fakeram7_64x256`` (single port) 2     ping-pong, word ``k`` holds beams ``8k`` to ``8k+7``
+   ================= ================================= ===== ====================================================
+
+Point ``p`` of the row with id ``t`` is in word ``w = p/4``, as point ``i = p mod 4`` in bits
+``16i+15:16i``. The word lies in bank ``4*t[0] + w[1:0]`` at address ``{t[2:1], w[6:2]}``. For example,
+point 300 of row 13 is word 75, in bank 7 at address 82.
+
+Both clock pins of a bank macro are on ``clk``. The pipeline and the retire unit share each bank's read
+port, and the pipeline always wins. The design never reads and writes one address at the same edge, and
+our macro model returns unknown data if it does.
+
+Each word has a fresh bit, 1,024 flops in all, kept beside its bank. A fresh word reads as zero. An update
+of a fresh word takes zero as the old value and makes no macro read, and its write clears the bit. The
+retire unit clears a word by setting its fresh bit when it reads the word, so clears take no write slot. A
+dead row is cleared by setting the 32 fresh bits of its addresses in each of the four banks of its half,
+in one cycle. The core reset sets every fresh bit.
+
+At stage 10 a bank looks for its word among the updates in stages 11, 12 and 13. If the word is in flight
+or fresh, no read is made and stage 11 takes the newest value in flight, or zero. Otherwise the macro is
+read and its data arrives in stage 11. Stage 12 takes the stage-13 value instead if stage 13 holds the
+same word at that point. Every update therefore adds to the last value written to its word.
+
+The data of every pipeline read is captured in the bank's own register in the cycle after the read,
+whether or not the pipeline is held, and stage 11 uses that register while it is held. Retire reads return
+their data on a separate path and never load it. With one common register, a retire read in the cycle
+after a held pipeline read would replace the held beat's data (design review S3). The serving map's read
+data is captured the same way, so a hold during stage 1 never loses the map word.
+
+The map macros are single-port. The serving map is read at word ``k`` at the edge that accepts beat ``k``,
+and lane ``j`` takes bits ``32j+15:32j`` as its x offset and ``32j+31:32j+16`` as its y offset. The loader
+can write the other map at the same time. Both macros keep their contents through either reset.
+
+
+Stalls
+======
+
+Four conditions stop the pipeline, and two kinds of hold carry them out.
+
+.. table:: Holds
+
+   =================== ============= ============== ==================================================================
+   condition           hold          registers held detected when
+   =================== ============= ============== ==================================================================
+   bank conflict       conflict hold stages 1 to 8  a beat of two or three passes enters stage 8
+   trace underflow     full hold     stages 1 to 13 a row's first beat enters stage 1 without its sample
+   uncleared slot      full hold     stages 1 to 13 a row's first beat enters stage 1 too far ahead of the retire unit
+   output backpressure full hold     stages 1 to 13 ``out_valid`` is high and ``out_ready`` low
+   =================== ============= ============== ==================================================================
+
+Both holds are flops. The next value of each is computed from the beat that the coming edge will load into
+stage 1 (or into stage 8, for the conflict hold) and is registered at that edge. The hold is then in force
+in the cycle right after detection, no combinational path joins detection to the clock-gate enables, and
+no timing exception is needed on the hold nets. Backpressure is registered from the ports in the same way.
+The full hold is replicated by region (lanes, merge, north banks, south banks).
+
+A conflict hold lasts ``n - 1`` cycles for a beat of ``n`` passes. Stages 1 to 8 keep their contents while
+stage 8 hands one pass a cycle to stages 9 to 13, which keep moving. Under a full hold no register of
+stages 1 to 13 changes, the pipeline makes no bank read or write and the pass counter does not move. The
+trace buffer's write side, the retire unit, the output stage and the ring logic are outside every hold,
+because the conditions could otherwise never clear.
+
+The valid rule is the same in every stage. A held stage keeps its valid bit. A stage that is not held
+loads the valid bit of the stage before it at every edge, so it empties once its beat has moved on and a
+beat is never taken twice. Its data registers load only when a beat arrives and the stage is not held, so
+an empty pipeline does not toggle. The input stage is ready (``pix_ready``) when the core is out of reset,
+neither hold is set and no swap is being applied in the cycle.
+
+The trace buffer holds up to four samples that wait for their rows, and it keeps the last sample used as
+the previous sample of the next row. A sample is used when its row's first beat moves from stage 1 to
+stage 2. The underflow check counts the samples after the coming edge but not one taken at that edge, so a
+row's sample must be taken at least one edge before the edge that accepts the row's first beat. A later
+sample costs a hold of one cycle or more and does not change the result.
+
+The slot check holds the first beat of row ``g`` in stage 1 while ``(g - retire_row) mod 4096 > 5``, where
+``retire_row`` is the next row that the retire unit will retire. Row ``g`` writes rows ``g-2`` to ``g+2``,
+and row ``g+2`` uses the slot of row ``g-6``, so every row up to ``g-6`` must have been retired first.
+
+
+Retire unit and output
+======================
+
+The retire unit keeps three flags for each slot, final, dead and endrow (last row of its stripe). It sets
+them from the exit events of row-last beats. When the last beat of row ``g`` (stripe row ``rho``) leaves
+stage 13, row ``g-2`` becomes final if ``rho >= 2``. If that beat also ends the stripe, row ``g-1`` becomes
+final if ``rho >= 1``, row ``g`` becomes final and endrow, and rows ``g+1`` and ``g+2`` become dead.
+
+``retire_row`` starts at 0 after a core reset and visits the row ids in order. A dead row takes one cycle
+of clears and the pointer moves on. A final row is read as 32 groups of four words. Group ``m`` is address
+``{t[2:1], m}`` in each of the four banks of the row's half, which is words ``4m`` to ``4m+3`` and so
+output beats ``2m`` and ``2m+1``. The words of a group can be read in any order and at most two groups are
+in flight. A group starts only when the output FIFO has room for its two beats as well as those already on
+their way.
+
+The output FIFO has eight entries of one beat. Pixel ``j`` of output beat ``2m + h`` is
+``min(1023, (acc + 8) >> 4)`` of point ``16m + 8h + j``, in bits ``10j+9:10j``. ``out_row_last`` is set on
+beat 63 of every row and ``out_stripe_last`` on beat 63 of an endrow row. ``ROWS_OUT`` counts a row when
+its last group has been read.
+
+A stripe ends only when its last beat has left the bank pipelines, and then its last rows become final
+with no further input. Row ids run on across stripes, so the slot check compares rows of two stripes
+correctly, and it needs only rows at least six back, which are final once the row four back has left the
+banks. A first beat held in stage 1 never waits on a row whose completion needs that beat or a later one,
+so the slot hold cannot deadlock, at a stripe boundary or elsewhere (design review S4).
+
+Row ``t`` is final once input row ``t+2`` has left the bank pipelines, and its slot is next written by
+input row ``t+6``. At full rate that leaves three input rows (192 cycles) less the pipeline depth, about
+180 cycles, to read 128 words and send 64 beats, which takes at least 64 cycles at one beat a cycle.
+
+
+Throughput
+==========
+
+At peak the block takes one beat, eight pixels, a cycle. The sustained rate is eight times the accepted
+beats divided by the cycles from a stripe's first accepted beat to its last, summed over the stripes of a
+run. The requirement is 7.3 pixels a cycle (91% of the lanes), which carries the channel's 8.0 Gpixel/s
+at 1.1 GHz.
+
+Cycles are lost to extra passes, slot holds, underflow and backpressure. In the workload the testbench
+keeps the trace ahead and ``out_ready`` high, so only the first two remain. The workload's beam offsets
+give 24 extra passes in 12,288 beats (0.2%), which alone leaves 7.98 pixels a cycle. To fall below 7.3 the
+workload would have to lose 1,178 cycles, about six a row.
+
+Slot holds stay away as long as the retire unit reads two words a beat. With a steady offset of x +0.25 px
+and y +0.3 px, beat ``k`` of row ``r`` updates words ``2k`` to ``2k+2`` of rows ``r`` and ``r+1``. Row
+``r+1`` is touched for the first time, so its words are fresh and need no read. Row ``r`` was written by
+row ``r-1``, and one of its three words is still in flight from beat ``k-1``, so the beat makes two reads,
+both in the half of row ``r``. Every bank of one half is also written on almost every beat, which is why
+clears cannot take write slots and the fresh bits exist (design review R1).
+
+During input row ``r`` the retire unit reads row ``r-3``, which lies in the other half, so its read ports
+are free. When the offset points up (negative ``dy``) the pipeline reads the half of row ``r-1`` instead,
+which is the half being retired. Its two reads a beat then fall on banks 1 and 2 and on banks 3 and 0 in
+turn, so every bank is free at least every other cycle and a group of four words completes every two
+cycles. That is two words a cycle, which is the rate the output takes anyway. The retire budget is
+therefore met at full input rate with either sign of offset, and the window of about 180 cycles for a row
+of 64 output beats leaves a margin of almost three.
+
+
+Calibration maps
+================
+
+Two map macros hold the beam offsets. One serves, the other can be loaded over the ring, and a swap
+exchanges them. Map 0 serves after a core reset. The ring address of a map write names map 0 or map 1.
+Each 256-bit word is gathered from eight 32-bit writes, one for each beam, and written whole when its last
+part arrives. A write to the serving map, or to either map while a swap is pending, is refused (it passes
+without ``ack``), and so is a swap while a word is partly gathered.
+
+Map writes and swaps cross from the ring to the core through one FIFO and take effect in ring order. A swap
+that reaches the core while a stripe is open becomes pending and takes effect at the edge that accepts the
+stripe's last beat, a beat that the old map still serves. The loader writes nothing in that cycle. A swap
+that reaches the core with no stripe open (after a core reset, or after a stripe's last beat has been
+accepted) takes effect at the next edge, and ``pix_ready`` is low in that cycle, so no beat is accepted
+with the old map. Without this rule the map for the first stripe could not be swapped in before the
+stripe started (design review S2). ``MAP_STATUS`` shows the serving map and a pending swap.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is asserted asynchronously into a
+two-flop synchronizer in its own domain and released through it. Two plain flops follow the synchronizer,
+and their output is the domain's reset, so all other registers see a reset that is asserted and released
+on a clock edge (design review S5). These registers use synchronous reset or none, because ASAP7's scan
+flops have no asynchronous reset. The same reset gates every ready and valid output of its domain, so no
+port takes a transfer while the logic behind it is in reset. The edge counts at the ports are given in the
+interface specification.
+
+A core reset clears every valid bit, sets every fresh bit, and empties the trace buffer and the output FIFO.
+It clears the counters, the row id and stripe state, the retire flags and pointer, the serving map (to 0)
+and a pending swap. It keeps the map macros, the ring FIFO with its entries and pointers, and the loader's
+partly gathered word. While the core is in reset the FIFO's read side pauses, and writes that were
+acknowledged before the reset take effect after it (design review S6). Ring frames for core registers pass
+without ``ack`` during the reset. The ring node keeps its registers.
+
+A ring reset stops the ring output (``ring_out_valid`` low), resets the ring registers and empties the
+ring FIFO on both sides. The core side clears its read pointer and the loader's partly gathered word when
+it sees the ring reset, and each side stays in reset until the other side has seen it, so a short pulse
+cannot replay old entries. Pixel processing goes on, and the serving map and a pending swap are kept.
+Acknowledged writes that are still in the FIFO are lost, which is acceptable because the ring master is
+being reset as well.
+
+With ``test_mode`` high both synchronizers are bypassed and each reset follows its port directly.
+
+
+Clocks and modes
+================
+
+.. table:: Clocks
+
+   ============ ======== ====== ===============================================================
+   clock        period   domain contents
+   ============ ======== ====== ===============================================================
+   ``clk``      0.909 ns core   pipeline, trace buffer, retire unit, map loader, FIFO read side
+   ``ring_clk`` 10 ns    ring   ring node, registers, mirrors, FIFO write side
+   ============ ======== ====== ===============================================================
+
+The two clocks are asynchronous. Four kinds of crossing join them: the command FIFO from ring to core
+(Gray pointers, depth 4), the counter snapshot from core to ring (nine counters held in the core while a
+toggle handshake copies them into ring mirrors), single status bits (serving map, swap pending, core in
+reset) through ``prm_sync``, and the reset handshake between the two sides of the FIFO. Each synchronizer's
+first flop takes exactly one signal from the other domain and feeds only the second flop. Multi-bit values
+cross only as held data under a synchronized control.
+
+In the functional mode ``func`` both clocks run at their own periods, and ``scan_en`` and ``test_mode`` are
+held at 0. In the scan shift mode ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high
+and the chains shift.
+
+
+Clock gating
+============
+
+Every register bank with a common load enable is clocked through an integrated clock gate
+(``ICGx2_ASAP7_75t_L`` inside ``prm_clock_gate``). The enable of a stage's data registers is "a beat arrives
+and the stage is not held", and the gate's test enable is ``scan_en``. Valid bits, the hold flops and the
+synchronizers may stay ungated. At least 90% of the flops must sit behind a gate.
+
+When no beat is in flight no data register is clocked, so during a stage turnaround only the clock tree,
+the valid bits, the trace and ring logic and the gates themselves draw power. The standard cells' idle
+power must stay within 15% of their power at full load.
+
+
+Scan
+====
+
+Scan uses mux-D flops (``SDFH*``), which replace the plain flops after the floorplan and are stitched by
+location after global placement into 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain stays in
+one clock domain and never ends on a synchronizer's first stage. The reset synchronizers are left out of
+the chains. ``scan_en`` gets its own buffer tree.
+
+Chains are balanced within one flop inside each domain, and no ring chain may be longer than the core
+chains. With ``F_core`` and ``F_ring`` flops, the ring takes the smallest number of chains ``n`` for which
+``ceil(F_ring / n) <= floor(F_core / (16 - n))``. With the estimate in `Sizes and margins`_ (10,800 and 600
+flops) that is one ring chain of 600 flops and 15 core chains of 720, so one load takes 720 shift cycles,
+7.2 us at 10 ns.
+
+
+Floorplan and power
+===================
+
+The outline is a rectangle of 1.5:1, wider than tall, filled to 52% by cells and macros after synthesis.
+Data flows from west to east.
+
+.. table:: Pins
+
+   ===== =============================================================================== ====
+   edge  ports                                                                           pins
+   ===== =============================================================================== ====
+   west  ``pix_*``, between the two map macros                                           68
+   east  ``out_*``                                                                       84
+   north ``trace_*``                                                                     34
+   south ``ring_*``, ``scan_*``, ``test_mode``, with ``clk`` and ``rst_n`` at the centre 144
+   ===== =============================================================================== ====
+
+.. table:: Regions
+
+   ========================================== =============================================================================
+   unit                                       place
+   ========================================== =============================================================================
+   map macros                                 north-west and south-west corners, mirrored so that their pins face east
+   input stage and map select                 west centre, between the map macros
+   trace buffer and interpolator              north centre, under the trace pins
+   lanes 0 to 7                               a column west of centre, lane 0 at the north
+   merge crossbar                             centre, beside the lanes
+   bank macros                                east of centre in two rows of four, banks 0 to 3 (even rows) in the north row
+   bank logic                                 at the pin edge of its own macro, with a halo and a channel there
+   retire unit and output stage               between the bank array and the east edge
+   ring node, map loader, reset synchronizers south, under the ring pins
+   ========================================== =============================================================================
+
+Both macros have their pins on the west edge of their LEF views. The map macros are therefore mirrored
+about the y axis, and each bank macro is oriented so that its pin edge faces its own bank logic.
+
+Signals are routed on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps for the
+via stack, and an M8 and M9 mesh that carries power only. The macros' M4 supply pins are joined by M5
+straps over them. The block is fed only at bump points on its M9 straps, on a 50 um pitch for each rail.
+
+Static IR drop must stay within 3% of each rail, about 19 mV at the SS supply of 0.63 V. The block is one
+level fed directly at its bumps, so it takes the whole 3%. The analysis takes 2.0 mW for each bank macro
+and 3.0 mW for each map macro, 22 mW in all (35 mA at 0.63 V), and the standard cells' power from the
+workload's activity.
+
+
+Sizes and margins
+=================
+
+The figures below are estimates from the plan. The cell and flop counts are to be replaced by those of the
+first synthesis, and the outline is fixed from that synthesis.
+
+.. table:: Area and outline
+
+   ============ ============ =================================================================================
+   item         value        derivation
+   ============ ============ =================================================================================
+   logic cells  6,300 um2    estimate of the units
+   fresh bits   400 um2      1,024 flops
+   hold buffers 300 um2      about 60 ps on some 1,170 macro inputs
+   bank macros  2,247 um2    8 x 8.36 x 33.6 um
+   map macros   3,112 um2    2 x 33.25 x 46.8 um
+   core         23,800 um2   (7,000 + 5,359) / 0.52, as 189 x 126 um
+   placed cells about 50,000 to be replaced by the first synthesis
+   flops        about 11,400 10,800 core (2,500 in the lanes, 3,400 in the banks) and 600 ring, to be replaced
+   scan swap    +800 um2     0.07 um2 more for each flop, utilization rises to about 55%
+   ============ ============ =================================================================================
+
+The two map macros take 93.6 um of the 126 um west edge, which leaves 32.4 um for the 68 pixel pins, a
+pitch of 0.48 um or ten M4 tracks. The bank array is 67.2 um tall and leaves about 29 um above and below it
+for the trace unit and for the retire and ring logic.
+
+.. table:: Timing budgets at 0.909 ns with 27 ps setup uncertainty
+
+   =========================================== ============= ===============================================
+   path                                        budget        note
+   =========================================== ============= ===============================================
+   ``pix_*`` inputs to the first register      472 ps        410 ps input delay, accept and enables only
+   ``trace_*`` inputs to the buffer            382 ps        500 ps input delay
+   ``out_ready`` to the hold flop and the FIFO 472 ps        410 ps input delay
+   register to output port                     517 ps        365 ps output delay, outputs driven from flops
+   ring ports                                  about 4.97 ns 5 ns each way at 10 ns
+   hold and broadcast nets                     about 800 ps  a whole cycle from a flop, replicated by region
+   pixel-to-bank latency                       13 cycles     limit 14
+   =========================================== ============= ===============================================
+
+.. table:: Throughput margins
+
+   ============================ =================================================================
+   item                         value
+   ============================ =================================================================
+   workload extra passes        24 in 12,288 beats, 7.98 pixels a cycle without other losses
+   cycles the workload may lose 1,178 before it falls below 7.3 pixels a cycle
+   retire window for one row    about 180 cycles at full rate, against 64 needed
+   output FIFO                  8 beats, enough for every beat in flight when ``out_ready`` falls
+   ============================ =================================================================
+
+
+Verification
+============
+
+The reference model (``model/prm_model.py``, Python standard library only) computes the output beats and
+the counters of an input stream exactly as this document says. ``model/test_model.py`` checks it against
+hand-computed cases. ``model/gen_cases.py`` writes the test vectors into ``tests/cases/`` from fixed seeds,
+so running it again gives the same files, and ``python3 model/prm_model.py tests/cases/*`` checks the files
+against the model.
+
+.. table:: Case files, plain hex for ``$readmemh``, one item a line
+
+   ============= ====================================================================================
+   file          line
+   ============= ====================================================================================
+   ``beats.hex`` 17 digits, ``{2'b00, stripe_last, row_last, dose[63:0]}``, the input beats in order
+   ``trace.hex`` 8 digits, ``{x[15:0], y[15:0]}``, one sample a row in order
+   ``maps.hex``  64 digits, 64 lines for each map image, image ``s`` serving stripe ``s``
+   ``out.hex``   21 digits, ``{2'b00, stripe_last, row_last, dose[79:0]}``, the output beats in order
+   ``meta.txt``  ``key value``
+   ============= ====================================================================================
+
+``meta.txt`` gives ``beats``, ``samples``, ``stripes``, ``images``, ``outs``, ``clamp_x``, ``clamp_y``,
+``dropped``, ``mark_errors`` and ``rows_out`` in that order, followed by ``passes`` (the passes of all
+beats) and ``conflict_beats``. In a run without a full hold, ``CONFLICT_CYCLES`` equals
+``passes - beats``. When a case has fewer images than stripes, its last image serves the remaining stripes.
+
+The workload is a synthetic stage trace that the project makes itself, not a recorded one. It has two
+stripes of 96 rows. The doses are a rasterized layout of 70 rectangles a stripe (2 to 60 px wide, 2 to 30
+px tall, at levels 255, 200 and 160, with edges on the 1/16 px grid and partial doses along them) and a line
+grating of 6 px pitch between columns 300 and 420. About 53% of the pixels are nonzero. Its trace and map
+follow the definitions below, with ``n`` the row from 0 to 191 and ``b`` the beam.
+
+.. table:: Workload trace and beam offsets
+
+   ============= ====================================================================== =================
+   item          definition                                                             range
+   ============= ====================================================================== =================
+   stage error x ``-1400 + 15n + 180 sin(2 pi n / 11)`` in 1/4096 px                    -0.36 to +0.40 px
+   stage error y ``1000 - 10n + 140 sin(2 pi n / 7 + 0.5)`` in 1/4096 px                -0.25 to +0.28 px
+   beam offset x ``0.35 sin(2 pi 1.3 b / 512 + 0.4) + 0.12 cos(2 pi b / 97)`` px        -0.44 to +0.46 px
+   beam offset y ``0.40 cos(2 pi 0.9 b / 512 + 0.4) + 0.18 sin(2 pi b / 131 + 1.0)`` px -0.55 to +0.53 px
+   ============= ====================================================================== =================
+
+The stage error is a slow drift (0.70 px in x and 0.47 px in y over the two stripes) with a small vibration
+(0.044 px and 0.034 px). The beam offsets are a smooth field within 1 pixel.
+
+.. table:: Cases, as the model gives them
+
+   ============== ==== ======= ====== ======= ============ ====== ==================================================================
+   case           rows stripes beats  dropped clamps x, y  passes purpose
+   ============== ==== ======= ====== ======= ============ ====== ==================================================================
+   ``workload``   192  2       12,288 814     0, 0         12,312 sustained rate and power activity
+   ``steady``     104  1       6,656  1,231   0, 0         6,656  x +0.25 px and y +0.3 px for every beam, no stage error
+   ``conflict``   12   1       768    1,000   0, 0         927    beats on two and three rows of one parity, singly and back to back
+   ``clamp_edge`` 14   2       896    4,941   2,710, 3,021 976    offsets and samples beyond 2 px, edge columns and rows
+   ``short``      6    3       384    2,933   0, 0         384    stripes of 1, 2 and 3 rows back to back
+   ``marks``      9    2       576    1,747   0, 0         576    69 wrong row and stripe marks
+   ``maps``       15   3       960    3,437   0, 0         1,467  three stripes with three map images
+   ``overhang``   128  2       8,192  1,024   0, 0         8,192  doses 255 and dy +0.5 px, so row 0 of each stripe reads 128
+   ``small``      6    1       384    783     0, 0         755    random data for the stall, reset and ring runs
+   ============== ==== ======= ====== ======= ============ ====== ==================================================================
+
+The main testbench (``tb/prm_tb.sv``) drives the ports as the rasterizer, the metrology source, the blanker
+and the ring master, and checks every output beat and the counters against the case files. Its runs are
+``workload``, ``steady``, ``conflict``, ``clamp_edge``, ``short``, ``stalls``, ``marks``, ``maps``,
+``reset_core``, ``reset_ring``, ``ring`` and ``overhang``. The workload run reports
+``FIGURE sustained_pixels_per_cycle`` and ``FIGURE sustained_lane_pct`` and the windows of its idle and
+full-load phases for power. Unit benches under ``tests/unit/`` check the front end, the merge and banks,
+the ring and map loader, and the pixel-to-bank latency. The design review table names the test that covers
+each finding.
