@@ -1,0 +1,58 @@
+# Outline, rows, tracks and pins
+
+source flow/common.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+# Size from the synthesized cells and macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+
+# The die, not the core, is held to the aspect ratio, so the margin enters the solution.
+set margin $::env(CORE_MARGIN)
+set aspect $::env(DIE_ASPECT)
+set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
+set height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $::env(PLACE_SITE)]
+    if {$found ne "NULL"} { set site $found }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_height [expr {ceil($height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {ceil(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+puts [format "cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Pins
+# Pixels enter on the west between the two map macros, which take the west corners.
+set map_height [expr {double([[[ord::get_db] findMaster fakeram7_64x256] getHeight]) / $dbu}]
+set west_low [expr {$margin + $map_height + 2}]
+set west_high [expr {$die_height - $margin - $map_height - 2}]
+set_io_pin_constraint -pin_names [get_ports pix_*] -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names [get_ports out_*] -region right:*
+set_io_pin_constraint -pin_names [get_ports trace_*] -region top:*
+
+# The clock and reset sit at the south centre, with ring and test pins around them.
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:[expr {$centre - 2}]-[expr {$centre + 2}]
+set_io_pin_constraint -pin_names [get_ports {ring_* scan_* test_mode}] -region bottom:*
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+
+report_design_area
+save_stage 2_1_floorplan

@@ -1,0 +1,145 @@
+# Macro placement from the data flow
+
+source flow/common.tcl
+load_stage 2_1_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set pin_halo $::env(MACRO_PIN_HALO)
+
+proc on_row {y} { expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height + 1e-6) * $::row_height} }
+proc on_site {x} { expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width} }
+proc size_of {inst} {
+    set master [$inst getMaster]
+    list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]
+}
+
+# Find the macros
+set banks {}
+set maps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    switch [[$inst getMaster] getName] {
+        fakeregfile_128x64 {
+            if {![regexp {bank[^0-9]*([0-9]+)} $name -> index]} { error "no bank number in $name" }
+            dict set banks $index $inst
+        }
+        fakeram7_64x256 {
+            if {![regexp {map[^0-9]*([0-9]+)} $name -> index]} { error "no map number in $name" }
+            dict set maps $index $inst
+        }
+    }
+}
+if {[dict size $banks] != 8 || [dict size $maps] != 2} {
+    error "expected 8 bank and 2 map macros, found [dict size $banks] and [dict size $maps]"
+}
+
+# Map macros
+# Map 0 takes the north-west corner and map 1 the south-west one, both mirrored so that
+# their pins face east towards the input stage and the lanes.
+lassign [size_of [dict get $maps 0]] map_width map_height
+place_macro -macro_name [[dict get $maps 0] getName] -orientation MY \
+    -location [list $core_left [on_row [expr {$core_top - $map_height}]]]
+place_macro -macro_name [[dict get $maps 1] getName] -orientation MY \
+    -location [list $core_left $core_bottom]
+foreach index {0 1} {
+    set box [[dict get $maps $index] getBBox]
+    set east [expr {double([$box xMax]) / $dbu}]
+    create_blockage -soft -region [list $east [expr {double([$box yMin]) / $dbu}] \
+        [expr {$east + $pin_halo}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Bank logic beside each bank
+# Only the flops keep their hierarchical names in the flat netlist, so each channel is sized
+# from the flops under the macro's bank instance, which are most of a bank's cells.
+set logic_area [dict create]
+foreach index [dict keys $banks] {
+    set name [[dict get $banks $index] getName]
+    regexp {^(.*?bank[^0-9]*[0-9]+[^.]*\.)} $name -> prefix
+    dict set logic_area $index 0.0
+    dict set prefixes $index $prefix
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    dict for {index prefix} $prefixes {
+        if {[string first $prefix $name] == 0} {
+            lassign [size_of $inst] width height
+            dict set logic_area $index [expr {[dict get $logic_area $index] + $width * $height}]
+            break
+        }
+    }
+}
+
+# Bank array
+# Banks 0 to 3 (even rows) form the north row and banks 4 to 7 the south row. Banks 2k and
+# 2k+1 face each other across a channel that holds their pipelines, with banks 2k+4 and
+# 2k+5 below them, so one channel column serves four banks.
+lassign [size_of [dict get $banks 0]] bank_width bank_height
+set channel 0.0
+foreach first {0 2} {
+    set area 0.0
+    foreach index [list $first [expr {$first + 1}] [expr {$first + 4}] [expr {$first + 5}]] {
+        set area [expr {$area + [dict get $logic_area $index]}]
+    }
+    set need [expr {$area / (2 * $bank_height * $::env(BANK_CHANNEL_DENSITY)) + 2 * $pin_halo}]
+    set channel [expr {max($channel, $need)}]
+}
+set channel [expr {ceil($channel / $site_width) * $site_width}]
+set array_width [expr {4 * $bank_width + 2 * $channel}]
+set core_width [expr {$core_right - $core_left}]
+set array_left [on_site [expr {$core_right - $::env(BANK_EAST_SHARE) * $core_width - $array_width}]]
+if {$array_left < $core_left + $core_width / 2} {
+    puts "Warning: the bank array starts [format %.1f [expr {$core_left + $core_width / 2 - $array_left}]] um west of the core centre"
+}
+set middle [on_row [expr {($core_bottom + $core_top) / 2}]]
+puts [format "bank channel %.2f um, array %.2f um from x %.2f" $channel $array_width $array_left]
+
+set slots [list 0 [expr {$bank_width + $channel}] [expr {2 * $bank_width + $channel}] [expr {3 * $bank_width + 2 * $channel}]]
+foreach index [lsort -integer [dict keys $banks]] {
+    set column [expr {$index % 4}]
+    set x [expr {$array_left + [lindex $slots $column]}]
+    set y [expr {$index < 4 ? $middle : $middle - $bank_height}]
+    set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orientation
+
+    # Keep the pin edge clear for pin access. The strips are soft so that the end caps of
+    # the cut rows, and later repair buffers, may still stand there.
+    set box [[dict get $banks $index] getBBox]
+    set low [expr {double([$box yMin]) / $dbu}]
+    set high [expr {double([$box yMax]) / $dbu}]
+    if {$orientation eq "MY"} {
+        set edge [expr {double([$box xMax]) / $dbu}]
+        create_blockage -soft -region [list $edge $low [expr {$edge + $pin_halo}] $high]
+    } else {
+        set edge [expr {double([$box xMin]) / $dbu}]
+        create_blockage -soft -region [list [expr {$edge - $pin_halo}] $low $edge $high]
+    }
+}
+
+# Macros inside the core, apart, and fixed
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$inst getName] lies outside the core"
+    }
+    foreach other $boxes {
+        lassign $other name left bottom right top
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+            error "macro [$inst getName] overlaps $name"
+        }
+    }
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+save_stage 2_2_macros

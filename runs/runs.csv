@@ -1,0 +1,7 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+place-01,place,0.0146,0.0,-0.0064,-,-,13300
+place-02,place,0.0036,0.0,-0.0066,-,-,13254
+place-03,place,-0.0275,-0.1707,-0.0067,-,-,13294
+place-04,place,-0.0043,-0.0043,-0.0066,-,-,13348
+place-05,place,0.0163,0.0,-0.0067,-,-,13297
+place-06,place,0.0192,0.0,-0.0067,-,-,13325
