@@ -1,0 +1,11 @@
+# Tool commands behind the make targets
+
+NUM_CORES ?= 8
+SYNTH_EFFORT ?= medium
+export SYNTH_EFFORT
+
+# $(call run_synthesis,LOG)
+run_synthesis = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+
+# $(call run_layout,SCRIPT,LOG)
+run_layout = laypnr -threads $(NUM_CORES) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
