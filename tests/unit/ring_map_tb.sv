@@ -1,0 +1,936 @@
+// Unit bench of the ring node, both clock-domain crossings and the map loader
+`timescale 1ns/1ps
+
+module ring_map_tb;
+
+  localparam [3:0]  NODE = 4'h6;
+  localparam [31:0] BLOCK_ID = 32'h5052_4D01;
+  localparam [11:0] MAP_STATUS = 12'h001;
+  localparam [11:0] SWAP = 12'h002;
+  localparam [11:0] CLAMP_X = 12'h010;
+  localparam integer MIRROR_AGE = 150;
+
+  // clocks
+  // Eleven core periods are 9.999 ns, so the clocks slide past each other by 1 ps a ring
+  // cycle and one run sweeps about half a core period. +phase_ps sets the ring clock's start
+  // to reach the other phases.
+  reg clk = 1'b0;
+  reg ring_clk = 1'b0;
+  integer phase_ps;
+
+  initial begin
+    forever begin
+      #0.454 clk = 1'b1;
+      #0.455 clk = 1'b0;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("phase_ps=%d", phase_ps)) begin
+      phase_ps = 3217;
+    end
+    #(phase_ps * 0.001);
+    forever begin
+      #5 ring_clk = 1'b1;
+      #5 ring_clk = 1'b0;
+    end
+  end
+
+  // resets
+  reg  rst_n = 1'b0;
+  reg  ring_rst_n = 1'b0;
+  reg  test_mode = 1'b0;
+  wire rst;
+  wire ring_rst;
+
+  prm_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst       (rst)
+  );
+
+  prm_reset_sync u_ring_reset (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .test_mode (test_mode),
+    .rst       (ring_rst)
+  );
+
+  // ring master
+  reg         in_valid = 1'b0;
+  reg         in_write = 1'b0;
+  reg         in_ack = 1'b0;
+  reg  [15:0] in_addr = 16'h0;
+  reg  [31:0] in_data = 32'h0;
+  wire        out_valid;
+  wire        out_write;
+  wire        out_ack;
+  wire [15:0] out_addr;
+  wire [31:0] out_data;
+
+  // pixel side, standing in for the input stage
+  reg        beat_valid = 1'b0;
+  reg        beat_end = 1'b0;
+  reg  [5:0] beat_word = 6'd0;
+  reg        stripe_open;
+  wire       map_block;
+  wire       accept = beat_valid && !rst && !map_block;
+  wire       accept_stripe_end = accept && beat_end;
+  integer    accept_count = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stripe_open <= 1'b0;
+    end else if (accept) begin
+      stripe_open <= !beat_end;
+    end
+    if (accept) begin
+      accept_count <= accept_count + 1;
+    end
+  end
+
+  // core counters
+  reg  [27:0]  status_count;
+  wire [287:0] status;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      status_count <= 28'd0;
+    end else begin
+      status_count <= status_count + 28'd1;
+    end
+  end
+
+  genvar i;
+  generate
+    for (i = 0; i < 9; i = i + 1) begin : g_status
+      assign status[32*i +: 32] = {i[3:0], status_count};
+    end
+  endgenerate
+
+  // design under test
+  wire         cmd_valid;
+  wire         cmd_ready;
+  wire         cmd_swap;
+  wire         cmd_map;
+  wire [5:0]   cmd_word;
+  wire [2:0]   cmd_part;
+  wire [31:0]  cmd_data;
+  wire         serve_map;
+  wire         swap_pending;
+  wire         ring_rst_seen;
+  wire [255:0] map_word;
+
+  prm_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst       (ring_rst),
+    .ring_node_id   (NODE),
+    .ring_in_valid  (in_valid),
+    .ring_in_write  (in_write),
+    .ring_in_ack    (in_ack),
+    .ring_in_addr   (in_addr),
+    .ring_in_data   (in_data),
+    .ring_out_valid (out_valid),
+    .ring_out_write (out_write),
+    .ring_out_ack   (out_ack),
+    .ring_out_addr  (out_addr),
+    .ring_out_data  (out_data),
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (1'b0),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_swap       (cmd_swap),
+    .cmd_map        (cmd_map),
+    .cmd_word       (cmd_word),
+    .cmd_part       (cmd_part),
+    .cmd_data       (cmd_data),
+    .status         (status),
+    .serve_map      (serve_map),
+    .swap_pending   (swap_pending),
+    .ring_rst_seen  (ring_rst_seen)
+  );
+
+  prm_map u_map (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (1'b0),
+    .map_rd            (accept),
+    .map_rd_word       (beat_word),
+    .map_word          (map_word),
+    .stripe_open       (stripe_open),
+    .accept_stripe_end (accept_stripe_end),
+    .map_block         (map_block),
+    .serve_map         (serve_map),
+    .swap_pending      (swap_pending),
+    .cmd_valid         (cmd_valid),
+    .cmd_ready         (cmd_ready),
+    .cmd_swap          (cmd_swap),
+    .cmd_map           (cmd_map),
+    .cmd_word          (cmd_word),
+    .cmd_part          (cmd_part),
+    .cmd_data          (cmd_data),
+    .ring_rst_seen     (ring_rst_seen)
+  );
+
+  // result counting
+  integer passed = 0;
+  integer failed = 0;
+
+  // The monitors are armed once both resets have reached every register.
+  bit monitors_on = 1'b0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed = passed + 1;
+    end else begin
+      failed = failed + 1;
+      $display("FAIL at %t: %s", $realtime, what);
+    end
+  endtask
+
+  // Monitors only report failures, so they do not swamp the count of directed checks.
+  task automatic expect_always(input bit condition, input string what);
+    if (!condition) begin
+      failed = failed + 1;
+      $display("FAIL at %t: %s", $realtime, what);
+    end
+  endtask
+
+  // pass-through monitor
+  reg        seen_valid = 1'b0;
+  reg        seen_write;
+  reg        seen_ack;
+  reg [15:0] seen_addr;
+  reg [31:0] seen_data;
+  reg        seen_rst = 1'b1;
+
+  always @(posedge ring_clk) begin
+    seen_valid <= in_valid;
+    seen_write <= in_write;
+    seen_ack <= in_ack;
+    seen_addr <= in_addr;
+    seen_data <= in_data;
+    seen_rst <= ring_rst;
+  end
+
+  always @(negedge ring_clk) begin
+    if (!monitors_on) begin
+    end else if (ring_rst || seen_rst) begin
+      expect_always(!out_valid, "ring_out_valid during ring reset");
+    end else begin
+      expect_always(out_valid == seen_valid, "frame valid not passed on");
+      if (seen_valid) begin
+        expect_always(out_write == seen_write && out_addr == seen_addr, "frame write or address changed");
+        if (seen_ack || seen_addr[15:12] != NODE) begin
+          expect_always(out_ack == seen_ack && out_data == seen_data, "foreign or acked frame changed");
+        end
+        if (seen_write || !out_ack) begin
+          expect_always(out_data == seen_data, "data changed without a read ack");
+        end
+        expect_always(out_ack || !seen_ack, "ack dropped");
+      end
+    end
+  end
+
+  // command scoreboard
+  // Every command pushed at the ring side must come out at the core side, once and in
+  // order. When the core side sees a ring reset, the commands not yet taken are dropped.
+  reg [42:0] pushed [$];
+  integer    taken_count = 0;
+  integer    dropped_count = 0;
+  wire       take = cmd_valid && cmd_ready;
+
+  always @(posedge ring_clk) begin
+    if (u_ring.push) begin
+      pushed.push_back(u_ring.push_word);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (monitors_on) begin
+      expect_always(!(take && rst), "command taken while the core is in reset");
+    end
+    if (monitors_on && take) begin
+      if (pushed.size() == 0) begin
+        expect_always(1'b0, "command taken that was never pushed (replay)");
+      end else begin
+        expect_always(pushed[0] == {cmd_swap, cmd_map, cmd_word, cmd_part, cmd_data}, "command out of order or corrupted");
+        void'(pushed.pop_front());
+        taken_count = taken_count + 1;
+      end
+    end
+    if (monitors_on && ring_rst_seen) begin
+      dropped_count = dropped_count + pushed.size();
+      pushed.delete();
+    end
+  end
+
+  // swap monitor
+  // serve_map may change only at an edge with no stripe open and no beat accepted, or at
+  // the edge that accepts a stripe end, and never while the loader writes a macro.
+  reg     swap_edge_ok;
+  reg     swap_edge_rst;
+  reg     last_serve = 1'b0;
+  integer swap_count = 0;
+
+  always @(posedge clk) begin
+    swap_edge_ok <= (accept_stripe_end || (!stripe_open && !accept)) && !(u_map.write0 || u_map.write1);
+    swap_edge_rst <= rst;
+  end
+
+  always @(negedge clk) begin
+    if (monitors_on && serve_map !== last_serve) begin
+      if (swap_edge_rst) begin
+        expect_always(serve_map == 1'b0, "core reset must serve map 0");
+      end else begin
+        expect_always(swap_edge_ok, "swap applied inside a stripe or with the loader busy");
+        swap_count = swap_count + 1;
+      end
+      last_serve = serve_map;
+    end
+  end
+
+  // map read monitor
+  reg [255:0] read_expect;
+  reg         read_seen = 1'b0;
+  integer     block_count = 0;
+
+  function automatic [255:0] macro_word(input bit map, input [5:0] word);
+    macro_word = map ? u_map.u_map1.u_macro.mem[word] : u_map.u_map0.u_macro.mem[word];
+  endfunction
+
+  always @(posedge clk) begin
+    if (accept) begin
+      read_expect <= macro_word(serve_map, beat_word);
+      read_seen <= 1'b1;
+    end
+    if (monitors_on && map_block && !rst) begin
+      block_count = block_count + 1;
+    end
+    if (monitors_on) begin
+      expect_always(!((u_map.read0 && u_map.write0) || (u_map.read1 && u_map.write1)), "map macro read and written in one cycle");
+    end
+  end
+
+  always @(negedge clk) begin
+    if (read_seen) begin
+      expect_always(map_word === read_expect, "map word differs from the macro word read at accept");
+    end
+  end
+
+  // mirror monitor
+  // The nine mirror words must always come from one snapshot.
+  always @(negedge ring_clk) begin
+    if (monitors_on && u_ring.mirror_valid) begin
+      for (int n = 0; n < 9; n = n + 1) begin
+        expect_always(u_ring.mirror[32*n +: 28] == u_ring.mirror[27:0] && u_ring.mirror[32*n+28 +: 4] == n, "mirror words from different snapshots");
+      end
+    end
+  end
+
+  // ring access
+  // Each call starts at a falling ring_clk edge and returns one cycle later with the frame
+  // as it left the node, so back-to-back calls put back-to-back frames on the ring.
+  task automatic frame(input bit write, input [15:0] addr, input [31:0] data, input bit ack_in, output bit acked, output [31:0] read_data);
+    if (ring_clk) begin
+      @(negedge ring_clk);
+    end
+    in_valid = 1'b1;
+    in_write = write;
+    in_ack = ack_in;
+    in_addr = addr;
+    in_data = data;
+    @(negedge ring_clk);
+    acked = out_valid && out_ack;
+    read_data = out_data;
+    in_valid = 1'b0;
+    in_ack = 1'b0;
+  endtask
+
+  task automatic read_reg(input [11:0] offset, output bit acked, output [31:0] data);
+    frame(1'b0, {NODE, offset}, 32'h0, 1'b0, acked, data);
+  endtask
+
+  task automatic write_reg(input [11:0] offset, input [31:0] data, output bit acked);
+    reg [31:0] unused;
+    frame(1'b1, {NODE, offset}, data, 1'b0, acked, unused);
+  endtask
+
+  function automatic [11:0] map_offset(input bit map, input [5:0] word, input [2:0] part);
+    map_offset = {1'b1, map, 1'b0, word, part};
+  endfunction
+
+  task automatic status_read(output [31:0] data);
+    bit acked;
+    read_reg(MAP_STATUS, acked, data);
+    check(acked, "MAP_STATUS read acked");
+  endtask
+
+  // The first mirror read acked after a reset must hold a count taken after that reset:
+  // at least 1 after a core reset, and at least the count when ring_rst fell after a ring
+  // reset.
+  reg [27:0] fresh_floor = 28'd0;
+
+  always @(negedge rst) begin
+    fresh_floor = 28'd1;
+  end
+
+  always @(negedge ring_rst) begin
+    fresh_floor = status_count;
+  end
+
+  // Polls the mirror until it acks and returns the number of ring cycles it took.
+  task automatic wait_mirror(output integer cycles);
+    bit        acked;
+    reg [31:0] data;
+    cycles = 0;
+    acked = 1'b0;
+    while (!acked && cycles < 60) begin
+      read_reg(CLAMP_X, acked, data);
+      cycles = cycles + 1;
+    end
+    check(acked, "mirror refreshed within 60 ring cycles");
+    check(data[27:0] >= fresh_floor && data[27:0] <= status_count, "first mirror read after a reset is fresh");
+  endtask
+
+  task automatic check_mirror_read(input [3:0] index, input [31:0] data);
+    reg [27:0] count;
+    count = data[27:0];
+    check(data[31:28] == index, "mirror word index");
+    check(count <= status_count && status_count - count <= MIRROR_AGE, "mirror word is a recent snapshot");
+  endtask
+
+  // map words
+  reg [255:0] expected_map [0:1][0:63];
+
+  function automatic [31:0] part_value(input bit map, input [5:0] word, input [2:0] part, input [7:0] salt);
+    part_value = {salt, 1'b0, map, word, 5'd0, part, 8'hA5} ^ {word, part, map, 22'h2A5C3};
+  endfunction
+
+  task automatic write_part(input bit map, input [5:0] word, input [2:0] part, input [31:0] data, input bit expect_ack, input string what);
+    bit acked;
+    write_reg(map_offset(map, word, part), data, acked);
+    check(acked == expect_ack, what);
+    if (acked) begin
+      expected_map[map][word][32*part +: 32] = data;
+    end
+  endtask
+
+  // Writes all eight parts in the given order, back to back, and expects every ack.
+  task automatic load_word(input bit map, input [5:0] word, input [7:0] salt, input [23:0] order);
+    for (int n = 0; n < 8; n = n + 1) begin
+      write_part(map, word, order[3*n +: 3], part_value(map, word, order[3*n +: 3], salt), 1'b1, "map part acked");
+    end
+  endtask
+
+  task automatic check_macro(input bit map, input [5:0] word, input string what);
+    repeat (20) @(negedge clk);
+    check(macro_word(map, word) === expected_map[map][word], what);
+    @(negedge ring_clk);
+  endtask
+
+  // Offers one beat at a falling clk edge and returns at the falling edge after its accept.
+  task automatic send_beat(input [5:0] word, input bit last);
+    integer earlier;
+    earlier = accept_count;
+    beat_valid = 1'b1;
+    beat_word = word;
+    beat_end = last;
+    @(negedge clk);
+    while (accept_count == earlier) begin
+      @(negedge clk);
+    end
+    beat_valid = 1'b0;
+    beat_end = 1'b0;
+  endtask
+
+  task automatic wait_swap_done(input bit serve);
+    reg [31:0] data;
+    integer    tries;
+    tries = 0;
+    data = 32'h2;
+    while ((data[1] || data[0] != serve) && tries < 40) begin
+      status_read(data);
+      tries = tries + 1;
+    end
+    check(data[1:0] == {1'b0, serve}, "swap completed as seen from the ring");
+    check(serve_map == serve && !swap_pending, "core serves the swapped map");
+  endtask
+
+  // resets
+  task automatic core_reset_on;
+    @(negedge clk);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_off;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Counts edges from the falling rst_n to rst rising and from rst_n rising to rst falling.
+  task automatic check_core_reset_timing;
+    integer edges;
+    @(negedge clk);
+    rst_n = 1'b0;
+    edges = 0;
+    while (!rst && edges < 10) begin
+      @(posedge clk);
+      #0.01;
+      edges = edges + 1;
+    end
+    check(edges == 2, "core rst rises after the second edge");
+    repeat (5) @(negedge clk);
+    check(!cmd_ready && !accept, "no core transfer while in reset");
+    rst_n = 1'b1;
+    edges = 0;
+    while (rst && edges < 10) begin
+      @(posedge clk);
+      #0.01;
+      edges = edges + 1;
+    end
+    check(edges == 4, "core rst falls after the fourth edge");
+  endtask
+
+  // An ID read stays on the ring for the whole reset and must never come out.
+  task automatic check_ring_reset_timing;
+    integer    edges;
+    bit        acked;
+    reg [31:0] data;
+    @(negedge ring_clk);
+    in_valid = 1'b1;
+    in_write = 1'b0;
+    in_addr = {NODE, 12'h000};
+    in_data = 32'h0;
+    ring_rst_n = 1'b0;
+    edges = 0;
+    while (!ring_rst && edges < 10) begin
+      @(posedge ring_clk);
+      #0.01;
+      edges = edges + 1;
+    end
+    check(edges == 2, "ring_rst rises after the second edge");
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    edges = 0;
+    while (ring_rst && edges < 10) begin
+      @(posedge ring_clk);
+      #0.01;
+      edges = edges + 1;
+    end
+    check(edges == 4, "ring_rst falls after the fourth edge");
+    @(negedge ring_clk);
+    check(!out_valid, "no frame leaves the node from the reset");
+    read_reg(12'h000, acked, data);
+    check(acked && data == BLOCK_ID, "ID read in the first cycle after ring reset");
+    read_reg(CLAMP_X, acked, data);
+    check(!acked, "mirror read refused before the first refresh");
+  endtask
+
+  // A short ring_rst_n pulse placed offset ns after a rising ring_clk edge.
+  task automatic ring_pulse(input real offset, input real width);
+    @(posedge ring_clk);
+    #(offset);
+    ring_rst_n = 1'b0;
+    #(width);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // The FIFO and both gather states must be empty once a ring reset is over.
+  task automatic check_ring_reset_cleared;
+    reg [31:0] data;
+    status_read(data);
+    check(data[2] == 1'b0, "ring gather state cleared");
+    check(u_map.part_mask == 8'h00, "core gather state cleared");
+    check(u_ring.wr_gray == u_ring.rd_gray && !cmd_valid, "FIFO empty on both sides");
+    check(pushed.size() == 0, "no command left over from before the ring reset");
+  endtask
+
+  // ---------------------------------------------------------------- test sequence
+  bit        acked;
+  reg [31:0] data;
+  reg [31:0] last_count;
+  integer    cycles;
+  integer    earlier;
+  integer    dropped_before;
+  real       offsets [0:5];
+  real       widths [0:5];
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    $display("ring_map_tb: ring clock phase %0d ps", phase_ps);
+
+    // test mode bypass
+    #2;
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.01;
+    check(!rst && !ring_rst, "test_mode releases both resets at once");
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #0.01;
+    check(rst && ring_rst, "test_mode asserts both resets at once");
+    test_mode = 1'b0;
+
+    // power-up reset
+    repeat (6) @(negedge ring_clk);
+    monitors_on = 1'b1;
+    core_reset_off;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    while (ring_rst) begin
+      @(negedge ring_clk);
+    end
+    read_reg(12'h000, acked, data);
+    check(acked && data == BLOCK_ID, "ID read in the first cycle after power-up reset");
+    read_reg(CLAMP_X, acked, data);
+    check(!acked, "mirror not acked before the first refresh");
+    wait_mirror(cycles);
+    $display("ring_map_tb: first mirror refresh after %0d ring cycles", cycles + 2);
+
+    // register reads and acks
+    read_reg(12'h000, acked, data);
+    check(acked && data == BLOCK_ID, "ID read");
+    read_reg(MAP_STATUS, acked, data);
+    check(acked && data == 32'h0, "MAP_STATUS after reset");
+    read_reg(SWAP, acked, data);
+    check(!acked, "SWAP is not readable");
+    write_reg(12'h000, 32'h1234, acked);
+    check(!acked, "ID is not writable");
+    write_reg(CLAMP_X, 32'h1234, acked);
+    check(!acked, "mirror is not writable");
+    read_reg(12'h003, acked, data);
+    check(!acked, "unused offset 0x003");
+    read_reg(12'h00F, acked, data);
+    check(!acked, "unused offset 0x00F");
+    read_reg(12'h019, acked, data);
+    check(!acked, "unused offset 0x019");
+    read_reg(map_offset(1'b1, 6'd1, 3'd0), acked, data);
+    check(!acked, "map is not readable");
+    write_reg(map_offset(1'b1, 6'd1, 3'd0) | 12'h200, 32'h1, acked);
+    check(!acked, "map offset with bit 9 set");
+    for (int n = 0; n < 9; n = n + 1) begin
+      read_reg(CLAMP_X + n, acked, data);
+      check(acked, "mirror read acked");
+      check_mirror_read(n, data);
+    end
+    read_reg(CLAMP_X, acked, data);
+    last_count = data;
+    repeat (7) @(negedge ring_clk);
+    read_reg(CLAMP_X, acked, data);
+    check(acked && data[27:0] > last_count[27:0], "mirror refreshes continuously");
+    check(pushed.size() == 0 && taken_count == 0, "no command from refused writes");
+
+    // frames for other nodes and frames already acked
+    frame(1'b0, {NODE ^ 4'h1, 12'h000}, 32'hCAFE_0001, 1'b0, acked, data);
+    check(!acked && data == 32'hCAFE_0001, "other node's read passes unchanged");
+    frame(1'b1, {NODE ^ 4'h8, map_offset(1'b1, 6'd2, 3'd0)}, 32'hCAFE_0002, 1'b0, acked, data);
+    check(!acked && data == 32'hCAFE_0002, "other node's write passes unchanged");
+    frame(1'b0, {NODE, 12'h000}, 32'hCAFE_0003, 1'b1, acked, data);
+    check(acked && data == 32'hCAFE_0003, "acked read passes unchanged");
+    frame(1'b1, {NODE, map_offset(1'b1, 6'd2, 3'd0)}, 32'hCAFE_0004, 1'b1, acked, data);
+    check(acked && data == 32'hCAFE_0004, "acked write passes unchanged");
+    status_read(data);
+    check(data[2] == 1'b0 && pushed.size() == 0 && taken_count == 0, "passed frames leave no state");
+
+    // map word gather, with a repeated part and refused writes in between
+    write_part(1'b1, 6'd5, 3'd3, part_value(1'b1, 6'd5, 3'd3, 8'h11), 1'b1, "first part acked");
+    status_read(data);
+    check(data[2] == 1'b1, "MAP_STATUS shows a word partly gathered");
+    write_part(1'b1, 6'd6, 3'd0, 32'h0BAD_0006, 1'b0, "other word refused while one is partly gathered");
+    write_part(1'b0, 6'd5, 3'd0, 32'h0BAD_0005, 1'b0, "serving map refused");
+    write_reg(SWAP, 32'h1, acked);
+    check(!acked, "swap refused while a word is partly gathered");
+    write_part(1'b1, 6'd5, 3'd2, 32'h0BAD_0002, 1'b1, "part acked");
+    write_part(1'b1, 6'd5, 3'd0, part_value(1'b1, 6'd5, 3'd0, 8'h11), 1'b1, "part acked");
+    write_part(1'b1, 6'd5, 3'd7, part_value(1'b1, 6'd5, 3'd7, 8'h11), 1'b1, "part acked");
+    write_part(1'b1, 6'd5, 3'd2, part_value(1'b1, 6'd5, 3'd2, 8'h11), 1'b1, "repeated part acked");
+    write_part(1'b1, 6'd5, 3'd1, part_value(1'b1, 6'd5, 3'd1, 8'h11), 1'b1, "part acked");
+    write_part(1'b1, 6'd5, 3'd6, part_value(1'b1, 6'd5, 3'd6, 8'h11), 1'b1, "part acked");
+    write_part(1'b1, 6'd5, 3'd5, part_value(1'b1, 6'd5, 3'd5, 8'h11), 1'b1, "part acked");
+    check(macro_word(1'b1, 6'd5) !== expected_map[1][5], "word not written before its last part");
+    write_part(1'b1, 6'd5, 3'd4, part_value(1'b1, 6'd5, 3'd4, 8'h11), 1'b1, "last part acked");
+    status_read(data);
+    check(data[2] == 1'b0, "gather state clear after the last part");
+    check_macro(1'b1, 6'd5, "map 1 word 5 written whole, repeated part overwritten");
+
+    // back-to-back loads
+    load_word(1'b1, 6'd0, 8'h22, {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0});
+    load_word(1'b1, 6'd63, 8'h33, {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7});
+    check_macro(1'b1, 6'd0, "map 1 word 0");
+    check_macro(1'b1, 6'd63, "map 1 word 63");
+    write_part(1'b0, 6'd7, 3'd0, 32'h0BAD_0007, 1'b0, "serving map refused");
+
+    // swap at once with no stripe open
+    earlier = block_count;
+    write_reg(SWAP, 32'h1, acked);
+    check(acked, "swap acked");
+    write_part(1'b0, 6'd9, 3'd0, 32'h0BAD_0009, 1'b0, "map 0 refused while the swap is pending");
+    write_part(1'b1, 6'd9, 3'd0, 32'h0BAD_0009, 1'b0, "map 1 refused while the swap is pending");
+    status_read(data);
+    check(data[1] == 1'b1, "MAP_STATUS shows the swap pending");
+    write_reg(SWAP, 32'h1, acked);
+    check(!acked, "second swap refused while one is pending");
+    wait_swap_done(1'b1);
+    check(swap_count == 1 && block_count > earlier, "swap applied with the input blocked");
+    write_part(1'b1, 6'd9, 3'd0, 32'h0BAD_0009, 1'b0, "map 1 now serves and is refused");
+
+    // reads of the serving map
+    @(negedge clk);
+    send_beat(6'd5, 1'b0);
+    check(map_word === expected_map[1][5], "beat reads map 1 word 5");
+    send_beat(6'd0, 1'b0);
+    check(map_word === expected_map[1][0], "beat reads map 1 word 0");
+    send_beat(6'd63, 1'b0);
+    check(map_word === expected_map[1][63], "beat reads map 1 word 63");
+    check(stripe_open, "stripe open");
+
+    // load the other map while the stripe runs, with the capture register holding a word
+    @(negedge ring_clk);
+    load_word(1'b0, 6'd9, 8'h44, {3'd3, 3'd5, 3'd7, 3'd1, 3'd0, 3'd2, 3'd4, 3'd6});
+    check_macro(1'b0, 6'd9, "map 0 word 9 loaded during a stripe");
+    check(map_word === expected_map[1][63], "capture register holds the beat's word");
+
+    // swap pending until the stripe ends
+    @(negedge ring_clk);
+    write_reg(SWAP, 32'h1, acked);
+    check(acked, "swap acked inside a stripe");
+    repeat (30) @(negedge ring_clk);
+    status_read(data);
+    check(data[1:0] == 2'b11, "swap still pending inside the stripe");
+    check(serve_map && swap_pending, "core keeps serving map 1");
+    write_part(1'b0, 6'd10, 3'd0, 32'h0BAD_000A, 1'b0, "map write refused while the swap waits");
+    @(negedge clk);
+    send_beat(6'd0, 1'b0);
+    check(map_word === expected_map[1][0], "beat inside the stripe reads map 1");
+    send_beat(6'd63, 1'b1);
+    check(map_word === expected_map[1][63], "stripe's last beat reads map 1");
+    check(!serve_map, "swap applied at the stripe's last beat");
+    send_beat(6'd9, 1'b0);
+    check(map_word === expected_map[0][9], "next stripe's first beat reads map 0");
+    wait_swap_done(1'b0);
+    check(swap_count == 2, "two swaps");
+
+    // a swap request with data bit 0 clear does nothing
+    write_reg(SWAP, 32'h0, acked);
+    check(acked, "swap write with bit 0 clear acked");
+    repeat (10) @(negedge ring_clk);
+    status_read(data);
+    check(data[1:0] == 2'b00 && swap_count == 2, "no swap from bit 0 clear");
+
+    // end the stripe, then swap back to map 1 at once
+    @(negedge clk);
+    send_beat(6'd63, 1'b1);
+    check(!stripe_open, "stripe closed");
+    @(negedge ring_clk);
+    write_reg(SWAP, 32'h1, acked);
+    check(acked, "swap acked between stripes");
+    wait_swap_done(1'b1);
+
+    // a word finished after a core reset lands in the map that serves again
+    @(negedge ring_clk);
+    for (int n = 0; n < 7; n = n + 1) begin
+      write_part(1'b0, 6'd20, n, part_value(1'b0, 6'd20, n, 8'h55), 1'b1, "map 0 part acked");
+    end
+    repeat (3) @(negedge ring_clk);
+    check(u_map.part_mask == 8'h7F, "seven parts delivered to the core");
+    rst_n = 1'b0;
+    write_part(1'b0, 6'd20, 3'd7, part_value(1'b0, 6'd20, 3'd7, 8'h55), 1'b1, "last part acked as the core reset starts");
+    repeat (4) @(negedge ring_clk);
+    check(cmd_valid && !take, "core reset pauses the FIFO read side");
+    status_read(data);
+    check(data[3] == 1'b1, "MAP_STATUS shows the core in reset");
+    read_reg(CLAMP_X, acked, data);
+    check(!acked, "mirror read refused while the core is in reset");
+    write_part(1'b1, 6'd21, 3'd0, 32'h0BAD_0015, 1'b0, "map write refused while the core is in reset");
+    write_reg(SWAP, 32'h1, acked);
+    check(!acked, "swap refused while the core is in reset");
+    repeat (6) @(negedge ring_clk);
+    @(negedge clk);
+    beat_valid = 1'b1;
+    beat_word = 6'd9;
+    rst_n = 1'b1;
+    while (rst) begin
+      @(posedge clk);
+      #0.01;
+    end
+    earlier = accept_count;
+    @(posedge clk);
+    check(take, "waiting command taken in the first cycle after the core reset");
+    #0.01;
+    check(accept_count == earlier + 1, "beat accepted in the first cycle after the core reset");
+    @(negedge clk);
+    check(!serve_map && map_word === expected_map[0][9], "map 0 serves after the core reset");
+    check(map_block, "input blocked while the word is written to the serving map");
+    @(negedge clk);
+    beat_valid = 1'b0;
+    check_macro(1'b0, 6'd20, "map 0 word 20 written after the core reset");
+    check(u_map.part_mask == 8'h00, "core gather state empty");
+    wait_mirror(cycles);
+    read_reg(CLAMP_X, acked, data);
+    check(acked && data[27:0] <= status_count, "first mirror read after the core reset is fresh");
+
+    // a core reset in the middle of a map load
+    write_part(1'b1, 6'd30, 3'd0, part_value(1'b1, 6'd30, 3'd0, 8'h66), 1'b1, "part acked");
+    write_part(1'b1, 6'd30, 3'd1, part_value(1'b1, 6'd30, 3'd1, 8'h66), 1'b1, "part acked");
+    write_part(1'b1, 6'd30, 3'd2, part_value(1'b1, 6'd30, 3'd2, 8'h66), 1'b1, "part acked");
+    write_part(1'b1, 6'd30, 3'd3, part_value(1'b1, 6'd30, 3'd3, 8'h66), 1'b1, "part acked");
+    rst_n = 1'b0;
+    write_part(1'b1, 6'd30, 3'd4, part_value(1'b1, 6'd30, 3'd4, 8'h66), 1'b1, "part acked as the core reset starts");
+    write_part(1'b1, 6'd30, 3'd5, part_value(1'b1, 6'd30, 3'd5, 8'h66), 1'b1, "part acked before the ring sees the core reset");
+    write_part(1'b1, 6'd30, 3'd6, part_value(1'b1, 6'd30, 3'd6, 8'h66), 1'b0, "part refused once the ring sees the core reset");
+    repeat (8) @(negedge ring_clk);
+    check(u_map.part_mask == 8'h0F, "parts 4 and 5 wait while the core is in reset");
+    check(cmd_valid && !u_ring.fifo_empty, "two commands held in the FIFO");
+    core_reset_off;
+    repeat (10) @(negedge clk);
+    check(u_map.part_mask == 8'h3F, "acked parts delivered after the release");
+    @(negedge ring_clk);
+    wait_mirror(cycles);
+    write_part(1'b1, 6'd30, 3'd6, part_value(1'b1, 6'd30, 3'd6, 8'h66), 1'b1, "part acked after the refresh");
+    write_part(1'b1, 6'd30, 3'd7, part_value(1'b1, 6'd30, 3'd7, 8'h66), 1'b1, "last part acked");
+    check_macro(1'b1, 6'd30, "map 1 word 30 complete across the core reset");
+    check(pushed.size() == 0, "every acked command delivered");
+
+    // a core reset that puts the partly gathered map back in service
+    // The word can then neither be finished nor replaced by a word of the other map, and
+    // only a ring reset clears it.
+    @(negedge ring_clk);
+    write_reg(SWAP, 32'h1, acked);
+    check(acked, "swap acked with no stripe open");
+    wait_swap_done(1'b1);
+    for (int n = 0; n < 4; n = n + 1) begin
+      write_part(1'b0, 6'd22, n, part_value(1'b0, 6'd22, n, 8'h99), 1'b1, "map 0 part acked");
+    end
+    core_reset_on;
+    repeat (6) @(negedge ring_clk);
+    core_reset_off;
+    @(negedge ring_clk);
+    wait_mirror(cycles);
+    status_read(data);
+    check(data[2:0] == 3'b100 && u_map.part_mask == 8'h0F, "map 0 serves with its word partly gathered");
+    write_part(1'b1, 6'd22, 3'd4, 32'h0BAD_0016, 1'b0, "same word of the other map refused");
+    write_part(1'b0, 6'd22, 3'd4, 32'h0BAD_0016, 1'b0, "serving map refused");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    while (!ring_rst_n || ring_rst) begin
+      @(negedge ring_clk);
+    end
+    wait_mirror(cycles);
+    check_ring_reset_cleared;
+
+    // short core reset pulses at several ring phases
+    // Reads in the two or three ring cycles before the ring can know of the pulse may still
+    // return the old snapshot. Once a read has been refused, every acked read must come from
+    // after the pulse, so its count cannot exceed the core's count since the release.
+    for (int p = 0; p < 4; p = p + 1) begin
+      integer refused;
+      integer fresh;
+      @(posedge ring_clk);
+      #(1.3 + 2.6 * p);
+      rst_n = 1'b0;
+      #0.5;
+      rst_n = 1'b1;
+      refused = 0;
+      fresh = 0;
+      for (int n = 0; n < 40; n = n + 1) begin
+        read_reg(CLAMP_X, acked, data);
+        if (!acked) begin
+          refused = refused + 1;
+        end else if (data[27:0] <= status_count) begin
+          fresh = fresh + 1;
+        end else if (refused > 0) begin
+          check(1'b0, "stale mirror read acked after a short core reset");
+        end
+      end
+      check(refused > 0 && fresh > 0, "short core reset seen by the ring and mirror refreshed");
+    end
+
+    // core reset port timing
+    check_core_reset_timing;
+    repeat (3) @(negedge ring_clk);
+    wait_mirror(cycles);
+
+    // ring reset port timing
+    check_ring_reset_timing;
+    @(negedge ring_clk);
+    wait_mirror(cycles);
+    check_ring_reset_cleared;
+
+    // short ring reset pulses at several phases, in the middle of map loads
+    offsets[0] = 0.02;
+    offsets[1] = 1.7;
+    offsets[2] = 4.2;
+    offsets[3] = 6.9;
+    offsets[4] = 9.6;
+    offsets[5] = 9.98;
+    widths[0] = 0.2;
+    widths[1] = 0.8;
+    widths[2] = 2.5;
+    widths[3] = 4.9;
+    widths[4] = 0.5;
+    widths[5] = 12.0;
+    for (int p = 0; p < 6; p = p + 1) begin
+      dropped_before = dropped_count;
+      @(negedge ring_clk);
+
+      // Odd passes hold the core in reset, so commands wait in the FIFO when the ring reset
+      // arrives and must never come out.
+      if (p % 2 == 1) begin
+        rst_n = 1'b0;
+      end
+      fork
+        begin
+          repeat (2) @(negedge ring_clk);
+          ring_pulse(offsets[p], widths[p]);
+        end
+      join_none
+      for (int n = 0; n < 8 && !ring_rst; n = n + 1) begin
+        write_reg(map_offset(1'b1, 6'd40 + p, n), part_value(1'b1, 6'd40 + p, n, 8'h77), acked);
+      end
+      while (!ring_rst) begin
+        @(negedge ring_clk);
+      end
+      while (ring_rst) begin
+        @(negedge ring_clk);
+      end
+      read_reg(12'h000, acked, data);
+      check(acked && data == BLOCK_ID, "ID read in the first cycle after a ring reset pulse");
+      read_reg(CLAMP_X, acked, data);
+      check(!acked, "mirror read refused in the cycle after");
+      if (p % 2 == 1) begin
+        repeat (4) @(negedge ring_clk);
+        core_reset_off;
+        check(dropped_count > dropped_before, "commands waiting in the FIFO dropped");
+      end
+      @(negedge ring_clk);
+      wait_mirror(cycles);
+      check_ring_reset_cleared;
+      load_word(1'b1, 6'd50 + p, 8'h88, {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0});
+      check_macro(1'b1, 6'd50 + p, "word loaded after a ring reset pulse");
+    end
+
+    // final state
+    repeat (20) @(negedge ring_clk);
+    check(pushed.size() == 0, "no command left in flight");
+    $display("ring_map_tb: %0d commands taken, %0d dropped by ring resets, %0d swaps", taken_count, dropped_count, swap_count);
+    $display("ring_map_tb: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $error("ring_map_tb failed");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #200000;
+    $error("ring_map_tb: watchdog expired");
+    $finish;
+  end
+
+endmodule
