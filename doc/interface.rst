@@ -112,7 +112,8 @@ The ring carries one frame a ``ring_clk`` cycle and has no backpressure. Every f
 the node. The frame on ``ring_in_*`` at an edge appears on ``ring_out_*`` after that edge.
 
 A frame is for this node when ``ring_in_valid`` is high, ``ring_in_addr[15:12]`` equals ``ring_node_id`` and
-``ring_in_ack`` is low. Any other frame, one with valid low included, passes unchanged. A frame for this
+``ring_in_ack`` is low. Any other valid frame passes unchanged. In a slot with ``ring_out_valid`` low the
+other ``ring_out_*`` fields carry no meaning and may hold an earlier frame's values. A frame for this
 node also passes with every field unchanged, except that the node sets ``ack`` when it serves it. For a
 served read it also replaces ``data`` with the register's value. A refused frame passes with ``ack`` low and
 its data unchanged.
@@ -145,15 +146,19 @@ of ``SWAP`` and ``MAP``, and offsets 0xA00 to 0xBFF and 0xE00 to 0xFFF.
    ==== ==================== ============================================================= ================== ==================
    bit  name                 meaning                                                       after a core reset after a ring reset
    ==== ==================== ============================================================= ================== ==================
-   0    serving map          the map that serves beats                                     0                  kept
-   1    swap pending         a swap has been acknowledged and has not yet taken effect     0                  kept
+   0    serving map          the map that serves beats                                     0 until refreshed  0 until refreshed
+   1    swap pending         a swap has been acknowledged and has not yet taken effect     0 until refreshed  0 until refreshed
    2    word partly gathered some but not all parts of one map word have been acknowledged kept               0
    3    core in reset        the core reset is asserted                                    1 during the reset follows the core
-   31:4                      zero
+   4    status valid         the core's status has been refreshed since either reset       0 until refreshed  0 until refreshed
+   31:5                      zero
    ==== ==================== ============================================================= ================== ==================
 
 Bit 1 is set from the cycle after a ``SWAP`` is acknowledged. Bits 0, 1 and 3 follow the core through
-synchronizers, so they change a few ring cycles after the core does.
+synchronizers, so they change a few ring cycles after the core does. The serving map lives in the core
+domain and reaches the ring with the counters' refresh, so bits 0 and 1 read 0, and bit 4 reads 0, until
+the first refresh after either reset, which completes within 16 ring cycles of the later release. Bit 4 is
+also the condition for ``ack`` on counter reads and on ``MAP`` and ``SWAP`` writes.
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset only. Several causes in one cycle each
 count.
@@ -217,7 +222,9 @@ not serving and acknowledge the ``SWAP`` before the edge that accepts stripe ``s
 ``s`` is shorter than the load, hold back its last beat until the swap has been acknowledged. If the swap is
 requested with no stripe open instead, hold back the next stripe until ``MAP_STATUS`` shows the new serving
 map, because the delay of the crossing decides whether the swap or the next stripe's first beat comes
-first. After a core reset map 0 serves again, and both maps keep their contents.
+first. The serving map and a swap that has reached the core are kept through a reset of either domain
+alone, and both maps keep their contents. Only both resets together, as at power-up, put map 0 in service
+with no swap pending.
 
 
 Resets at the ports
@@ -226,6 +233,10 @@ Resets at the ports
 Each reset input is asserted asynchronously and takes effect on clock edges of its own domain. Edges are
 counted from the assertion or release of the reset input, and a release that falls inside an edge's setup
 or hold window may be seen one edge later.
+
+At power-up both resets must be asserted together, and ``rst_n`` must stay low for at least five ``ring_clk``
+cycles after ``ring_rst_n`` falls. The core then sees both resets at once, which empties the ring FIFO on both
+sides and puts map 0 in service with no swap pending. Either reset may later be asserted alone at any time.
 
 .. table:: Core reset (``rst_n``), counted on ``clk``
 

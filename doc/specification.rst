@@ -376,7 +376,7 @@ Calibration maps
 ================
 
 Two map macros hold the beam offsets. One serves, the other can be loaded over the ring, and a swap
-exchanges them. Map 0 serves after a core reset. The ring address of a map write names map 0 or map 1.
+exchanges them. Map 0 serves after power-up, when both resets are asserted together. The ring address of a map write names map 0 or map 1.
 Each 256-bit word is gathered from eight 32-bit writes, one for each beam, and written whole when its last
 part arrives. A write to the serving map, or to either map while a swap is pending, is refused (it passes
 without ``ack``), and so is a swap while a word is partly gathered.
@@ -402,9 +402,11 @@ port takes a transfer while the logic behind it is in reset. The edge counts at 
 interface specification.
 
 A core reset clears every valid bit, sets every fresh bit, and empties the trace buffer and the output FIFO.
-It clears the counters, the row id and stripe state, the retire flags and pointer, the serving map (to 0)
-and a pending swap. It keeps the map macros, the ring FIFO with its entries and pointers, and the loader's
-partly gathered word. While the core is in reset the FIFO's read side pauses, and writes that were
+It clears the counters, the row id and stripe state, and the retire flags and pointer. It keeps the map
+macros, the serving map and a pending swap, the ring FIFO with its entries and pointers, and the loader's
+partly gathered word. The serving map is control state written over the ring, so a core reset alone must
+not change the map that the ring side believes serves. A swap still pending takes effect as soon as the core
+leaves reset, since no stripe is then open. While the core is in reset the FIFO's read side pauses, and writes that were
 acknowledged before the reset take effect after it (design review S6). Ring frames for core registers pass
 without ``ack`` during the reset. The ring node keeps its registers.
 
@@ -414,6 +416,11 @@ it sees the ring reset, and each side stays in reset until the other side has se
 cannot replay old entries. Pixel processing goes on, and the serving map and a pending swap are kept.
 Acknowledged writes that are still in the FIFO are lost, which is acceptable because the ring master is
 being reset as well.
+
+At power-up both resets are asserted together. The core side of the ring FIFO learns of the ring reset
+through a synchronizer, so ``rst_n`` must stay low for at least five ``ring_clk`` cycles after ``ring_rst_n``
+falls. The core then sees both resets at once, which puts map 0 in service with no swap pending and empties
+the FIFO on both sides. A reset of one domain alone never changes the serving map.
 
 With ``test_mode`` high both synchronizers are bypassed and each reset follows its port directly.
 
@@ -474,7 +481,9 @@ Floorplan and power
 ===================
 
 The outline is a rectangle of 1.5:1, wider than tall, filled to 52% by cells and macros after synthesis.
-Data flows from west to east.
+Data flows from west to east. The core is rounded up to whole rows and sites, so the synthesized design
+fills between 51 and 52% of it. Scan flops, taps, repair and hold buffers and the clock tree then add to
+that, and the placed or routed design may fill at most 60% of the core.
 
 .. table:: Pins
 
@@ -504,7 +513,12 @@ Data flows from west to east.
    ========================================== =============================================================================
 
 Both macros have their pins on the west edge of their LEF views. The map macros are therefore mirrored
-about the y axis, and each bank macro is oriented so that its pin edge faces its own bank logic.
+about the y axis, and each bank macro is oriented so that its pin edge faces its own bank logic. No macro
+is turned upside down. ``clk`` and ``rst_n`` lie within 3 um of the centre of the south edge.
+
+Rows are cut back by a halo around every macro, in which no cell may stand. Along each pin edge a
+placement blockage as wide as two halos keeps the pins reachable, and only the taps and end caps of the
+cut rows may stand in it.
 
 Signals are routed on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps for the
 via stack, and an M8 and M9 mesh that carries power only. The macros' M4 supply pins are joined by M5
