@@ -52,7 +52,7 @@ a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
    ``ring_out_addr``   out 16    ``ring_clk`` 5 ns              as ``ring_in_addr``
    ``ring_out_data``   out 32    ``ring_clk`` 5 ns              read data when this node served a read
    ``scan_en``         in  1                  5 ns in ``shift`` shift enable, 0 in ``func``
-   ``test_mode``       in  1                  5 ns in ``shift`` bypasses the reset synchronizers, 0 in ``func``
+   ``test_mode``       in  1                  5 ns in ``shift`` asserts each reset directly from its input, 0 in ``func``
    ``scan_in``         in  16                 5 ns in ``shift`` scan chain inputs
    ``scan_out``        out 16                 5 ns in ``shift`` scan chain outputs, tied low in the RTL
    =================== === ===== ============ ================= =====================================================
@@ -268,8 +268,8 @@ After a ring reset the counters pass without ``ack`` until the first refresh, an
 may pass without ``ack`` for a few more ring cycles while the two sides of the crossing finish their reset.
 The pixel, trace and output ports go on working through a ring reset.
 
-With ``test_mode`` high the synchronizers are bypassed and each domain is in reset exactly while its reset
-input is low.
+With ``test_mode`` high a low reset input puts its domain in reset at once, without waiting for an edge.
+The release is counted as in the tables above.
 
 
 Collisions and order

@@ -422,7 +422,8 @@ through a synchronizer, so ``rst_n`` must stay low for at least five ``ring_clk`
 falls. The core then sees both resets at once, which puts map 0 in service with no swap pending and empties
 the FIFO on both sides. A reset of one domain alone never changes the serving map.
 
-With ``test_mode`` high both synchronizers are bypassed and each reset follows its port directly.
+With ``test_mode`` high a low reset input drives its domain's reset directly, so a tester can reset the
+block without counting edges. The release still passes through the synchronizer and the two plain flops.
 
 
 Clocks and modes

@@ -29,6 +29,9 @@ module prm_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst = test_mode ? !rst_n : stage2;
+  // Written as an OR so that test_mode low cuts rst_n off in the gates, not only in the logic.
+  // A multiplexer let synthesis keep a redundant term from rst_n, which reached every
+  // synchronous reset in functional mode.
+  assign rst = stage2 || (test_mode && !rst_n);
 
 endmodule
