@@ -1,0 +1,165 @@
+# One bad copy of a placed layout, named by BAD_CASE
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set settings [read_settings [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]]
+set case $::env(BAD_CASE)
+read_views [dict get $settings PLATFORM_DIR]
+read_def [require_env GOOD_DEF]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set die [$block getDieArea]
+
+proc find_inst {text} {
+    foreach inst [$::block getInsts] {
+        if {[string first $text [$inst getName]] >= 0} { return $inst }
+    }
+    error "no instance name holds $text"
+}
+
+# Scan flops of chain i in shift order, from scan_in to scan_out
+proc chain {index} {
+    set flops {}
+    set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
+    while {[input_port_of $net] eq ""} {
+        set cell [[driver_of $net] getInst]
+        if {[is_scan_flop $cell]} {
+            lappend flops $cell
+            set net [[$cell findITerm SI] getNet]
+        } else {
+            set net [[lindex [signal_inputs $cell] 0] getNet]
+        }
+    }
+    lreverse $flops
+}
+
+proc successor {flops inst} {
+    lindex $flops [expr {[lsearch -exact $flops $inst] + 1}]
+}
+
+# Takes a flop other than the last out of its chain and leaves its SI open
+proc bypass {flops inst} {
+    set next [successor $flops $inst]
+    if {$next eq ""} { error "[$inst getName] ends its chain" }
+    set before [[$inst findITerm SI] getNet]
+    [$inst findITerm SI] disconnect
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $before
+}
+
+# Puts a flop into a chain behind another one
+proc insert_after {flops previous inst} {
+    set next [successor $flops $previous]
+    [$inst findITerm SI] connect [[$next findITerm SI] getNet]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+}
+
+switch $case {
+    outline {
+        # The die grows north to 1.2:1.
+        set rect [odb::Rect]
+        $rect init [$die xMin] [$die yMin] [$die xMax] [expr {round([$die dx] / 1.2)}]
+        $block setDieArea $rect
+    }
+    utilization {
+        # The rows above 95 um go, so the core shrinks by a quarter.
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] > 95 * [$block getDbUnitsPerMicron]} { odb::dbRow_destroy $row }
+        }
+    }
+    pins {
+        set bterm [$block findBTerm pix_valid]
+        set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        set y [$die yCenter]
+        odb::dbBox_create $bpin $layer [expr {[$die xMax] - 84}] $y [$die xMax] [expr {$y + 24}]
+        $bpin setPlacementStatus PLACED
+    }
+    macros {
+        # Banks 0 and 4 trade places, so a bank of the odd rows stands in the north row.
+        set north [find_inst {bank\[0\].u_bank.u_ram.u_macro}]
+        set south [find_inst {bank\[4\].u_bank.u_ram.u_macro}]
+        set north_location [$north getLocation]
+        set south_location [$south getLocation]
+        $north setPlacementStatus PLACED
+        $south setPlacementStatus PLACED
+        $north setLocation {*}$south_location
+        $south setLocation {*}$north_location
+    }
+    orientation {
+        set map [find_inst u_map.u_map0.u_macro]
+        set location [$map getLocation]
+        $map setPlacementStatus PLACED
+        $map setOrient R0
+        $map setLocation {*}$location
+    }
+    halo {
+        set bank [find_inst {bank\[3\].u_bank.u_ram.u_macro}]
+        set box [$bank getBBox]
+        set cell [find_inst {bank\[3\].u_bank.s13_word}]
+        $cell setLocation [expr {[$box xMax] + 54}] [expr {[$box yMin] + 5400}]
+    }
+    strip {
+        set bank [find_inst {bank\[0\].u_bank.u_ram.u_macro}]
+        set box [$bank getBBox]
+        foreach blockage [$block getBlockages] {
+            if {[[$blockage getBBox] xMin] == [$box xMax]} { odb::dbBlockage_destroy $blockage }
+        }
+    }
+    chain_break {
+        set flops [chain 3]
+        [[lindex $flops 100] findITerm SI] disconnect
+    }
+    chain_domain {
+        # A ring flop moves into core chain 0. The ring chains come last.
+        set ring [chain 15]
+        set core [chain 0]
+        set moved [lindex $ring 50]
+        bypass $ring $moved
+        insert_after $core [lindex $core 10] $moved
+    }
+    chain_balance {
+        set flops [chain 2]
+        bypass $flops [lindex $flops 20]
+    }
+    ring_longer {
+        # Core chain 0 loses 500 flops and becomes shorter than the ring chains.
+        set flops [chain 0]
+        foreach inst [lrange $flops 0 499] {
+            bypass $flops $inst
+        }
+    }
+    chain_end {
+        # The first stage of a ring synchronizer moves to the end of its chain.
+        set meta [find_inst u_ring.u_sync_req.meta]
+        set index -1
+        for {set i 0} {$i < 16} {incr i} {
+            if {[lsearch -exact [chain $i] $meta] >= 0} { set index $i }
+        }
+        set flops [chain $index]
+        bypass $flops $meta
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        set last [$scan_out getNet]
+        $scan_out disconnect
+        [$meta findITerm SI] connect $last
+        $scan_out connect [[$meta findITerm QN] getNet]
+    }
+    wire {
+        # A signal wire on M8, as a routed database could hold it.
+        set net [$block findNet pix_valid]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [$tech findLayer M8] ROUTED
+        $encoder addPoint 10000 20000
+        $encoder addPoint 30000 20000
+        $encoder end
+    }
+    default {
+        error "no bad case $case"
+    }
+}
+
+write_def $::env(BAD_DEF)

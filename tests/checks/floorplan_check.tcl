@@ -1,0 +1,567 @@
+# Floorplan and scan targets of a placed or routed database
+
+source [file join [file dirname [info script]] common.tcl]
+
+set settings [read_settings [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]]
+set layout [require_env CHECK_DEF]
+set synthesized [require_env CHECK_SYNTH_NETLIST]
+read_views [dict get $settings PLATFORM_DIR]
+read_def $layout
+set block [ord::get_db_block]
+set db [ord::get_db]
+puts "layout $layout"
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [micron [$die dx]]
+set die_height [micron [$die dy]]
+set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+
+proc area_of {master} {
+    expr {[micron [$master getWidth]] * [micron [$master getHeight]]}
+}
+
+proc is_physical {master} {
+    expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}}
+}
+
+proc overlaps {box left bottom right top} {
+    expr {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom}
+}
+
+# Utilization
+# The core is sized for 52% and rounded up to whole rows and sites, so the synthesized
+# cells and macros fill between 51 and 52% of it. The placed or routed design may fill 60%.
+set setting [dict get $settings CORE_UTILIZATION]
+if {$setting != 52} { violation utilization "CORE_UTILIZATION is $setting, the specification starts at 52" }
+
+set synthesized_area 0.0
+set file [open $synthesized]
+while {[gets $file line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> cell]} continue
+    if {![info exists cell_area($cell)]} {
+        set master [$db findMaster $cell]
+        set cell_area($cell) [expr {$master eq "NULL" ? 0.0 : [area_of $master]}]
+    }
+    set synthesized_area [expr {$synthesized_area + $cell_area($cell)}]
+}
+close $file
+set start [expr {100.0 * $synthesized_area / $core_area}]
+if {$start > 52.0 || $start < 51.0} {
+    violation utilization [format "synthesized cells and macros fill %.2f%% of the core, outside 51 to 52%%" $start]
+}
+
+# Fill and decap cells of a routed layout do not count.
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
+}
+set placed [expr {100.0 * $placed_area / $core_area}]
+if {$placed > 60.0} {
+    violation utilization [format "cells and macros fill %.2f%% of the core, over 60%%" $placed]
+}
+passed utilization [format "core %.1f um2, synthesized %.2f%%, now %.2f%% (limit 60%%)" $core_area $start $placed]
+
+# Outline
+set setting [dict get $settings DIE_ASPECT]
+if {$setting != 1.5} { violation outline "DIE_ASPECT is $setting, the specification asks for 1.5" }
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect - 1.5) > 0.015 || $die_width <= $die_height} {
+    violation outline [format "die %.3f x %.3f um is %.4f:1, not 1.5:1 and wider than tall" $die_width $die_height $aspect]
+}
+passed outline [format "die %.3f x %.3f um, %.4f:1" $die_width $die_height $aspect]
+
+# Macros by role
+set banks [dict create]
+set maps [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {bank[^0-9]*([0-9]+)} $name -> index]} {
+        dict set banks $index $inst
+    } elseif {[regexp {map[^0-9]*([0-9]+)} $name -> index]} {
+        dict set maps $index $inst
+    } else {
+        violation macros "macro $name is neither a bank nor a map"
+    }
+}
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7} || [dict size $maps] != 2} {
+    violation macros "expected banks 0 to 7 and two maps, found banks [lsort -integer [dict keys $banks]] and [dict size $maps] maps"
+}
+
+# The side on which a placed macro has its signal pins
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} { return none }
+    expr {$sum / $count > $centre ? "east" : "west"}
+}
+
+# Macro placement
+# Map macros take the west corners of the core. The banks stand east of the core centre
+# in two rows of four, with the even-parity banks 0 to 3 in the north row. A macro within
+# 1 um of a core edge counts as standing on it, since macros snap to rows.
+set tolerance 1.0
+set core_left [micron [$core xMin]]
+set core_bottom [micron [$core yMin]]
+set core_right [micron [$core xMax]]
+set core_top [micron [$core yMax]]
+set corners {}
+dict for {index inst} $maps {
+    set box [$inst getBBox]
+    set west [expr {[micron [$box xMin]] - $core_left <= $tolerance}]
+    if {$west && $core_top - [micron [$box yMax]] <= $tolerance} {
+        lappend corners north-west
+    } elseif {$west && [micron [$box yMin]] - $core_bottom <= $tolerance} {
+        lappend corners south-west
+    } else {
+        violation macros [format "map %s at (%.2f, %.2f) is in neither west corner" [$inst getName] [micron [$box xMin]] [micron [$box yMin]]]
+    }
+}
+if {[lsort $corners] ne {north-west south-west}} {
+    violation macros "the map macros take the corners [lsort $corners], not one each of north-west and south-west"
+}
+
+set centre_x [expr {($core_left + $core_right) / 2}]
+set rows [dict create north {0 1 2 3} south {4 5 6 7}]
+dict for {row members} $rows {
+    set bottoms {}
+    foreach index $members {
+        if {![dict exists $banks $index]} continue
+        set box [[dict get $banks $index] getBBox]
+        lappend bottoms [$box yMin]
+        if {[micron [$box xMin]] < $centre_x} {
+            violation macros [format "bank %d starts at x %.2f, west of the core centre %.2f" $index [micron [$box xMin]] $centre_x]
+        }
+    }
+    if {[llength [lsort -unique $bottoms]] > 1} {
+        violation macros "banks [join $members {, }] of the $row row do not share one row"
+    }
+}
+foreach index {0 1 2 3} {
+    if {![dict exists $banks $index]} continue
+    set north [[dict get $banks $index] getBBox]
+    foreach other {4 5 6 7} {
+        if {![dict exists $banks $other]} continue
+        if {[$north yMin] < [[[dict get $banks $other] getBBox] yMax]} {
+            violation macros "bank $index is not north of bank $other, so the even banks are not the north row"
+        }
+    }
+}
+passed macros [format "maps in the %s corners, 8 banks east of x %.2f in two rows of four" [join [lsort $corners] { and }] $centre_x]
+
+# Orientation
+# Both macros have their pins on the west edge of their views. The map macros are mirrored
+# (MY) so that their pins face east. In each row of banks the first and third from the west
+# face east and the second and fourth face west, so that each pair looks into the channel
+# between them. No macro is flipped upside down.
+set facing [dict create]
+dict for {index inst} $maps { dict set facing [$inst getName] east }
+dict for {row members} $rows {
+    set placed {}
+    foreach index $members {
+        if {[dict exists $banks $index]} {
+            lappend placed [list [dict get $banks $index] [[[dict get $banks $index] getBBox] xMin]]
+        }
+    }
+    set rank 0
+    foreach item [lsort -integer -index 1 $placed] {
+        dict set facing [[lindex $item 0] getName] [expr {$rank % 2 == 0 ? "east" : "west"}]
+        incr rank
+    }
+}
+set pin_sides [dict create]
+foreach inst [concat [dict values $maps] [dict values $banks]] {
+    set name [$inst getName]
+    set side [pin_side $inst]
+    dict set pin_sides $name $side
+    set orientation [$inst getOrient]
+    if {$orientation ni {R0 MY}} {
+        violation orientation "$name is $orientation, which turns the macro upside down or on its side"
+    }
+    if {$side ne [dict get $facing $name]} {
+        violation orientation "$name ($orientation) has its pins on the $side edge, the floorplan faces them [dict get $facing $name]"
+    }
+}
+passed orientation "[dict size $pin_sides] macros upright, pins of the maps east and of each bank pair towards its channel"
+
+# Pins
+proc expected_edge {name} {
+    switch -glob -- $name {
+        pix_* { return west }
+        out_* { return east }
+        trace_* { return north }
+        ring_* - scan_* - test_mode - clk - rst_n { return south }
+    }
+    return ""
+}
+
+set north_map_bottom ""
+set south_map_top ""
+dict for {index inst} $maps {
+    set box [$inst getBBox]
+    if {[micron [$box yMin]] - $core_bottom <= $tolerance} {
+        set south_map_top [$box yMax]
+    } else {
+        set north_map_bottom [$box yMin]
+    }
+}
+
+set centre_reach 3.0
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    incr pin_count
+    set edge [expected_edge $name]
+    if {$edge eq ""} {
+        violation pins "$name belongs to no interface"
+        continue
+    }
+    set box [$bterm getBBox]
+    if {[llength [$bterm getBPins]] == 0 || [$box dx] == 0} {
+        violation pins "$name has no pin"
+        continue
+    }
+    set touches {}
+    if {[$box xMin] <= [$die xMin]} { lappend touches west }
+    if {[$box xMax] >= [$die xMax]} { lappend touches east }
+    if {[$box yMin] <= [$die yMin]} { lappend touches south }
+    if {[$box yMax] >= [$die yMax]} { lappend touches north }
+    if {$touches ne [list $edge]} {
+        set where [expr {$touches eq "" ? "inside the die" : "on the [join $touches { and }] edge"}]
+        violation pins [format "%s at (%.2f, %.2f) is %s, not on the %s edge" $name [micron [$box xMin]] [micron [$box yMin]] $where $edge]
+        continue
+    }
+    if {$edge eq "west" && $north_map_bottom ne "" && $south_map_top ne ""} {
+        if {[$box yMin] < $south_map_top || [$box yMax] > $north_map_bottom} {
+            violation pins [format "%s at y %.2f is not between the map macros" $name [micron [$box yMin]]]
+        }
+    }
+    if {$name in {clk rst_n}} {
+        set offset [micron [expr {([$box xMin] + [$box xMax] - [$die xMin] - [$die xMax]) / 2}]]
+        if {abs($offset) > $centre_reach} {
+            violation pins [format "%s lies %.2f um from the south centre, more than %.1f um" $name $offset $centre_reach]
+        }
+    }
+}
+passed pins "$pin_count signal pins on their edges, pixels between the maps, clk and rst_n at the south centre"
+
+# Keep-outs
+# Rows are cut MACRO_HALO around every macro, so no cell may enter that ring. Along the pin
+# edge a placement blockage MACRO_PIN_HALO wide keeps the pins reachable, and only the end
+# caps and taps of the cut rows may stand in it.
+set halo [expr {round([dict get $settings MACRO_HALO] * [$block getDbUnitsPerMicron])}]
+set strip [expr {round([dict get $settings MACRO_PIN_HALO] * [$block getDbUnitsPerMicron])}]
+set regions {}
+foreach inst [concat [dict values $maps] [dict values $banks]] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set ring [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lappend regions [list "the halo of $name" 1 {*}$ring]
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] {*}$ring]} { violation keepout "row [$row getName] runs into the halo of $name" }
+    }
+
+    if {[dict get $pin_sides $name] eq "east"} {
+        set wanted [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+    } else {
+        set wanted [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    set found 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        lassign $wanted left bottom right top
+        if {[$area xMin] <= $left && [$area yMin] <= $bottom && [$area xMax] >= $right && [$area yMax] >= $top} { set found 1 }
+    }
+    if {!$found} { violation keepout "no placement blockage covers the pin edge of $name" }
+    lappend regions [list "the pin-edge keep-out of $name" 0 {*}$wanted]
+}
+set hard_hits {}
+set soft_hits {}
+set crowded [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set physical [is_physical $master]
+    foreach region $regions {
+        lassign $region label hard left bottom right top
+        if {$x0 >= $right || $x1 <= $left || $y0 >= $top || $y1 <= $bottom || (!$hard && $physical)} continue
+        set line [format "%s (%s) at (%.2f, %.2f) stands in %s" [$inst getName] [$master getName] [micron $x0] [micron $y0] $label]
+        if {$hard} { lappend hard_hits $line } else { lappend soft_hits $line }
+        dict incr crowded $label
+    }
+}
+dict for {label count} $crowded { violation keepout "$count cells stand in $label" }
+foreach line [concat $hard_hits $soft_hits] { violation keepout $line }
+passed keepout [format "halo %.2f um and pin-edge keep-out %.2f um around %d macros, no cell inside" \
+    [dict get $settings MACRO_HALO] [dict get $settings MACRO_PIN_HALO] [dict size $pin_sides]]
+
+# Scan chains
+# Each chain is followed back from scan_out[i] through buffers and inverters to scan_in[i].
+set chain_count [dict get $settings SCAN_CHAINS]
+if {$chain_count != 16} { violation chains "SCAN_CHAINS is $chain_count, the specification asks for 16" }
+set chain_of [dict create]
+set chains {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set scan_in "scan_in\[$index\]"
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_out eq "NULL" || [$block findBTerm $scan_in] eq "NULL"} {
+        violation chains "chain $index has no scan_in or scan_out port"
+        continue
+    }
+    set net [$scan_out getNet]
+    set flops {}
+    set complete 0
+    for {set steps 0} {$steps < 100000 && $net ne "NULL"} {incr steps} {
+        set port [input_port_of $net]
+        if {$port eq $scan_in} {
+            set complete 1
+            break
+        }
+        if {$port ne ""} {
+            violation chains "chain $index reaches $port instead of $scan_in"
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            violation chains "chain $index breaks at net [$net getName], which nothing drives"
+            break
+        }
+        set cell [$driver getInst]
+        if {[is_scan_flop $cell]} {
+            if {[dict exists $chain_of [$cell getName]]} {
+                violation chains "chain $index runs into [$cell getName] a second time (chain [dict get $chain_of [$cell getName]])"
+                break
+            }
+            dict set chain_of [$cell getName] $index
+            lappend flops $cell
+            set net [[$cell findITerm SI] getNet]
+            if {$net eq "NULL"} { violation chains "chain $index breaks at [$cell getName], whose SI is open" }
+        } elseif {[is_repeater $cell]} {
+            set net [[lindex [signal_inputs $cell] 0] getNet]
+        } else {
+            violation chains "chain $index passes through [$cell getName] ([[$cell getMaster] getName])"
+            break
+        }
+    }
+    if {$complete} { lappend chains [list $index [lreverse $flops]] }
+}
+
+# Every scan flop is on a chain and shifts with scan_en. Only the flops that the flow
+# leaves out on purpose stay plain.
+set excluded [dict get $settings SCAN_EXCLUDE]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    set name [$inst getName]
+    if {[is_scan_flop $inst]} {
+        incr scan_flops
+        if {![dict exists $chain_of $name]} { violation chains "$name is on no chain" }
+        if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { violation chains "SE of $name is not driven from scan_en" }
+        continue
+    }
+    set listed 0
+    foreach pattern $excluded {
+        if {[string match $pattern $name]} { set listed 1 }
+    }
+    if {!$listed} { violation chains "$name ([[$inst getMaster] getName]) is no scan flop and is not excluded by SCAN_EXCLUDE" }
+}
+passed chains "[llength $chains] chains complete from scan_in to scan_out, $scan_flops scan flops all on a chain"
+
+# One domain a chain
+set lengths [dict create]
+foreach chain $chains {
+    lassign $chain index flops
+    set domains [dict create]
+    foreach inst $flops { dict incr domains [lindex [clock_of $inst] 0] }
+    if {[dict size $domains] != 1 || [dict exists $domains ""]} {
+        set counts [lmap {port count} $domains { format "%s %d" [expr {$port eq "" ? "no clock port" : $port}] $count }]
+        violation chain-domain "chain $index mixes [join $counts {, }]"
+        continue
+    }
+    set domain [lindex [dict keys $domains] 0]
+    dict lappend lengths $domain [list $index [llength $flops]]
+}
+passed chain-domain [join [lmap {domain items} $lengths { format "%d chains on %s" [llength $items] $domain }] ", "]
+
+# Balance
+set summary {}
+dict for {domain items} $lengths {
+    set sizes [lmap item $items { lindex $item 1 }]
+    set shortest [tcl::mathfunc::min {*}$sizes]
+    set longest [tcl::mathfunc::max {*}$sizes]
+    if {$longest - $shortest > 1} {
+        violation chain-balance "chains on $domain run from $shortest to $longest flops, more than one apart"
+    }
+    lappend summary "$domain $shortest to $longest"
+}
+if {[dict exists $lengths ring_clk] && [dict exists $lengths clk]} {
+    set ring_longest [tcl::mathfunc::max {*}[lmap item [dict get $lengths ring_clk] { lindex $item 1 }]]
+    set core_shortest [tcl::mathfunc::min {*}[lmap item [dict get $lengths clk] { lindex $item 1 }]]
+    if {$ring_longest > $core_shortest} {
+        violation chain-balance "a ring chain of $ring_longest flops is longer than the shortest core chain of $core_shortest"
+    }
+}
+passed chain-balance "flops per chain: [join $summary {, }]"
+
+# Chain ends
+# A synchronizer's first stage takes exactly one flop of another domain into its D and feeds
+# one flop alone, the second stage, which takes nothing else but what the first stage takes
+# from its own domain (the reset). The mirror registers of the ring also take one foreign
+# flop each, but feed a read multiplexer, so they do not count.
+proc fanin_flops {inst} {
+    set found {}
+    set seen [dict create]
+    set nets [list [[$inst findITerm D] getNet]]
+    while {[llength $nets] && [dict size $seen] < 20000} {
+        set nets [lassign $nets net]
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set cell [$driver getInst]
+        if {[dict exists $seen [$cell getName]]} continue
+        dict set seen [$cell getName] 1
+        if {[[$cell getMaster] isBlock] || [is_flop $cell]} {
+            lappend found $cell
+            continue
+        }
+        foreach iterm [signal_inputs $cell] { lappend nets [$iterm getNet] }
+    }
+    return $found
+}
+
+proc fanout_flops {inst} {
+    set found {}
+    set seen [dict create]
+    set nets [lmap iterm [signal_outputs $inst] { $iterm getNet }]
+    while {[llength $nets] && [dict size $seen] < 20000} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {[dict exists $seen [$cell getName]]} continue
+            if {[is_flop $cell]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    dict set seen [$cell getName] 1
+                    lappend found $cell
+                }
+            } elseif {![[$cell getMaster] isBlock]} {
+                dict set seen [$cell getName] 1
+                foreach output [signal_outputs $cell] { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+proc is_first_stage {inst} {
+    set domain [lindex [clock_of $inst] 0]
+    set foreign 0
+    set local {}
+    foreach source [fanin_flops $inst] {
+        if {[[$source getMaster] isBlock] || [lindex [clock_of $source] 0] ne $domain} {
+            incr foreign
+        } else {
+            lappend local $source
+        }
+    }
+    if {$foreign != 1} { return 0 }
+    set targets [fanout_flops $inst]
+    if {[llength $targets] != 1 || [lindex $targets 0] eq $inst} { return 0 }
+    foreach source [fanin_flops [lindex $targets 0]] {
+        if {$source ne $inst && $source ni $local} { return 0 }
+    }
+    return 1
+}
+
+foreach chain $chains {
+    lassign $chain index flops
+    set last [lindex $flops end]
+    if {$last ne "" && [is_first_stage $last]} {
+        violation chain-end "chain $index ends on [$last getName], the first stage of a synchronizer"
+    }
+}
+passed chain-end "no chain ends on the first stage of a synchronizer"
+
+# Routing layers
+# Signals may use M1 to M7. M8 and M9 carry only the supply mesh.
+proc level_of {name} {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}
+}
+
+foreach name [dict keys $settings] {
+    if {![string match *ROUTING_LAYER $name] && ![string match IO_PLACER_? $name]} continue
+    set value [dict get $settings $name]
+    set level [level_of $value]
+    if {$level < 1 || $level > 7} { violation layers "$name is $value, outside M1 to M7" }
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+                violation layers "pin [$bterm getName] lies on [$layer getName]"
+            }
+        }
+    }
+}
+
+set supply_layers [dict create]
+set routed 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$supply && $level >= 8} {
+                dict set supply_layers "[$net getName] [[$box getTechLayer] getName]" 1
+            } elseif {!$supply && $level > 7} {
+                violation layers "signal net [$net getName] has a special wire on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$supply || $wire eq "NULL"} continue
+    incr routed
+    $decoder begin $wire
+    set top 0
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set top [expr {max($top, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set top [expr {max($top, [[[$decoder getVia] getTopLayer] getRoutingLevel])}]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+        }
+    }
+    if {$top > 7} { violation layers "net [$net getName] is routed up to level $top, above M7" }
+}
+foreach supply {VDD VSS} {
+    foreach layer {M8 M9} {
+        if {![dict exists $supply_layers "$supply $layer"]} { violation layers "$supply has no straps on $layer" }
+    }
+}
+set wiring [expr {$routed ? "$routed routed signal nets within M7" : "no signal wiring yet, settings and pins only"}]
+passed layers "signals [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], M8 and M9 supply only, $wiring"
+
+finish
