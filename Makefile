@@ -5,6 +5,7 @@ include flow/config.mk
 include tools/flow.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 export NUM_CORES
 export DESIGN_TOP = $(DESIGN_NAME)
 export THREADS = $(NUM_CORES)
@@ -16,7 +17,7 @@ export RESULTS_DIR = $(BUILD_DIR)/flow
 export REPORTS_DIR = $(BUILD_DIR)/flow/reports
 LOG_DIR = $(BUILD_DIR)/flow/logs
 
-.PHONY: synth floorplan place sim early clean
+.PHONY: synth floorplan place cts route final signoff sim early check-floorplan check-netlist check-bad equiv clean
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -28,7 +29,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl design.json
 # Floorplan stages
 floorplan: $(RESULTS_DIR)/2_4_scan.odb
 
-LAYOUT_COMMON = flow/common.tcl flow/config.mk $(SDC_FILE)
+LAYOUT_COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
 	mkdir -p $(LOG_DIR)
@@ -55,10 +56,103 @@ $(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global_place.odb flow/sca
 $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/place.tcl $(LAYOUT_COMMON)
 	$(call run_layout,flow/place.tcl,$(LOG_DIR)/3_3_place.log)
 
+# Clock tree stage
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call run_layout,flow/cts.tcl,$(LOG_DIR)/4_cts.log)
+
+# Routing stage
+route: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(call run_layout,flow/route.tcl,$(LOG_DIR)/5_route.log)
+
+# Final stage
+final: $(RESULTS_DIR)/6_final.gds runs/layout.png
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
+	$(call run_layout,flow/final.tcl,$(LOG_DIR)/6_final.log)
+
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb ;
+
+# GDS merge
+# The stream takes the kit's cell layouts and the layer map of its KLayout technology, whose
+# LEF paths must count from the DEF's folder. The SRAM macros have no layout in the kit and
+# stay empty cells.
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+PLATFORM_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(RESULTS_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_LEFS) --reference-dir $(RESULTS_DIR)
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(PLATFORM_GDS)" \
+		-rd seal_file="" -rd layer_map="" -rd tech_file=$(RESULTS_DIR)/klayout.lyt \
+		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+
+# Layout picture
+runs/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 \
+		openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
+
+# Placed netlist
+PLACED_NETLIST = $(RESULTS_DIR)/3_3_place.v
+
+$(RESULTS_DIR)/3_3_place.def: $(RESULTS_DIR)/3_3_place.odb ;
+
+$(PLACED_NETLIST): $(RESULTS_DIR)/3_3_place.odb flow/write_netlist.tcl $(LAYOUT_COMMON)
+	$(call run_layout,flow/write_netlist.tcl,$(LOG_DIR)/3_4_netlist.log)
+
 # Checks
+# A routed layout is checked with CHECK_DEF pointing at its DEF.
+CHECK_DEF ?= $(RESULTS_DIR)/3_3_place.def
+
+check-floorplan: $(CHECK_DEF) $(SYNTH_NETLIST)
+	CHECK_DEF=$(CHECK_DEF) CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/floorplan_check.tcl
+
+check-netlist: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	CHECK_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
+	CHECK_NETLIST=$(PLACED_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
+
+check-bad: $(RESULTS_DIR)/3_3_place.def $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) CHECK_PLACED_NETLIST=$(PLACED_NETLIST) \
+		BAD_DIR=$(BUILD_DIR)/checks/bad bash tests/checks/run_bad.sh
+
+# A later netlist is proved with EQUIV_NETLIST pointing at it.
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+equiv: $(EQUIV_NETLIST)
+	$(call run_equivalence,$(EQUIV_NETLIST),$(BUILD_DIR)/equiv)
+
+# Whole sign-off
+# The command judges the final layout in both modes at every corner, and the project's own
+# checks then run on the same build. Every part runs, and the target fails if any failed.
+SIGNOFF_CHECKS = check-floorplan check-netlist equiv
+
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v runs/layout.png $(SYNTH_NETLIST)
+	rm -f $(BUILD_DIR)/signoff.failed
+	signoff run signoff/prm.toml -D build=$(BUILD_DIR) || touch $(BUILD_DIR)/signoff.failed
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS_DIR)/6_final.def || touch $(BUILD_DIR)/signoff.failed; \
+	done
+	test ! -e $(BUILD_DIR)/signoff.failed
+
 sim:
 	@test -f tools/run_bench.sh || { echo "tools/run_bench.sh is missing, so the bench cannot run"; exit 1; }
 	bash tools/run_bench.sh
+
+# Unit benches
+.PHONY: unit
+unit:
+	@test -f tools/run_unit.sh || { echo "tools/run_unit.sh is missing, so the unit benches cannot run"; exit 1; }
+	bash tools/run_unit.sh
 
 early: $(RESULTS_DIR)/3_3_place.odb
 	signoff run signoff/prm.toml --early $(RESULTS_DIR)/3_3_place.def

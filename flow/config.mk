@@ -3,6 +3,7 @@
 export DESIGN_NAME = prm
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export SDC_FILE = constraints/prm_func.sdc
+export SHIFT_SDC_FILE = constraints/prm_shift.sdc
 
 # Floorplan
 export CORE_UTILIZATION = 52
@@ -29,7 +30,34 @@ export SCAN_EXCLUDE = u_core_reset.* u_ring_reset.*
 
 # Placement
 export PLACE_DENSITY = 0.55
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 # M1 carries the cells' own pins and rails, so signal routing starts on M2. M8 and M9 are
 # kept for the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# Clock wires are estimated on M5 (19 ohm/um, against the platform's 51) and the upper levels
+# are routed on M4 to M7. A leaf BUFx4 drives up to 32 flop clock pins of 0.49 fF within
+# 20 um, about 25 fF with its wire, which held the register slew to 45 ps at SS, inside the
+# 60 ps limit at TT. BUFx8 and BUFx12f drive the upper levels and BUFx16f the root at the
+# south pin. The skew bound is 45 ps, 5% of the 909 ps period, which is the window that
+# sign-off gives port registers around the mean arrival.
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_MAX_SKEW = 45
+
+# Repair keeps 10 ps of setup and 10 ps of hold in hand, since hold moved by up to 8 ps
+# between the global routes and extraction.
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
+# Routing
+export ROUTE_ADJUSTMENTS = M2-M3 0.25 M4-M5 0.20 M6-M7 0.10
+# Overflow allowed on the final global route, edges over the reserve by one track at the map
+# macros' pin corners. It is an open item, not a target.
+export ROUTE_OVERFLOW_EDGES = 5
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -103,17 +103,51 @@ if {$array_left < $core_left + $core_width / 2} {
 set middle [on_row [expr {($core_bottom + $core_top) / 2}]]
 puts [format "bank channel %.2f um, array %.2f um from x %.2f" $channel $array_width $array_left]
 
+# Pin access
+# A bank's signal pins are 24 nm squares on M4 at its pin edge. Where an M5 track crosses
+# one, the router drops a via onto it whose enclosure breaks spacing to the macro's own M4
+# supply rails, which start 48 nm inside the edge. Each bank is therefore moved by less than
+# half a track pitch, so that the first M5 track inside its pin edge lies 32 nm in, between
+# the pins and the rails. The two middle banks of a row abut and move as one, and 32 nm
+# suits both of their pin edges.
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_pitch
+set track_inside [expr {round(0.032 * $dbu)}]
+set pin_strip_near 0.024
+set pin_strip_far 0.100
+proc track_shift {edge orientation} {
+    set inside [expr {$orientation eq "MY" ? ($edge - $::track_origin) : ($::track_origin - $edge)}]
+    set inside [expr {$inside % $::track_pitch}]
+    set shift [expr {$orientation eq "MY" ? $::track_inside - $inside : $inside - $::track_inside}]
+    if {$shift > $::track_pitch / 2} { incr shift -$::track_pitch }
+    if {$shift <= -$::track_pitch / 2} { incr shift $::track_pitch }
+    return $shift
+}
+
 set slots [list 0 [expr {$bank_width + $channel}] [expr {2 * $bank_width + $channel}] [expr {3 * $bank_width + 2 * $channel}]]
 foreach index [lsort -integer [dict keys $banks]] {
     set column [expr {$index % 4}]
     set x [expr {$array_left + [lindex $slots $column]}]
     set y [expr {$index < 4 ? $middle : $middle - $bank_height}]
     set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+
+    set left [expr {round($x * $dbu)}]
+    set width [expr {round($bank_width * $dbu)}]
+    if {$column == 2} {
+        set left $west_edge
+    } else {
+        incr left [track_shift [expr {$orientation eq "MY" ? $left + $width : $left}] $orientation]
+    }
+    set west_edge [expr {$left + $width}]
+    set x [expr {double($left) / $dbu}]
     place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orientation
 
     # Keep the pin edge clear for pin access. The strips are soft so that the end caps of
     # the cut rows, and later repair buffers, may still stand there.
     set box [[dict get $banks $index] getBBox]
+    if {[track_shift [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin]}] $orientation] != 0} {
+        error "bank $index did not keep its pin edge off the M5 tracks"
+    }
     set low [expr {double([$box yMin]) / $dbu}]
     set high [expr {double([$box yMax]) / $dbu}]
     if {$orientation eq "MY"} {
@@ -122,6 +156,23 @@ foreach index [lsort -integer [dict keys $banks]] {
     } else {
         set edge [expr {double([$box xMin]) / $dbu}]
         create_blockage -soft -region [list [expr {$edge - $pin_halo}] $low $edge $high]
+    }
+
+    # Between its pins and its obstruction a bank leaves a strip of 24 to 100 nm open on M4
+    # and M5. A via there breaks spacing to the obstruction and to the supply rails, and the
+    # router uses the strip where the routes east of banks 2 and 6 are crowded, so the strip
+    # is closed to routing.
+    set strip [list [expr {round($pin_strip_near * $dbu)}] [expr {round($pin_strip_far * $dbu)}]]
+    if {$orientation eq "MY"} {
+        set strip_left [expr {[$box xMax] - [lindex $strip 1]}]
+        set strip_right [expr {[$box xMax] - [lindex $strip 0]}]
+    } else {
+        set strip_left [expr {[$box xMin] + [lindex $strip 0]}]
+        set strip_right [expr {[$box xMin] + [lindex $strip 1]}]
+    }
+    foreach layer {M4 M5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            $strip_left [$box yMin] $strip_right [$box yMax]
     }
 }
 

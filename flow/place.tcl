@@ -4,6 +4,21 @@ source flow/common.tcl
 load_stage 3_2_scan_stitch
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches. The scan inputs and test_mode are
+# held by case analysis in functional timing, which buffer_ports passes by, so they get
+# theirs one by one.
+buffer_ports
+set port_buffers 0
+foreach port [get_ports {scan_in[*] test_mode}] {
+    set name [regsub -all {[^A-Za-z0-9]} [get_name $port] _]
+    insert_buffer -net [get_name [get_nets -of_objects $port]] -buffer_cell $::env(PORT_BUFFER) \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    incr port_buffers
+}
+puts "held inputs buffered: $port_buffers"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -5,3 +5,7 @@ place-03,place,-0.0275,-0.1707,-0.0067,-,-,13294
 place-04,place,-0.0043,-0.0043,-0.0066,-,-,13348
 place-05,place,0.0163,0.0,-0.0067,-,-,13297
 place-06,place,0.0192,0.0,-0.0067,-,-,13325
+cts-01,cts,0.0147,0.0,0.0051,-,-,13737
+route-01,route,0.0285,0.0,0.0062,15,1465,-
+route-02,final,0.0327,0.0,0.0102,2,0,13693
+signoff-01,signoff,-0.4992,-1.675,0.0102,2,0,13693

@@ -3,10 +3,14 @@
 include = "signoff/prm.limits.toml"
 design = "design.json"
 
+# A build in another folder is judged with -D build=FOLDER, as make signoff does.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/prm.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth/prm.v"
+def = "$build/flow/6_final.def"
+gds = "$build/flow/6_final.gds"
 
 [[mode]]
 name = "func"

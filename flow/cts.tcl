@@ -1,0 +1,74 @@
+# Clock trees for clk and ring_clk, then repair at SS and FF
+
+set corners {SS FF}
+source flow/common.tcl
+load_stage 3_3_place
+
+# Tree
+# The SRAM clock pins stay on clk and are balanced as sinks of the register tree. Each
+# takes 25 fF, fifty flop clock pins, so the builder gives them leaf buffers of their own.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_cts_config -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+clock_tree_synthesis {*}$::env(CTS_SKEW_ARGS)
+report_cts
+
+# Constraints with the tree
+# The port budgets count from the tree's mean arrival, so the SDC is read again now that
+# the tree stands.
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Macro clocks against the registers
+# A macro clocked apart from its flops needs hold buffers on every input, so the stage
+# stops if a macro clock pin lies further from the register mean than the skew bound.
+set late_macros 0
+foreach corner $corners {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+        if {![regexp {clk$} [get_name $pin]]} continue
+        with_output_to_variable report { report_arrival -scene $corner $pin }
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        set offset [expr {($early + $late) / 2 - $mean}]
+        puts [format "%s %s %+.1f ps from the register mean" $corner [get_full_name $pin] $offset]
+        if {abs($offset) > $::env(CTS_MAX_SKEW)} { incr late_macros }
+    }
+}
+if {$late_macros} { error "$late_macros macro clock pins lie over $::env(CTS_MAX_SKEW) ps from the register mean" }
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+read_shift_mode
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+foreach scene [concat $corners [lmap corner $corners { string cat $corner _shift }]] {
+    puts "scene $scene"
+    report_checks -path_delay min_max -scenes $scene -format slack_only
+}
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+save_stage 4_cts
