@@ -9,3 +9,9 @@ run_synthesis = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; 
 
 # $(call run_layout,SCRIPT,LOG)
 run_layout = laypnr -threads $(NUM_CORES) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# $(call run_equivalence,NETLIST,WORK_DIR)
+run_equivalence = bash tools/equiv.sh $(1) $(2)
+
+# The tree builder bounds skew with an option of its own.
+export CTS_SKEW_ARGS = -max_skew $(CTS_MAX_SKEW)
