@@ -313,8 +313,17 @@ module prm_retire (
 
   always @(posedge gclk_out) begin
     out_dose_q <= fifo_dose[80*head +: 80];
-    out_row_last_q <= head[0] && pair_last[head_pair];
-    out_stripe_last_q <= head[0] && pair_stripe_last[head_pair];
+  end
+
+  // The marks are control outputs, so they are reset and never unknown.
+  always @(posedge clk) begin
+    if (rst) begin
+      out_row_last_q <= 1'b0;
+      out_stripe_last_q <= 1'b0;
+    end else if (pop) begin
+      out_row_last_q <= head[0] && pair_last[head_pair];
+      out_stripe_last_q <= head[0] && pair_stripe_last[head_pair];
+    end
   end
 
   always @(posedge clk) begin

@@ -284,7 +284,8 @@ module prm_ring (
     endcase
   end
 
-  wire [31:0] map_status = {27'd0, mirror_ok, core_in_reset, gather_busy, swap_busy, snap_serve};
+  // The serving map and the swap state are only known from a refresh, so they read 0 until one.
+  wire [31:0] map_status = {27'd0, mirror_ok, core_in_reset, gather_busy, swap_busy && mirror_ok, snap_serve && mirror_ok};
   wire [31:0] read_data = read_id ? BLOCK_ID : (read_status ? map_status : mirror_word);
 
   // pass-through stage
@@ -308,10 +309,19 @@ module prm_ring (
   );
 
   always @(posedge frame_gclk) begin
-    out_write_q <= ring_in_write;
-    out_ack_q <= ring_in_ack || frame_ack;
     out_addr_q <= ring_in_addr;
     out_data_q <= read_ack ? read_data : ring_in_data;
+  end
+
+  // write and ack are control outputs, so they are reset and never unknown
+  always @(posedge ring_clk) begin
+    if (ring_rst) begin
+      out_write_q <= 1'b0;
+      out_ack_q <= 1'b0;
+    end else if (ring_in_valid) begin
+      out_write_q <= ring_in_write;
+      out_ack_q <= ring_in_ack || frame_ack;
+    end
   end
 
   // The frame registered at the edge that asserts ring_rst must not leave the node, so the
