@@ -248,7 +248,8 @@ sides and puts map 0 in service with no swap pending. Either reset may later be 
    5 after the rise                          running                                   the first transfer can complete (``pix_ready`` and ``trace_ready`` high after edge 4)
    ========================================= ========================================= ==========================================================================================================
 
-A pulse of any length gives at least two edges in reset (a pulse between two edges gives edges 3 and 4).
+If a swap is pending when the core leaves reset, it is applied first and ``pix_ready`` stays low one
+edge longer, so the first beat can be accepted at edge 6 after the rise. A pulse of any length gives at least two edges in reset (a pulse between two edges gives edges 3 and 4).
 Beats, samples and output beats still inside the block when the reset takes effect are lost, and the
 stream starts again with row 0 of a new stripe and its sample. Ring frames for ``SWAP``, ``MAP`` and the
 counters pass without ``ack`` while the core is in reset, as seen in the ring domain. ``MAP_STATUS[3]``
@@ -291,7 +292,7 @@ order is free, either outcome is correct and a testbench must accept both.
    ``SWAP`` against a partly gathered word                       the swap is refused until the word's last part has been acknowledged
    ``MAP`` write against another partly gathered word            refused
    swap with no stripe open against the next stripe's first beat order free at the ports, see `Calibration maps`_
-   ring write against a core reset                               writes acknowledged before the ring domain sees the reset wait in the crossing and take effect after it. A swap pending in the core is cancelled, but a ``SWAP`` still in the crossing takes effect after the reset, with no stripe open
+   ring write against a core reset                               writes acknowledged before the ring domain sees the reset wait in the crossing and take effect after it. A swap pending in the core, or still in the crossing, is kept and takes effect once the core leaves reset, with no stripe open
    ring write against a ring reset                               acknowledged writes still in the crossing and a partly gathered word are lost. A swap pending in the core is kept
    backpressure against retire                                   the retire unit starts no group that could overflow the eight-beat buffer, the pipeline is held, and nothing is lost
    sample and its row's first beat at one edge                   the beat waits a cycle or two for the sample (``UNDERFLOW_CYCLES``), with the same result

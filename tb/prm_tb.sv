@@ -22,6 +22,13 @@ module prm_tb;
   localparam int RESET_LAST_BLOCKED = 4;
   localparam int MIRROR_AGE_RING_CYCLES = 8;
 
+  // MAP_STATUS bit 4 must be set within this many ring cycles of the later release.
+  localparam int REFRESH_RING_CYCLES = 16;
+  localparam int REFRESH_FRAMES = 24;
+
+  // At power-up rst_n is released exactly the documented minimum after both resets fell.
+  localparam int POWER_UP_RING_CYCLES = 5;
+
   // The ring domain sees the core reset through synchronizers, so frames for core
   // registers are only held to "no ack" once the reset has lasted this long.
   localparam real CORE_RESET_SEEN_NS = 40.0;
@@ -168,9 +175,14 @@ module prm_tb;
   string test_name = "";
   int error_count = 0;
 
+  int refresh_worst = -1;
+  int refresh_count = 0;
+
   task automatic finish_run();
     $display("RUN %s cycles %0d", test_name, cycle);
     $display("FIGURE cycles %0d", cycle);
+    if (refresh_count > 0)
+      $display("FIGURE status_refresh_ring_cycles %0d", refresh_worst);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -242,8 +254,11 @@ module prm_tb;
     int value;
     int fd;
     int code;
-    int first;
-    int count;
+    if (name == "whole_pixel") begin
+      make_whole_pixel_case();
+      index_case(name);
+      return;
+    end
     folder = {"tests/cases/", name};
     case_name = name;
     n_beats = -1;
@@ -306,8 +321,13 @@ module prm_tb;
     $readmemh({folder, "/maps.hex"}, map_mem, 0, n_images * 64 - 1);
     if (n_outs > 0)
       $readmemh({folder, "/out.hex"}, out_mem, 0, n_outs - 1);
+    index_case(name);
+  endtask
 
-    // stripes by the block's own rule: 64 beats a row, stripe_last on beat 63
+  // Stripes by the block's own rule: 64 beats a row, stripe_last on beat 63
+  task automatic index_case(input string name);
+    int first;
+    int count;
     count = 0;
     first = 0;
     for (int beat = 0; beat < n_beats; beat++) begin
@@ -329,6 +349,152 @@ module prm_tb;
     for (int index = n_outs - 1; index >= 0; index--)
       if (out_mem[index][81])
         outs_in_first_stripe = index + 1;
+  endtask
+
+  // Case made by the bench: whole-pixel offsets and stage errors
+  // With every offset and sample a whole number of pixels, each pixel lands exactly on one
+  // point with a share of 16 times its dose, so the expected output is the clipped sum of the
+  // doses that land there. In some pairs of beats of the eight-row stripe the x offsets
+  // gather up to four pixels onto one point, which drives accumulators past 8192, and both
+  // beats of the pair update one word. Four one-row stripes run back to back at
+  // full rate and must meet the slot hold; their y offsets all clamp to +2 px, so each beat
+  // takes one pass. The eight-row stripe spreads y over -2 to +2 px and takes up to three
+  // passes a beat. Lane 1 of every even beat lies 9 or 10 px west and is clamped.
+  localparam int WHOLE_STRIPES = 5;
+  localparam int WHOLE_ROWS = 12;
+  localparam int WHOLE_DEEP_ROWS = 8;
+
+  int whole_stripe_rows [WHOLE_STRIPES] = '{1, 1, 1, 1, WHOLE_DEEP_ROWS};
+  int whole_error_x [WHOLE_STRIPES] = '{0, -1, 1, -2, -1};
+  int whole_error_y [WHOLE_STRIPES] = '{4, 4, 5, 4, 0};
+
+  bit [31:0] whole_seed = 32'h2545_f491;
+
+  function automatic int whole_random(input int range);
+    whole_seed = whole_seed * 32'd1103515245 + 32'd12345;
+    return int'(whole_seed[30:16]) % range;
+  endfunction
+
+  function automatic int clip_two(input int value);
+    return value > 2 ? 2 : (value < -2 ? -2 : value);
+  endfunction
+
+  task automatic make_whole_pixel_case();
+    int offset_x [512];
+    int offset_y [512];
+    int far_x [5] = '{3, -3, 7, -8, -8};
+    int gather_even [8] = '{2, 0, 0, -1, -2, 1, 2, 2};
+    int gather_odd [8] = '{1, 0, -1, -2, 2, 1, 0, -1};
+    int gather_two [2] = '{0, -1};
+    int mode;
+    int far_y [3] = '{3, -8, 7};
+    int sum [WHOLE_DEEP_ROWS][512];
+    int beat;
+    int row;
+    int out;
+    int draw;
+
+    case_name = "whole_pixel";
+    n_beats = 64 * WHOLE_ROWS;
+    n_samples = WHOLE_ROWS;
+    n_stripes = WHOLE_STRIPES;
+    n_images = 1;
+    n_outs = 64 * WHOLE_ROWS;
+    meta_clamp_x = 0;
+    meta_clamp_y = 0;
+    meta_dropped = 0;
+    meta_mark_errors = 0;
+    meta_rows_out = WHOLE_ROWS;
+    meta_passes = 0;
+    whole_seed = 32'h2545_f491;
+
+    // beam offsets in pixels, mostly within 2 px
+    for (int beam = 0; beam < 512; beam++) begin
+      if (beam % 16 == 0)
+        mode = whole_random(4);
+      draw = whole_random(16);
+      offset_x[beam] = draw < 11 ? draw % 5 - 2 : far_x[draw - 11];
+      if (mode == 1 || mode == 2)
+        offset_x[beam] = ((beam / 8) % 2 == 0 ? gather_even[beam % 8] : gather_odd[beam % 8]) - whole_error_x[WHOLE_STRIPES - 1];
+      if (mode == 3 && draw < 14)
+        offset_x[beam] = gather_two[beam % 2] - whole_error_x[WHOLE_STRIPES - 1];
+      draw = whole_random(16);
+      offset_y[beam] = draw < 13 ? draw % 5 - 2 : far_y[draw - 13];
+      if (beam % 8 == 1 && (beam / 8) % 2 == 0)
+        offset_x[beam] = -8;
+    end
+    for (int word = 0; word < 64; word++)
+      for (int lane = 0; lane < 8; lane++)
+        map_mem[word][32 * lane +: 32] = {16'(offset_y[8 * word + lane] * 4096), 16'(offset_x[8 * word + lane] * 4096)};
+
+    beat = 0;
+    row = 0;
+    out = 0;
+    for (int stripe = 0; stripe < WHOLE_STRIPES; stripe++) begin
+      int rows;
+      rows = whole_stripe_rows[stripe];
+      for (int stripe_row = 0; stripe_row < rows; stripe_row++)
+        for (int column = 0; column < 512; column++)
+          sum[stripe_row][column] = 0;
+
+      for (int stripe_row = 0; stripe_row < rows; stripe_row++) begin
+        sample_mem[row] = {16'(whole_error_x[stripe] * 4096), 16'(whole_error_y[stripe] * 4096)};
+        row++;
+        for (int k = 0; k < 64; k++) begin
+          logic [63:0] doses;
+          bit touched [-2:2];
+          int rows_a;
+          int rows_b;
+          for (int relative = -2; relative <= 2; relative++)
+            touched[relative] = 1'b0;
+          for (int lane = 0; lane < 8; lane++) begin
+            int column;
+            int dose;
+            int total_x;
+            int total_y;
+            int point_column;
+            int point_row;
+            column = 8 * k + lane;
+            dose = whole_random(8) == 0 ? 0 : 128 + whole_random(128);
+            doses[8 * lane +: 8] = 8'(dose);
+            total_x = offset_x[column] + whole_error_x[stripe];
+            total_y = offset_y[column] + whole_error_y[stripe];
+            if (clip_two(total_x) != total_x)
+              meta_clamp_x++;
+            if (clip_two(total_y) != total_y)
+              meta_clamp_y++;
+            point_column = column + clip_two(total_x);
+            point_row = stripe_row + clip_two(total_y);
+            if (dose == 0)
+              continue;
+            if (point_column < 0 || point_column > 511 || point_row < 0) begin
+              meta_dropped++;
+              continue;
+            end
+            touched[clip_two(total_y)] = 1'b1;
+            if (point_row >= rows)
+              meta_dropped++;
+            else
+              sum[point_row][point_column] += dose;
+          end
+          rows_a = int'(touched[-2]) + int'(touched[0]) + int'(touched[2]);
+          rows_b = int'(touched[-1]) + int'(touched[1]);
+          meta_passes += rows_a > rows_b ? (rows_a > 1 ? rows_a : 1) : (rows_b > 1 ? rows_b : 1);
+          beat_mem[beat] = {2'b00, k == 63 && stripe_row == rows - 1, k == 63, doses};
+          beat++;
+        end
+      end
+
+      // output rows, each point min(1023, sum of doses)
+      for (int stripe_row = 0; stripe_row < rows; stripe_row++)
+        for (int m = 0; m < 64; m++) begin
+          logic [79:0] values;
+          for (int lane = 0; lane < 8; lane++)
+            values[10 * lane +: 10] = 10'(sum[stripe_row][8 * m + lane] > 1023 ? 1023 : sum[stripe_row][8 * m + lane]);
+          out_mem[out] = {2'b00, m == 63 && stripe_row == rows - 1, m == 63, values};
+          out++;
+        end
+    end
   endtask
 
   // Expected counters since the last core reset
@@ -359,6 +525,10 @@ module prm_tb;
   int ring_reset_events = 0;
   realtime core_reset_since = 0.0;
 
+  // Ring edges so far, and their number at the latest release of either reset
+  int ring_edge = 0;
+  int release_ring_edge = 0;
+
   task automatic core_reset_assert();
     rst_n = 1'b0;
     core_fall_count++;
@@ -369,6 +539,7 @@ module prm_tb;
   task automatic core_reset_release();
     rst_n = 1'b1;
     core_rise_count++;
+    release_ring_edge = ring_edge;
   endtask
 
   task automatic ring_reset_assert();
@@ -381,6 +552,7 @@ module prm_tb;
   task automatic ring_reset_release();
     ring_rst_n = 1'b1;
     ring_rise_count++;
+    release_ring_edge = ring_edge;
   endtask
 
   task automatic core_reset_pulse(input real width_ns);
@@ -467,6 +639,10 @@ module prm_tb;
     if (out_waiting && !blocked &&
         (out_valid !== 1'b1 || {out_stripe_last, out_row_last, out_dose} !== out_offered))
       fail($sformatf("output beat %h withdrawn or changed before it was taken", out_offered));
+
+    // an output beat refused at one edge holds the pipeline from the next cycle on
+    if (out_waiting && pix_ready !== 1'b0)
+      fail("pix_ready high in the cycle after an output beat was refused");
     out_waiting = core_started && !blocked && out_valid === 1'b1 && !out_ready;
     out_offered = {out_stripe_last, out_row_last, out_dose};
 
@@ -491,6 +667,7 @@ module prm_tb;
   bit result_valid [256];
   bit result_ack [256];
   logic [31:0] result_data [256];
+  int result_edge [256];
 
   int ring_assert_edges = 0;
   int ring_release_edges = -1;
@@ -505,6 +682,7 @@ module prm_tb;
   logic [3:0] captured_node = '0;
   bit [7:0] captured_tag = 8'd0;
   bit captured_core_held = 1'b0;
+  int captured_edge = 0;
   bit ring_started = 1'b0;
 
   function automatic bit ackable(input bit write, input logic [11:0] offset);
@@ -512,6 +690,19 @@ module prm_tb;
       return offset == REG_ID || offset == REG_MAP_STATUS || (offset >= REG_CLAMP_X && offset <= REG_SLOT_CYCLES);
     return offset == REG_SWAP || (offset[11] && !offset[9]);
   endfunction
+
+  // Rules for every MAP_STATUS value served. Bit 4 is the ack condition of the counters,
+  // which never ack while the core is in reset, so bits 3 and 4 cannot both be set.
+  task automatic check_status_bits(input logic [31:0] status);
+    if (status[31:5] !== '0)
+      fail($sformatf("MAP_STATUS %h has bits set above bit 4", status));
+    if (status[4] === 1'b0 && status[1:0] !== 2'b00)
+      fail($sformatf("MAP_STATUS %b shows the map state before the first refresh", status[4:0]));
+    if (status[4] === 1'b1 && status[3] === 1'b1)
+      fail($sformatf("MAP_STATUS %b shows the status valid with the core in reset", status[4:0]));
+    if ($isunknown(status))
+      fail($sformatf("MAP_STATUS %h unknown", status));
+  endtask
 
   function automatic bit core_register(input bit write, input logic [11:0] offset);
     if (!write)
@@ -524,6 +715,9 @@ module prm_tb;
     bit loss_allowed;
     bit for_node;
 
+    ring_edge++;
+    if (captured_valid)
+      result_edge[captured_tag] = captured_edge;
     if (ring_fall_seen != ring_fall_count) begin
       ring_fall_seen = ring_fall_count;
       ring_assert_edges = 0;
@@ -579,6 +773,8 @@ module prm_tb;
             fail($sformatf("core register frame acknowledged while the core is in reset: addr %h", captured_addr));
           if (captured_write)
             progress_cycle = cycle;
+          if (!captured_write && captured_addr[11:0] == REG_MAP_STATUS)
+            check_status_bits(ring_out_data);
         end
         result_valid[captured_tag] = 1'b1;
         result_ack[captured_tag] = ring_out_ack === 1'b1 && for_node;
@@ -606,17 +802,21 @@ module prm_tb;
     captured_node = ring_node_id;
     captured_tag = ring_in_tag;
     captured_core_held = !rst_n && $realtime - core_reset_since >= CORE_RESET_SEEN_NS;
+    captured_edge = ring_edge;
   end
 
   // Ring master: bursts of back-to-back frames, one frame a ring cycle
 
-  logic request_write [16];
-  logic request_ack [16];
-  logic [15:0] request_addr [16];
-  logic [31:0] request_data [16];
-  bit response_valid [16];
-  bit response_ack [16];
-  logic [31:0] response_data [16];
+  localparam int MAX_FRAMES = 32;
+
+  logic request_write [MAX_FRAMES];
+  logic request_ack [MAX_FRAMES];
+  logic [15:0] request_addr [MAX_FRAMES];
+  logic [31:0] request_data [MAX_FRAMES];
+  bit response_valid [MAX_FRAMES];
+  bit response_ack [MAX_FRAMES];
+  logic [31:0] response_data [MAX_FRAMES];
+  int response_edge [MAX_FRAMES];
   int ring_users = 0;
   bit opt_ring_noise = 1'b0;
 
@@ -641,7 +841,7 @@ module prm_tb;
   end
 
   task automatic run_burst(input int count);
-    bit [7:0] tags [16];
+    bit [7:0] tags [MAX_FRAMES];
     for (int index = 0; index < count; index++) begin
       @(posedge ring_clk);
       ring_tag = ring_tag + 8'd1;
@@ -669,6 +869,7 @@ module prm_tb;
       response_valid[index] = result_valid[tags[index]];
       response_ack[index] = result_ack[tags[index]];
       response_data[index] = result_data[tags[index]];
+      response_edge[index] = result_edge[tags[index]];
     end
   endtask
 
@@ -738,11 +939,70 @@ module prm_tb;
       fail({"write acknowledged although it must be refused: ", what});
   endtask
 
-  task automatic expect_status(input logic [3:0] expected, input logic [3:0] mask, input string what);
+  // Reads MAP_STATUS until bit 4 shows that the serving map and swap bits are valid.
+  task automatic read_status(output logic [31:0] status);
+    for (int attempt = 0; attempt < RING_RETRIES; attempt++) begin
+      read_register(REG_MAP_STATUS, status);
+      if (status[4] === 1'b1)
+        return;
+      repeat (2) @(posedge ring_clk);
+    end
+    fail("MAP_STATUS bit 4 never set");
+  endtask
+
+  // Bits 0 and 1 are compared only once bit 4 is set, unless bit 4 is expected low.
+  task automatic expect_status(input logic [4:0] expected, input logic [4:0] mask, input string what);
     logic [31:0] status;
-    read_register(REG_MAP_STATUS, status);
-    if ((status[3:0] & mask) !== (expected & mask))
-      fail($sformatf("MAP_STATUS %b, expected %b under mask %b: %s", status[3:0], expected, mask, what));
+    if (expected[4] && mask[4])
+      read_status(status);
+    else
+      read_register(REG_MAP_STATUS, status);
+    if ((status[4:0] & mask) !== (expected & mask))
+      fail($sformatf("MAP_STATUS %b, expected %b under mask %b: %s", status[4:0], expected, mask, what));
+  endtask
+
+  // Refresh after a reset
+  // Frames from index first on are MAP_STATUS reads, one a ring cycle, started at most a few
+  // cycles after the later release. A frame registered at edge E shows the status left by
+  // edge E-1, so the refresh completed at that edge of the first read with bit 4 set after
+  // the last one with bit 4 clear.
+  task automatic note_refresh(input int first, input int count, input string what);
+    int done_index;
+    int cycles;
+    bit seen_clear;
+    done_index = -1;
+    seen_clear = 1'b0;
+    for (int index = first; index < count; index++) begin
+      if (!response_valid[index] || !response_ack[index] || response_data[index][4] !== 1'b1) begin
+        seen_clear = 1'b1;
+        done_index = -1;
+      end else if (done_index < 0) begin
+        done_index = index;
+      end
+    end
+    if (!seen_clear) begin
+      fail({"MAP_STATUS bit 4 never read clear after ", what});
+      return;
+    end
+    if (done_index < 0) begin
+      fail($sformatf("MAP_STATUS bit 4 still clear %0d ring cycles after %s",
+                     response_edge[count - 1] - release_ring_edge, what));
+      return;
+    end
+    cycles = response_edge[done_index] - 1 - release_ring_edge;
+    $display("status refresh after %s: %0d ring cycles", what, cycles);
+    refresh_count++;
+    if (cycles > refresh_worst)
+      refresh_worst = cycles;
+    if (cycles > REFRESH_RING_CYCLES)
+      fail($sformatf("status refreshed %0d ring cycles after %s, more than %0d", cycles, what, REFRESH_RING_CYCLES));
+  endtask
+
+  task automatic measure_refresh(input string what);
+    for (int index = 0; index < REFRESH_FRAMES; index++)
+      set_frame(index, 1'b0, node_addr(REG_MAP_STATUS), $urandom);
+    ring_burst(REFRESH_FRAMES);
+    note_refresh(0, REFRESH_FRAMES, what);
   endtask
 
   // Maps over the ring
@@ -877,11 +1137,11 @@ module prm_tb;
     fail("swap request never acknowledged");
   endtask
 
-  // Waits until no swap is pending and the core is out of reset.
+  // Waits until the status is valid and no swap is pending.
   task automatic wait_status_settled(output logic [31:0] status);
     for (int attempt = 0; attempt < 20 * RING_RETRIES; attempt++) begin
       read_register(REG_MAP_STATUS, status);
-      if (!status[1] && !status[3])
+      if (status[4] && !status[1])
         return;
       repeat (4) @(posedge ring_clk);
     end
@@ -934,7 +1194,7 @@ module prm_tb;
       swap_acked[image] = 1'b1;
       for (int poll = 0; poll < 20 * RING_RETRIES && !pass_abort; poll++) begin
         read_register(REG_MAP_STATUS, status);
-        if ((status[0] == target[0] && !status[1]) || resets != reset_events)
+        if ((status[4] && status[0] == target[0] && !status[1]) || resets != reset_events)
           break;
         repeat (4) @(posedge ring_clk);
       end
@@ -1319,13 +1579,24 @@ module prm_tb;
   logic [31:0] backpressure_cycles = 0;
   logic [31:0] slot_cycles = 0;
 
+  bit stall_counters_read = 1'b0;
+
   task automatic read_stall_counters();
+    stall_counters_read = 1'b1;
     read_register(REG_CONFLICT_CYCLES, conflict_cycles);
     read_register(REG_UNDERFLOW_CYCLES, underflow_cycles);
     read_register(REG_BACKPRESSURE_CYCLES, backpressure_cycles);
     read_register(REG_SLOT_CYCLES, slot_cycles);
     $display("stall cycles: conflict %0d, underflow %0d, backpressure %0d, slot %0d (extra passes in the cases %0d)",
              conflict_cycles, underflow_cycles, backpressure_cycles, slot_cycles, expect_extra_passes);
+  endtask
+
+  // One conflict cycle for each extra pass, and more only while a full hold keeps a beat in the merge
+  task automatic check_conflict_cycles();
+    if (underflow_cycles == 0 && backpressure_cycles == 0 && slot_cycles == 0 && conflict_cycles != 32'(expect_extra_passes))
+      fail($sformatf("CONFLICT_CYCLES %0d, expected one per extra pass, %0d", conflict_cycles, expect_extra_passes));
+    if (conflict_cycles < 32'(expect_extra_passes))
+      fail($sformatf("CONFLICT_CYCLES %0d below the %0d extra passes", conflict_cycles, expect_extra_passes));
   endtask
 
   function automatic real sustained_rate();
@@ -1336,6 +1607,8 @@ module prm_tb;
 
   // Start of every run
 
+  // Both resets fall together at time 0. The ring is released first, and rst_n is held for
+  // exactly the minimum of five ring cycles, so the core still sees both resets at once.
   task automatic start_up();
     clear_options();
     rst_n = 1'b0;
@@ -1344,10 +1617,10 @@ module prm_tb;
     repeat (3) @(posedge ring_clk);
     #(1.3);
     ring_reset_release();
-    repeat (5) @(posedge clk);
-    #(period_ns * 0.4);
+    #(POWER_UP_RING_CYCLES * 2.0 * RING_HALF_NS - $realtime);
     core_reset_release();
-    repeat (RESET_LAST_BLOCKED + 4) @(posedge ring_clk);
+    measure_refresh("power-up");
+    expect_status(5'b10000, 5'b11111, "power-up, map 0 serving and no swap pending");
   endtask
 
   // Runs
@@ -1380,10 +1653,16 @@ module prm_tb;
     $display("conflict: longest pix_ready refusal %0d cycles", longest_refusal);
     if (longest_refusal > 64)
       fail($sformatf("pix_ready stayed low for %0d cycles under conflicts alone", longest_refusal));
-    if (underflow_cycles == 0 && backpressure_cycles == 0 && slot_cycles == 0 && conflict_cycles != 32'(expect_extra_passes))
-      fail($sformatf("CONFLICT_CYCLES %0d, expected one per extra pass, %0d", conflict_cycles, expect_extra_passes));
-    if (conflict_cycles < 32'(expect_extra_passes))
-      fail($sformatf("CONFLICT_CYCLES %0d below the %0d extra passes", conflict_cycles, expect_extra_passes));
+  endtask
+
+  task automatic test_clamp_edge();
+    run_pass("clamp_edge");
+    read_stall_counters();
+    check_conflict_cycles();
+    run_pass("whole_pixel");
+    read_stall_counters();
+    if (slot_cycles == 0)
+      fail("no slot hold in one-row stripes back to back at full rate");
   endtask
 
   task automatic test_short();
@@ -1448,7 +1727,7 @@ module prm_tb;
       begin
         // image 0 swaps in at once, no stripe being open
         install_image(0);
-        expect_status(4'b0001, 4'b1111, "after the first swap");
+        expect_status(5'b10001, 5'b11111, "after the first swap");
 
         // stripe 0 is held open while image 1 goes into map 0
         wait (stripe_started[0]);
@@ -1458,12 +1737,12 @@ module prm_tb;
             write_word(0, word, 8'h0f, 1, 1'b0, ok);
             expect_write_refused(REG_SWAP, 32'd1, "swap while a word is partly gathered");
             expect_write_refused(map_offset(0, 8, 0), map_part(1, 8, 0), "write to a second word while one is partly gathered");
-            expect_status(4'b0101, 4'b1111, "with a word partly gathered");
+            expect_status(5'b10101, 5'b11111, "with a word partly gathered");
             write_word(0, word, 8'hf0, 1, 1'b0, ok);
           end else
             write_word(0, word, 8'hff, 1, 1'b0, ok);
         end
-        expect_status(4'b0001, 4'b1111, "after image 1 is loaded");
+        expect_status(5'b10001, 5'b11111, "after image 1 is loaded");
         request_swap(ok);
         swap_ack_time[1] = $realtime;
         swap_acked[1] = 1'b1;
@@ -1473,7 +1752,7 @@ module prm_tb;
           expect_write_refused(map_offset(0, 0, part), ~map_part(2, 0, part), "write to the map about to serve");
         expect_write_refused(map_offset(1, 0, 0), map_part(2, 0, 0), "write to the serving map while a swap is pending");
         expect_write_refused(REG_SWAP, 32'd1, "second swap while one is pending");
-        expect_status(4'b0011, 4'b1111, "with the swap pending in an open stripe");
+        expect_status(5'b10011, 5'b11111, "with the swap pending in an open stripe");
         if (stripe_ended[0])
           fail("stripe 0 ended while it was held open");
         release_stripe_end[0] = 1'b1;
@@ -1496,8 +1775,8 @@ module prm_tb;
         swap_ack_time[2] = $realtime;
         swap_acked[2] = 1'b1;
         release_stripe_end[1] = 1'b1;
-        if (!response_ack[1] || response_data[1][3:0] !== 4'b0010)
-          fail($sformatf("MAP_STATUS %b in the frame right after the swap, expected 0010", response_data[1][3:0]));
+        if (!response_ack[1] || response_data[1][4:0] !== 5'b10010)
+          fail($sformatf("MAP_STATUS %b in the frame right after the swap, expected 10010", response_data[1][4:0]));
         wait_status_settled(status);
         if (status[0] !== 1'b1)
           fail("map 1 is not serving after the end of stripe 1");
@@ -1510,24 +1789,40 @@ module prm_tb;
         fail($sformatf("stripe %0d was not offered right behind stripe %0d", stripe, stripe - 1));
   endtask
 
+  // Writes the inverted image into every word of a map that is not serving, so a pass
+  // served from it cannot match the case.
+  task automatic spoil_map(input int map);
+    bit ok;
+    for (int word = 0; word < 64; word++) begin
+      write_word(map, word, 8'hff, 0, 1'b1, ok);
+      if (!ok) begin
+        fail($sformatf("map %0d could not be spoiled", map));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_reset_core();
     bit ok;
     bit valid;
     bit ack;
     logic [31:0] data;
     logic [31:0] status;
+    int serving;
+    int spare;
     real pulse_width [5] = '{0.15, 0.4, 0.8, 1.6, 3.5};
     real pulse_phase [5] = '{9.8, 0.2, 2.6, 5.1, 7.4};
 
-    // small's image 0 in both maps, so the core can restart on map 0 at once
-    load_case("small");
-    begin_pass();
-    out_expected = 1'b0;
-    install_image(0);
-    read_register(REG_MAP_STATUS, status);
-    load_image(0, status[0] ? 0 : 1, ok);
+    // small in one map, then its image also in the other
+    run_pass("small");
+    read_status(status);
+    serving = status[0];
+    spare = 1 - serving;
+    load_image(0, spare, ok);
+    if (!ok)
+      fail("map load between passes stopped");
 
-    // core reset in mid-traffic
+    // core reset in mid-traffic, with a swap pending in the open stripe
     clear_options();
     opt_gaps = 1'b1;
     begin_pass();
@@ -1535,6 +1830,11 @@ module prm_tb;
     fork
       pass_traffic();
       begin
+        wait (stripe_started[0]);
+        request_swap(ok);
+        if (!ok)
+          fail("swap refused in the open stripe");
+        expect_status({4'b1001, serving[0]}, 5'b11111, "swap pending in the open stripe");
         wait (out_index >= 150 || beats_accepted == n_beats);
         if (beats_accepted == n_beats)
           fail("case ended before the core reset");
@@ -1542,20 +1842,21 @@ module prm_tb;
         #(2.5);
         core_reset_assert();
         repeat (6) @(posedge ring_clk);
-        expect_status(4'b1000, 4'b1000, "core held in reset");
+        expect_status(5'b01000, 5'b11011, "core held in reset");
         ring_read(REG_CLAMP_X, valid, ack, data);
         if (ack)
           fail("mirror read acknowledged while the core is in reset");
         expect_write_refused(REG_SWAP, 32'd1, "swap while the core is in reset");
-        expect_write_refused(map_offset(0, 0, 0), map_part(0, 0, 0), "map write while the core is in reset");
+        expect_write_refused(map_offset(spare, 0, 0), map_part(0, 0, 0), "map write while the core is in reset");
         pass_abort = 1'b1;
       end
     join
     pass_abort = 1'b0;
     clear_expected_counters();
-    serving_name = "";
 
-    // the second pass is offered before the release and must enter at the first possible edge
+    // The next pass is offered before the release. The pending swap takes effect in the
+    // first cycle out of reset, with pix_ready low, so the first beat enters one edge later
+    // than the first sample.
     clear_options();
     begin_pass();
     image_live[0] = 1'b1;
@@ -1565,20 +1866,59 @@ module prm_tb;
         repeat (3) @(posedge clk);
         #(period_ns * 0.5);
         core_reset_release();
-        repeat (RESET_LAST_BLOCKED + 3) @(posedge clk);
-        if (first_pix_edge != RESET_LAST_BLOCKED + 1)
-          fail($sformatf("first beat after the core reset taken at edge %0d, expected %0d", first_pix_edge, RESET_LAST_BLOCKED + 1));
+        repeat (RESET_LAST_BLOCKED + 4) @(posedge clk);
+        if (first_pix_edge != RESET_LAST_BLOCKED + 2)
+          fail($sformatf("first beat after the core reset taken at edge %0d, expected %0d", first_pix_edge, RESET_LAST_BLOCKED + 2));
         if (first_trace_edge != RESET_LAST_BLOCKED + 1)
           fail($sformatf("first sample after the core reset taken at edge %0d, expected %0d", first_trace_edge, RESET_LAST_BLOCKED + 1));
       end
     join
     finish_pass();
-    expect_status(4'b0000, 4'b1111, "after the core reset");
+    expect_status({4'b1000, spare[0]}, 5'b11111, "the swap pending at the core reset has taken effect");
+    serving_name = "small/0";
+
+    // the map that served before the reset is spoiled, so only the swapped map can pass
+    spoil_map(serving);
+    run_pass("small");
+
+    // quiet core resets keep the serving map
+    for (int pulse = 0; pulse < 5; pulse++) begin
+      @(posedge ring_clk);
+      #(pulse_phase[pulse]);
+      core_reset_pulse(pulse == 0 ? 60.0 : pulse_width[pulse]);
+      measure_refresh($sformatf("a core reset of %0.2f ns", pulse == 0 ? 60.0 : pulse_width[pulse]));
+      expect_status({4'b1000, spare[0]}, 5'b11111, "serving map kept through a core reset");
+    end
+    clear_expected_counters();
+
+    // A core reset before the first row is out leaves rows 0 and 1 written in the banks.
+    // The next pass must find every word of them cleared.
+    clear_options();
+    begin_pass();
+    image_live[0] = 1'b1;
+    fork
+      pass_traffic();
+      begin
+        wait (beats_accepted >= 150);
+        if (out_index != 0)
+          fail("output began before the early core reset");
+        #(period_ns * 0.4);
+        core_reset_assert();
+        repeat (4) @(posedge clk);
+        pass_abort = 1'b1;
+      end
+    join
+    pass_abort = 1'b0;
+    #(period_ns * 0.3);
+    core_reset_release();
+    measure_refresh("a core reset in the third row");
+    clear_expected_counters();
+    run_pass("small");
 
     // short pulses at several phases of ring_clk while map writes cross; every
-    // acknowledged write must still land, none twice
+    // acknowledged write must still land
     fork
-      load_image(0, 1, ok);
+      load_image(0, serving, ok);
       for (int pulse = 0; pulse < 5; pulse++) begin
         repeat (60) @(posedge ring_clk);
         #(pulse_phase[pulse]);
@@ -1588,12 +1928,11 @@ module prm_tb;
     clear_expected_counters();
     if (!ok)
       fail("map load across core reset pulses stopped");
-    expect_status(4'b0000, 4'b1111, "after core reset pulses");
+    expect_status({4'b1000, spare[0]}, 5'b11111, "after core reset pulses");
     request_swap(ok);
     wait_status_settled(status);
-    if (status[0] !== 1'b1)
-      fail("map 1 not serving after the swap");
-    serving_name = "small/0";
+    if (status[0] !== serving[0])
+      fail($sformatf("map %0d not serving after the swap", serving));
     run_pass("small");
   endtask
 
@@ -1603,6 +1942,7 @@ module prm_tb;
     bit ack;
     logic [31:0] data;
     logic [31:0] status;
+    int serving;
     int spare;
     real pulse_width [5] = '{0.3, 1.0, 2.5, 6.0, 12.0};
     real pulse_phase [5] = '{0.05, 0.2, 0.45, 0.7, 0.85};
@@ -1616,8 +1956,9 @@ module prm_tb;
       pass_traffic();
       begin
         wait (image_live[0]);
-        read_register(REG_MAP_STATUS, status);
-        spare = status[0] ? 0 : 1;
+        read_status(status);
+        serving = status[0];
+        spare = 1 - serving;
         // The reset outlasts the burst in flight, so the ring is free at its end.
         fork
           load_image(0, spare, ok);
@@ -1636,17 +1977,51 @@ module prm_tb;
           fail("case ended before the ring reset was over");
         repeat (3) @(posedge ring_clk);
         set_frame(0, 1'b0, node_addr(REG_ID), 32'h0);
-        set_frame(1, 1'b0, node_addr(REG_MAP_STATUS), 32'h0);
-        ring_burst(2);
+        for (int index = 1; index < REFRESH_FRAMES; index++)
+          set_frame(index, 1'b0, node_addr(REG_MAP_STATUS), 32'h0);
+        ring_burst(REFRESH_FRAMES);
         if (!response_valid[0] || !response_ack[0] || response_data[0] !== ID_VALUE)
           fail("ID read in the first ring cycle after the ring reset failed");
-        if (!response_ack[1] || response_data[1][0] !== status[0])
-          fail($sformatf("MAP_STATUS right after the ring reset: ack %b, data %h, serving map %b before",
-                         response_ack[1], response_data[1], status[0]));
+        note_refresh(1, REFRESH_FRAMES, "a ring reset in mid-traffic");
+        expect_status({4'b1000, serving[0]}, 5'b11111, "serving map kept through the ring reset");
       end
     join
     finish_pass();
     check_counters();
+
+    // a swap pending in the open stripe is kept through a ring reset
+    clear_options();
+    hold_stripe_end[0] = 1'b1;
+    begin_pass();
+    fork
+      pass_traffic();
+      begin
+        wait (stripe_started[0]);
+        load_image(0, spare, ok);
+        request_swap(ok);
+        if (!ok)
+          fail("swap refused in the open stripe");
+        expect_status({4'b1001, serving[0]}, 5'b11111, "swap pending in the open stripe");
+        @(posedge clk);
+        #(period_ns * 0.4);
+        ring_reset_pulse(25.0);
+        measure_refresh("a ring reset with a swap pending");
+        expect_status({4'b1001, serving[0]}, 5'b11111, "swap still pending after the ring reset");
+        if (stripe_ended[0])
+          fail("stripe ended while it was held open");
+        release_stripe_end[0] = 1'b1;
+        wait_status_settled(status);
+        if (status[0] !== spare[0])
+          fail("the swap kept through the ring reset did not take effect at the stripe end");
+      end
+    join
+    finish_pass();
+
+    // the map that served before is spoiled, so only the swapped map can pass
+    spoil_map(serving);
+    run_pass("small");
+    serving = spare;
+    spare = 1 - serving;
 
     // quiet ring reset, then a mirror read in the first cycle after it
     @(posedge clk);
@@ -1662,8 +2037,6 @@ module prm_tb;
 
     // short pulses at several phases of clk; a partly gathered word must not
     // return from the crossing after any of them
-    read_register(REG_MAP_STATUS, status);
-    spare = status[0] ? 0 : 1;
     load_image(0, spare, ok);
     if (!ok)
       fail("map load stopped");
@@ -1674,8 +2047,8 @@ module prm_tb;
       @(posedge clk);
       #(period_ns * pulse_phase[pulse]);
       ring_reset_pulse(pulse_width[pulse]);
-      repeat (12) @(posedge ring_clk);
-      expect_status({3'b000, status[0]}, 4'b1111, "after a ring reset pulse");
+      measure_refresh($sformatf("a ring reset of %0.1f ns", pulse_width[pulse]));
+      expect_status({4'b1000, serving[0]}, 5'b11111, "after a ring reset pulse");
       write_word(spare, word, 8'hf0, 0, 1'b0, ok);
       write_word(spare, word, 8'h0f, 0, 1'b0, ok);
       if (!ok)
@@ -1685,7 +2058,6 @@ module prm_tb;
     wait_status_settled(status);
     if (status[0] !== spare[0])
       fail("spare map not serving after the swap");
-    serving_name = "small/0";
     run_pass("small");
   endtask
 
@@ -1699,7 +2071,7 @@ module prm_tb;
     read_register(REG_ID, data);
     if (data !== ID_VALUE)
       fail($sformatf("ID reads %h", data));
-    expect_status(4'b0000, 4'b1111, "after reset");
+    expect_status(5'b10000, 5'b11111, "after reset");
     check_counters();
     for (int offset = 32'(REG_CONFLICT_CYCLES); offset <= 32'(REG_SLOT_CYCLES); offset++) begin
       read_register(12'(offset), data);
@@ -1740,7 +2112,7 @@ module prm_tb;
       request_ack[index] = 1'b1;
     end
     ring_burst(4);
-    expect_status(4'b0000, 4'b1111, "after acknowledged swap frames passed by");
+    expect_status(5'b10000, 5'b11111, "after acknowledged swap frames passed by");
 
     // back-to-back reads of every register
     for (int index = 0; index < 11; index++)
@@ -1758,24 +2130,24 @@ module prm_tb;
     begin
       bit ok;
       write_word(1, 0, 8'h01, 0, 1'b0, ok);
-      expect_status(4'b0100, 4'b1111, "one part gathered");
+      expect_status(5'b10100, 5'b11111, "one part gathered");
       expect_write_refused(REG_SWAP, 32'd1, "swap with a word partly gathered");
       expect_write_refused(map_offset(1, 1, 0), map_part(0, 1, 0), "write to another word");
       expect_write_refused(map_offset(0, 0, 1), map_part(0, 0, 1), "write to the same word of the other map");
       write_word(1, 0, 8'h04, 0, 1'b0, ok);
       write_word(1, 0, 8'h04, 0, 1'b0, ok);
-      expect_status(4'b0100, 4'b1111, "a part written twice");
+      expect_status(5'b10100, 5'b11111, "a part written twice");
       write_word(1, 0, 8'hfa, 0, 1'b0, ok);
-      expect_status(4'b0000, 4'b1111, "word complete");
+      expect_status(5'b10000, 5'b11111, "word complete");
 
       // a status read on the edge after a write shows the write on bit 2
       for (int part = 0; part < 8; part++) begin
         set_frame(0, 1'b1, node_addr(map_offset(1, 1, part)), map_part(0, 1, part));
         set_frame(1, 1'b0, node_addr(REG_MAP_STATUS), 32'd0);
         ring_burst(2);
-        if (!response_ack[0] || !response_ack[1] || response_data[1][3:0] !== (part < 7 ? 4'b0100 : 4'b0000))
+        if (!response_ack[0] || !response_ack[1] || response_data[1][4:0] !== (part < 7 ? 5'b10100 : 5'b10000))
           fail($sformatf("part %0d and the status read behind it: ack %b %b, status %b",
-                         part, response_ack[0], response_ack[1], response_data[1][3:0]));
+                         part, response_ack[0], response_ack[1], response_data[1][4:0]));
       end
 
       // SWAP with data bit 0 clear is acknowledged and does nothing
@@ -1783,7 +2155,7 @@ module prm_tb;
       if (!ok)
         fail("SWAP with data 0 refused");
       repeat (20) @(posedge ring_clk);
-      expect_status(4'b0000, 4'b1111, "after a SWAP with data 0");
+      expect_status(5'b10000, 5'b11111, "after a SWAP with data 0");
     end
 
     // a case with noise frames between the map writes
@@ -1824,7 +2196,7 @@ module prm_tb;
       "workload": test_workload();
       "steady": test_steady();
       "conflict": test_conflict();
-      "clamp_edge": run_pass("clamp_edge");
+      "clamp_edge": test_clamp_edge();
       "short": test_short();
       "stalls": test_stalls();
       "marks": run_pass("marks");
@@ -1838,9 +2210,9 @@ module prm_tb;
         finish_run();
       end
     endcase
-    if (test_name != "ring" && test_name != "conflict" && test_name != "workload" && test_name != "steady" &&
-        test_name != "stalls")
+    if (!stall_counters_read)
       read_stall_counters();
+    check_conflict_cycles();
     check_counters();
     finish_run();
   end

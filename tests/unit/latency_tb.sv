@@ -371,18 +371,18 @@ module latency_tb;
   initial begin : run
     reg [31:0] status;
 
-    // Both resets, then both maps loaded with the same offsets, so map 0 can serve again after a
-    // core reset.
+    // Both resets from time 0, with rst_n held six ring cycles so that the core sees both at
+    // once. Map 1 is then loaded and swapped in, and keeps serving through the core reset below.
     #20;
-    rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    #40;
+    rst_n = 1'b1;
     trace_valid = 1'b1;
     load_map(1'b1);
     ring_write(12'h002, 32'd1);
     status = 32'd0;
-    while (status[1:0] != 2'b01)
+    while (status[4:0] != 5'b10001)
       ring_read(12'h001, status);
-    load_map(1'b0);
 
     // Isolated beats, one row of them
     send_stripe(1, 20);

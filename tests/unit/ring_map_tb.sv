@@ -269,21 +269,26 @@ module ring_map_tb;
 
   // swap monitor
   // serve_map may change only at an edge with no stripe open and no beat accepted, or at
-  // the edge that accepts a stripe end, and never while the loader writes a macro.
+  // the edge that accepts a stripe end, and never while the loader writes a macro. In reset
+  // it may change only when both domains are in reset, and then to map 0.
   reg     swap_edge_ok;
   reg     swap_edge_rst;
+  reg     swap_edge_both;
   reg     last_serve = 1'b0;
   integer swap_count = 0;
 
   always @(posedge clk) begin
     swap_edge_ok <= (accept_stripe_end || (!stripe_open && !accept)) && !(u_map.write0 || u_map.write1);
     swap_edge_rst <= rst;
+    swap_edge_both <= rst && ring_rst_seen;
   end
 
   always @(negedge clk) begin
     if (monitors_on && serve_map !== last_serve) begin
-      if (swap_edge_rst) begin
-        expect_always(serve_map == 1'b0, "core reset must serve map 0");
+      if (swap_edge_both) begin
+        expect_always(serve_map == 1'b0, "both resets must serve map 0");
+      end else if (swap_edge_rst) begin
+        expect_always(1'b0, "a core reset alone changed the serving map");
       end else begin
         expect_always(swap_edge_ok, "swap applied inside a stripe or with the loader busy");
         swap_count = swap_count + 1;
@@ -366,6 +371,20 @@ module ring_map_tb;
     bit acked;
     read_reg(MAP_STATUS, acked, data);
     check(acked, "MAP_STATUS read acked");
+    expect_always(data[31:5] == 27'd0, "MAP_STATUS bits above 4 set");
+    expect_always(data[4] || data[1:0] == 2'b00, "MAP_STATUS bits 0 and 1 set before the first refresh");
+  endtask
+
+  // Polls MAP_STATUS until bit 4 shows a refreshed status.
+  task automatic status_valid_read(output [31:0] data);
+    integer tries;
+    tries = 0;
+    status_read(data);
+    while (!data[4] && tries < 40) begin
+      status_read(data);
+      tries = tries + 1;
+    end
+    check(data[4], "MAP_STATUS bit 4 set by a refresh");
   endtask
 
   // The first mirror read acked after a reset must hold a count taken after that reset:
@@ -451,7 +470,7 @@ module ring_map_tb;
     integer    tries;
     tries = 0;
     data = 32'h2;
-    while ((data[1] || data[0] != serve) && tries < 40) begin
+    while ((!data[4] || data[1] || data[0] != serve) && tries < 40) begin
       status_read(data);
       tries = tries + 1;
     end
@@ -492,6 +511,26 @@ module ring_map_tb;
       edges = edges + 1;
     end
     check(edges == 4, "core rst falls after the fourth edge");
+
+    // in test mode the reset acts at once and is still released through the synchronizer
+    @(negedge clk);
+    test_mode = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    #0.01;
+    check(rst, "test_mode asserts the core reset without an edge");
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    #0.01;
+    check(rst, "test_mode release waits for the synchronizer");
+    edges = 0;
+    while (rst && edges < 10) begin
+      @(posedge clk);
+      #0.01;
+      edges = edges + 1;
+    end
+    check(edges == 4, "core rst falls after the fourth edge in test mode");
+    test_mode = 1'b0;
   endtask
 
   // An ID read stays on the ring for the whole reset and must never come out.
@@ -562,20 +601,14 @@ module ring_map_tb;
     $timeformat(-9, 3, " ns", 0);
     $display("ring_map_tb: ring clock phase %0d ps", phase_ps);
 
-    // test mode bypass
-    #2;
+    // test mode asserts both resets before any clock edge
+    #0.2;
     test_mode = 1'b1;
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
     #0.01;
-    check(!rst && !ring_rst, "test_mode releases both resets at once");
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #0.01;
-    check(rst && ring_rst, "test_mode asserts both resets at once");
+    check(rst === 1'b1 && ring_rst === 1'b1, "test_mode asserts both resets at once");
     test_mode = 1'b0;
 
-    // power-up reset
+    // power-up reset, both together and rst_n held six ring cycles
     repeat (6) @(negedge ring_clk);
     monitors_on = 1'b1;
     core_reset_off;
@@ -595,7 +628,7 @@ module ring_map_tb;
     read_reg(12'h000, acked, data);
     check(acked && data == BLOCK_ID, "ID read");
     read_reg(MAP_STATUS, acked, data);
-    check(acked && data == 32'h0, "MAP_STATUS after reset");
+    check(acked && data == 32'h10, "MAP_STATUS after reset: status valid, map 0, no swap pending");
     read_reg(SWAP, acked, data);
     check(!acked, "SWAP is not readable");
     write_reg(12'h000, 32'h1234, acked);
@@ -730,7 +763,7 @@ module ring_map_tb;
     check(acked, "swap acked between stripes");
     wait_swap_done(1'b1);
 
-    // a word finished after a core reset lands in the map that serves again
+    // a word finished across a core reset lands in the map that is not serving
     @(negedge ring_clk);
     for (int n = 0; n < 7; n = n + 1) begin
       write_part(1'b0, 6'd20, n, part_value(1'b0, 6'd20, n, 8'h55), 1'b1, "map 0 part acked");
@@ -742,16 +775,17 @@ module ring_map_tb;
     repeat (4) @(negedge ring_clk);
     check(cmd_valid && !take, "core reset pauses the FIFO read side");
     status_read(data);
-    check(data[3] == 1'b1, "MAP_STATUS shows the core in reset");
+    check(data[4:3] == 2'b01, "MAP_STATUS shows the core in reset and no valid status");
     read_reg(CLAMP_X, acked, data);
     check(!acked, "mirror read refused while the core is in reset");
-    write_part(1'b1, 6'd21, 3'd0, 32'h0BAD_0015, 1'b0, "map write refused while the core is in reset");
+    write_part(1'b0, 6'd21, 3'd0, 32'h0BAD_0015, 1'b0, "map write refused while the core is in reset");
     write_reg(SWAP, 32'h1, acked);
     check(!acked, "swap refused while the core is in reset");
     repeat (6) @(negedge ring_clk);
+    check(serve_map, "map 1 still serves during the core reset");
     @(negedge clk);
     beat_valid = 1'b1;
-    beat_word = 6'd9;
+    beat_word = 6'd5;
     rst_n = 1'b1;
     while (rst) begin
       @(posedge clk);
@@ -763,8 +797,7 @@ module ring_map_tb;
     #0.01;
     check(accept_count == earlier + 1, "beat accepted in the first cycle after the core reset");
     @(negedge clk);
-    check(!serve_map && map_word === expected_map[0][9], "map 0 serves after the core reset");
-    check(map_block, "input blocked while the word is written to the serving map");
+    check(serve_map && map_word === expected_map[1][5], "map 1 still serves after the core reset");
     @(negedge clk);
     beat_valid = 1'b0;
     check_macro(1'b0, 6'd20, "map 0 word 20 written after the core reset");
@@ -772,16 +805,18 @@ module ring_map_tb;
     wait_mirror(cycles);
     read_reg(CLAMP_X, acked, data);
     check(acked && data[27:0] <= status_count, "first mirror read after the core reset is fresh");
+    status_valid_read(data);
+    check(data[4:0] == 5'b10001, "MAP_STATUS shows map 1 serving after the core reset");
 
     // a core reset in the middle of a map load
-    write_part(1'b1, 6'd30, 3'd0, part_value(1'b1, 6'd30, 3'd0, 8'h66), 1'b1, "part acked");
-    write_part(1'b1, 6'd30, 3'd1, part_value(1'b1, 6'd30, 3'd1, 8'h66), 1'b1, "part acked");
-    write_part(1'b1, 6'd30, 3'd2, part_value(1'b1, 6'd30, 3'd2, 8'h66), 1'b1, "part acked");
-    write_part(1'b1, 6'd30, 3'd3, part_value(1'b1, 6'd30, 3'd3, 8'h66), 1'b1, "part acked");
+    write_part(1'b0, 6'd30, 3'd0, part_value(1'b0, 6'd30, 3'd0, 8'h66), 1'b1, "part acked");
+    write_part(1'b0, 6'd30, 3'd1, part_value(1'b0, 6'd30, 3'd1, 8'h66), 1'b1, "part acked");
+    write_part(1'b0, 6'd30, 3'd2, part_value(1'b0, 6'd30, 3'd2, 8'h66), 1'b1, "part acked");
+    write_part(1'b0, 6'd30, 3'd3, part_value(1'b0, 6'd30, 3'd3, 8'h66), 1'b1, "part acked");
     rst_n = 1'b0;
-    write_part(1'b1, 6'd30, 3'd4, part_value(1'b1, 6'd30, 3'd4, 8'h66), 1'b1, "part acked as the core reset starts");
-    write_part(1'b1, 6'd30, 3'd5, part_value(1'b1, 6'd30, 3'd5, 8'h66), 1'b1, "part acked before the ring sees the core reset");
-    write_part(1'b1, 6'd30, 3'd6, part_value(1'b1, 6'd30, 3'd6, 8'h66), 1'b0, "part refused once the ring sees the core reset");
+    write_part(1'b0, 6'd30, 3'd4, part_value(1'b0, 6'd30, 3'd4, 8'h66), 1'b1, "part acked as the core reset starts");
+    write_part(1'b0, 6'd30, 3'd5, part_value(1'b0, 6'd30, 3'd5, 8'h66), 1'b1, "part acked before the ring sees the core reset");
+    write_part(1'b0, 6'd30, 3'd6, part_value(1'b0, 6'd30, 3'd6, 8'h66), 1'b0, "part refused once the ring sees the core reset");
     repeat (8) @(negedge ring_clk);
     check(u_map.part_mask == 8'h0F, "parts 4 and 5 wait while the core is in reset");
     check(cmd_valid && !u_ring.fifo_empty, "two commands held in the FIFO");
@@ -790,39 +825,105 @@ module ring_map_tb;
     check(u_map.part_mask == 8'h3F, "acked parts delivered after the release");
     @(negedge ring_clk);
     wait_mirror(cycles);
-    write_part(1'b1, 6'd30, 3'd6, part_value(1'b1, 6'd30, 3'd6, 8'h66), 1'b1, "part acked after the refresh");
-    write_part(1'b1, 6'd30, 3'd7, part_value(1'b1, 6'd30, 3'd7, 8'h66), 1'b1, "last part acked");
-    check_macro(1'b1, 6'd30, "map 1 word 30 complete across the core reset");
+    status_valid_read(data);
+    check(data[4:0] == 5'b10101, "MAP_STATUS keeps the partly gathered word through the core reset");
+    write_part(1'b0, 6'd30, 3'd6, part_value(1'b0, 6'd30, 3'd6, 8'h66), 1'b1, "part acked after the refresh");
+    write_part(1'b0, 6'd30, 3'd7, part_value(1'b0, 6'd30, 3'd7, 8'h66), 1'b1, "last part acked");
+    check_macro(1'b0, 6'd30, "map 0 word 30 complete across the core reset");
     check(pushed.size() == 0, "every acked command delivered");
 
-    // a core reset that puts the partly gathered map back in service
-    // The word can then neither be finished nor replaced by a word of the other map, and
-    // only a ring reset clears it.
+    // a swap pending in an open stripe takes effect as the core leaves a reset
+    @(negedge clk);
+    send_beat(6'd5, 1'b0);
+    check(stripe_open, "stripe open");
     @(negedge ring_clk);
     write_reg(SWAP, 32'h1, acked);
-    check(acked, "swap acked with no stripe open");
-    wait_swap_done(1'b1);
-    for (int n = 0; n < 4; n = n + 1) begin
-      write_part(1'b0, 6'd22, n, part_value(1'b0, 6'd22, n, 8'h99), 1'b1, "map 0 part acked");
-    end
+    check(acked, "swap acked inside the stripe");
+    repeat (10) @(negedge ring_clk);
+    check(serve_map && swap_pending, "swap pending in the core");
+    earlier = swap_count;
     core_reset_on;
     repeat (6) @(negedge ring_clk);
+    check(serve_map && swap_pending, "core reset keeps the serving map and the pending swap");
     core_reset_off;
+    while (rst) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    #0.1;
+    check(!serve_map && !swap_pending && swap_count == earlier + 1, "pending swap applied in the first cycle after the core reset");
+    wait_swap_done(1'b0);
+
+    // a swap pending in an open stripe is kept through a ring reset
+    @(negedge clk);
+    send_beat(6'd9, 1'b0);
+    check(stripe_open, "stripe open");
     @(negedge ring_clk);
-    wait_mirror(cycles);
-    status_read(data);
-    check(data[2:0] == 3'b100 && u_map.part_mask == 8'h0F, "map 0 serves with its word partly gathered");
-    write_part(1'b1, 6'd22, 3'd4, 32'h0BAD_0016, 1'b0, "same word of the other map refused");
-    write_part(1'b0, 6'd22, 3'd4, 32'h0BAD_0016, 1'b0, "serving map refused");
-    @(negedge ring_clk);
+    write_reg(SWAP, 32'h1, acked);
+    check(acked, "swap acked inside the stripe");
+    repeat (10) @(negedge ring_clk);
+    check(!serve_map && swap_pending, "swap pending in the core");
     ring_rst_n = 1'b0;
     repeat (3) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     while (!ring_rst_n || ring_rst) begin
       @(negedge ring_clk);
     end
+    status_read(data);
+    check(data[4] == 1'b0 && data[1:0] == 2'b00, "MAP_STATUS bits 0, 1 and 4 read 0 before the refresh");
     wait_mirror(cycles);
-    check_ring_reset_cleared;
+    status_valid_read(data);
+    check(data[4:0] == 5'b10010, "MAP_STATUS shows the swap still pending after the ring reset");
+    check(!serve_map && swap_pending, "ring reset keeps the serving map and the pending swap");
+    @(negedge clk);
+    send_beat(6'd63, 1'b1);
+    check(serve_map && !swap_pending, "swap kept through the ring reset applied at the stripe end");
+    wait_swap_done(1'b1);
+
+    // both resets together put map 0 in service and drop a partly gathered word
+    for (int n = 0; n < 3; n = n + 1) begin
+      write_part(1'b0, 6'd23, n, 32'h0BAD_0017, 1'b1, "map 0 part acked");
+    end
+    expected_map[0][23] = macro_word(1'b0, 6'd23);
+    earlier = taken_count;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    core_reset_off;
+    while (ring_rst || rst) begin
+      @(negedge ring_clk);
+    end
+    check(!serve_map && !swap_pending, "both resets put map 0 in service");
+    wait_mirror(cycles);
+    status_valid_read(data);
+    check(data[4:0] == 5'b10000, "MAP_STATUS after both resets");
+    check(u_map.part_mask == 8'h00, "both resets clear the core gather state");
+    check_macro(1'b0, 6'd23, "partly gathered word never written");
+
+    // both resets together also drop a pending swap
+    @(negedge clk);
+    send_beat(6'd0, 1'b0);
+    load_word(1'b1, 6'd24, 8'hAA, {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0});
+    write_reg(SWAP, 32'h1, acked);
+    check(acked, "swap acked inside the stripe");
+    repeat (10) @(negedge ring_clk);
+    check(!serve_map && swap_pending, "swap pending in the core");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    core_reset_off;
+    while (ring_rst || rst) begin
+      @(negedge ring_clk);
+    end
+    repeat (20) @(negedge clk);
+    check(!serve_map && !swap_pending, "both resets drop the pending swap");
+    wait_mirror(cycles);
+    status_valid_read(data);
+    check(data[4:0] == 5'b10000, "MAP_STATUS after both resets with a swap pending");
 
     // short core reset pulses at several ring phases
     // Reads in the two or three ring cycles before the ring can know of the pulse may still
@@ -922,6 +1023,8 @@ module ring_map_tb;
     $display("ring_map_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("ring_map_tb failed");
+    end else begin
+      $display("BENCH PASS");
     end
     $finish;
   end
