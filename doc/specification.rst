@@ -524,6 +524,8 @@ cut rows may stand in it.
 Signals are routed on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps for the
 via stack, and an M8 and M9 mesh that carries power only. The macros' M4 supply pins are joined by M5
 straps over them. The block is fed only at bump points on its M9 straps, on a 50 um pitch for each rail.
+The M8 straps are placed from the bump map, so that every bump stands on a crossing of an M8 and an M9
+strap of its own net and its current reaches M8 through a via array right under it.
 
 Static IR drop must stay within 3% of each rail, about 19 mV at the SS supply of 0.63 V. The block is one
 level fed directly at its bumps, so it takes the whole 3%. The analysis takes 2.0 mW for each bank macro
@@ -534,8 +536,8 @@ workload's activity.
 Sizes and margins
 =================
 
-The figures below are estimates from the plan. The cell and flop counts are to be replaced by those of the
-first synthesis, and the outline is fixed from that synthesis.
+The first table gives the plan's estimates, which sized the first floorplan. The second gives the figures of
+the synthesis of the frozen RTL, from which the outline is fixed.
 
 .. table:: Area and outline
 
@@ -552,6 +554,26 @@ first synthesis, and the outline is fixed from that synthesis.
    flops        about 11,400 10,800 core (2,500 in the lanes, 3,400 in the banks) and 600 ring, to be replaced
    scan swap    +800 um2     0.07 um2 more for each flop, utilization rises to about 55%
    ============ ============ =================================================================================
+
+.. table:: Synthesis of the frozen RTL (SS, 0.909 ns, ``make synth``)
+
+   =================== ============ ==========================================================================
+   item                value        derivation
+   =================== ============ ==========================================================================
+   cells               45,624       with ``LANES`` = 8, within 10% of the planned 50,000, so 8 lanes are built
+   registers           11,161       10,604 core and 557 ring, all but the 8 reset synchronizer flops scanned
+   area                12,042.5 um2 Liberty areas of cells and macros, 5,359 um2 of it macros
+   area by LEF         12,165.5 um2 the cell and macro outlines that the floorplan sizes the core from
+   SLVT share          6.6%         2,988 cells, limit 35%
+   core                23,481.6 um2 12,165.5 um2 / 0.52, rounded up to whole rows and sites, 188.244 x 124.740 um
+   die                 24,162.3 um2 190.404 x 126.900 um, the core with a 1.08 um margin on each side
+   die aspect ratio    1.5004       wider than tall
+   =================== ============ ==========================================================================
+
+The RTL was frozen at commit 76b109e. From then on an RTL change needs a reason from a report, a review
+or a failing test. The die of 190.404 by 126.900 um, 24,162.3 um2, is the outline that the block is signed
+off at. The
+synthesized design fills 51.81% of the core, and the routed one 58.5%.
 
 The two map macros take 93.6 um of the 126 um west edge, which leaves 32.4 um for the 68 pixel pins, a
 pitch of 0.48 um or ten M4 tracks. The bank array is 67.2 um tall and leaves about 29 um above and below it
