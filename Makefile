@@ -65,7 +65,7 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_3_place.odb flow/cts.tcl $(LAYOUT_COM
 # Routing stage
 route: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
 	$(call run_layout,flow/route.tcl,$(LOG_DIR)/5_route.log)
 
 # Final stage
@@ -95,6 +95,29 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/klayout.ly
 		-rd seal_file="" -rd layer_map="" -rd tech_file=$(RESULTS_DIR)/klayout.lyt \
 		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+
+# Hand-off views
+# Each corner's timing model comes from a layout session of its own, and the SS session also
+# writes the abstract and the constraints of both modes.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef _func.sdc _shift.sdc _SS.lib _FF.lib _SS.spef _FF.spef)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/handoff.tcl,$(LOG_DIR)/7_handoff_$*.log)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib ;
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.v
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 # Layout picture
 runs/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
@@ -131,10 +154,20 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 equiv: $(EQUIV_NETLIST)
 	$(call run_equivalence,$(EQUIV_NETLIST),$(BUILD_DIR)/equiv)
 
+# Timing-only macro views
+# Sign-off reads these copies of the SRAM views, whose power tables are removed, so that
+# each macro counts at the specification's figure alone.
+MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeram7_64x256,$(BUILD_DIR)/macros/$(macro).lib)
+
+$(BUILD_DIR)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_liberty.tcl
+	tclsh flow/macro_liberty.tcl $< $@
+
+place final early signoff: $(MACRO_LIBS)
+
 # Whole sign-off
 # The command judges the final layout in both modes at every corner, and the project's own
 # checks then run on the same build. Every part runs, and the target fails if any failed.
-SIGNOFF_CHECKS = check-floorplan check-netlist equiv
+SIGNOFF_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck
 
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v runs/layout.png $(SYNTH_NETLIST)
 	rm -f $(BUILD_DIR)/signoff.failed
@@ -153,6 +186,28 @@ sim:
 unit:
 	@test -f tools/run_unit.sh || { echo "tools/run_unit.sh is missing, so the unit benches cannot run"; exit 1; }
 	bash tools/run_unit.sh
+
+# Landing checks, the README's test command
+.PHONY: ci
+ci:
+	bash tests/run_ci.sh
+
+# Scan shift through every chain of the final netlist
+.PHONY: scan-sim
+scan-sim: $(RESULTS_DIR)/6_final.v
+	SCAN_DIR=$(BUILD_DIR)/scan bash tests/scan/run_scan.sh $(RESULTS_DIR)/6_final.v $(REPORTS_DIR)/scan_chains.txt
+
+# Control outputs after the power-up reset, on the RTL and the final netlist
+.PHONY: xcheck
+xcheck: $(RESULTS_DIR)/6_final.v
+	XCHECK_DIR=$(BUILD_DIR)/xcheck bash tests/reset/run_xcheck.sh $(RESULTS_DIR)/6_final.v
+
+# Standard-cell power in the stage turnaround against full load, on the final netlist
+.PHONY: idle-power
+idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
+	IDLE_DIR=$(BUILD_DIR)/idle bash tests/checks/idle_power.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
+
+SIGNOFF_CHECKS += idle-power
 
 early: $(RESULTS_DIR)/3_3_place.odb
 	signoff run signoff/prm.toml --early $(RESULTS_DIR)/3_3_place.def

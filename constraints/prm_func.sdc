@@ -70,11 +70,11 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Scan ports
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}$core_edge -max 365 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
-set_output_delay {*}$ring_edge -max 5000 [get_ports {scan_out[14] scan_out[15]}]
-set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$ring_edge -max 5000 [get_ports scan_out[15]]
+set_output_delay {*}$ring_edge -min 0 [get_ports scan_out[15]]
 # In functional mode each chain's last flop only shows its own functional state on
 # scan_out, which nothing outside samples, so these outputs are not timed here.
 set_false_path -to [get_ports scan_out[*]]

@@ -25,7 +25,9 @@ export TAP_DISTANCE = 25
 
 # Scan
 export SCAN_CHAINS = 16
-export SCAN_RING_CHAINS = 2
+# One ring chain is the fewest that stays no longer than the core chains (about 550 ring
+# flops against about 700 in each of the 15 core chains).
+export SCAN_RING_CHAINS = 1
 export SCAN_EXCLUDE = u_core_reset.* u_ring_reset.*
 
 # Placement
@@ -57,7 +59,6 @@ export HOLD_MARGIN = 10
 
 # Routing
 export ROUTE_ADJUSTMENTS = M2-M3 0.25 M4-M5 0.20 M6-M7 0.10
-# Overflow allowed on the final global route, edges over the reserve by one track at the map
-# macros' pin corners. It is an open item, not a target.
-export ROUTE_OVERFLOW_EDGES = 5
+# Gcell edges that the final global route may leave over the reserve for detailed routing
+export ROUTE_OVERFLOW_EDGES = 0
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

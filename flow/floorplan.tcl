@@ -41,18 +41,31 @@ source $platform/openRoad/make_tracks.tcl
 
 # Pins
 # Pixels enter on the west between the two map macros, which take the west corners.
-set map_height [expr {double([[[ord::get_db] findMaster fakeram7_64x256] getHeight]) / $dbu}]
+set map_master [[ord::get_db] findMaster fakeram7_64x256]
+set map_height [expr {double([$map_master getHeight]) / $dbu}]
 set west_low [expr {$margin + $map_height + 2}]
 set west_high [expr {$die_height - $margin - $map_height - 2}]
 set_io_pin_constraint -pin_names [get_ports pix_*] -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names [get_ports out_*] -region right:*
-set_io_pin_constraint -pin_names [get_ports trace_*] -region top:*
 
-# The clock and reset sit at the south centre, with ring and test pins around them.
+# No pin may stand above or below a map macro. Its wires would have to leave along the
+# 1 um margin between the macro and the die edge, where the global route overflowed.
+set south_start [expr {$margin + double([$map_master getWidth]) / $dbu + $::env(MACRO_PIN_HALO) + 2}]
+set corner_gap 2
 set centre [expr {$die_width / 2}]
+
+# The trace buffer sits at the north centre, under the trace pins.
+set_io_pin_constraint -pin_names [get_ports trace_*] -region top:[expr {$centre - 12}]-[expr {$centre + 12}]
+
+# The clock and reset sit at the south centre. The ring pins lie west of them, over the ring
+# node and map loader, and the test pins anywhere east of the south map.
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:[expr {$centre - 2}]-[expr {$centre + 2}]
-set_io_pin_constraint -pin_names [get_ports {ring_* scan_* test_mode}] -region bottom:*
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+set_io_pin_constraint -pin_names [get_ports ring_*] -region bottom:$south_start-[expr {$centre - 3}]
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:$south_start-[expr {$die_width - $corner_gap}]
+# Pins stand at least eight tracks apart, which still fits the pixel pins between the maps
+# and keeps the ring pins from bunching at the west end of their stretch.
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance $corner_gap \
+    -min_distance 8 -min_distance_in_tracks
 
 report_design_area
 save_stage 2_1_floorplan

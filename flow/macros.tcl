@@ -50,11 +50,9 @@ place_macro -macro_name [[dict get $maps 0] getName] -orientation MY \
     -location [list $core_left [on_row [expr {$core_top - $map_height}]]]
 place_macro -macro_name [[dict get $maps 1] getName] -orientation MY \
     -location [list $core_left $core_bottom]
+set pin_sides [dict create]
 foreach index {0 1} {
-    set box [[dict get $maps $index] getBBox]
-    set east [expr {double([$box xMax]) / $dbu}]
-    create_blockage -soft -region [list $east [expr {double([$box yMin]) / $dbu}] \
-        [expr {$east + $pin_halo}] [expr {double([$box yMax]) / $dbu}]]
+    dict set pin_sides [[dict get $maps $index] getName] east
 }
 
 # Bank logic beside each bank
@@ -142,21 +140,11 @@ foreach index [lsort -integer [dict keys $banks]] {
     set x [expr {double($left) / $dbu}]
     place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orientation
 
-    # Keep the pin edge clear for pin access. The strips are soft so that the end caps of
-    # the cut rows, and later repair buffers, may still stand there.
     set box [[dict get $banks $index] getBBox]
     if {[track_shift [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin]}] $orientation] != 0} {
         error "bank $index did not keep its pin edge off the M5 tracks"
     }
-    set low [expr {double([$box yMin]) / $dbu}]
-    set high [expr {double([$box yMax]) / $dbu}]
-    if {$orientation eq "MY"} {
-        set edge [expr {double([$box xMax]) / $dbu}]
-        create_blockage -soft -region [list $edge $low [expr {$edge + $pin_halo}] $high]
-    } else {
-        set edge [expr {double([$box xMin]) / $dbu}]
-        create_blockage -soft -region [list [expr {$edge - $pin_halo}] $low $edge $high]
-    }
+    dict set pin_sides [[dict get $banks $index] getName] [expr {$orientation eq "MY" ? "east" : "west"}]
 
     # Between its pins and its obstruction a bank leaves a strip of 24 to 100 nm open on M4
     # and M5. A via there breaks spacing to the obstruction and to the supply rails, and the
@@ -193,4 +181,53 @@ foreach inst [$block getInsts] {
     }
     lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# Keep-outs
+# Rows end MACRO_HALO from each macro, and MACRO_PIN_HALO from its pin edge, so that the
+# end caps stand outside the pin strip and no cell, tie or hold buffer can be placed in it.
+# The strip also gets a placement blockage, which marks it for the global placer.
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set strip_width [expr {round($pin_halo * $dbu)}]
+set keepouts {}
+dict for {name side} $pin_sides {
+    set box [[$block findInst $name] getBBox]
+    set west [expr {$side eq "west" ? $strip_width : $halo}]
+    set east [expr {$side eq "east" ? $strip_width : $halo}]
+    lappend keepouts [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $east}] [expr {[$box yMax] + $halo}]]
+    if {$side eq "east"} {
+        set region [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip_width}] [$box yMax]]
+    } else {
+        set region [list [expr {[$box xMin] - $strip_width}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    create_blockage -region [lmap value $region { expr {double($value) / $dbu} }]
+}
+
+# A row that meets a keep-out is split into whole sites on either side of it. Pieces
+# shorter than a micron are dropped.
+set shortest [expr {round(1.0 * $dbu)}]
+foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $right || [$box xMax] <= $left || [$box yMin] >= $top || [$box yMax] <= $bottom} continue
+        set site [$row getSite]
+        set width [$site getWidth]
+        set name [$row getName]
+        set origin [$box xMin]
+        set west_sites [expr {max(0, ($left - $origin) / $width)}]
+        set east_origin [expr {$origin + int(ceil(double($right - $origin) / $width)) * $width}]
+        set east_sites [expr {max(0, ([$box xMax] - $east_origin) / $width)}]
+        set pieces {}
+        if {$west_sites * $width >= $shortest} { lappend pieces ${name}_w $origin $west_sites }
+        if {$east_sites * $width >= $shortest} { lappend pieces ${name}_e $east_origin $east_sites }
+        set y [$box yMin]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        foreach {piece x sites} $pieces {
+            odb::dbRow_create $block $piece $site $x $y $orient HORIZONTAL $sites $width
+        }
+    }
+}
+puts "rows after the keep-outs: [llength [$block getRows]]"
 save_stage 2_2_macros

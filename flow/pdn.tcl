@@ -31,9 +31,42 @@ set pairs [expr {floor(($core_height - $pair) / 5.4)}]
 set m6_offset [expr {($core_height - $pairs * 5.4 - $pair) / 2}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-# The M8 and M9 offsets put the straps under the bump points that sign-off feeds.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
+
+# M8 and M9 mesh
+# Each rail has a bump every 50 um in x and y, with the VSS bumps between the VDD ones, and
+# the sign-off configuration feeds the block at the same points. The mesh puts a crossing of
+# the rail's own M8 and M9 straps under every bump. A bump between two M8 straps sends its
+# whole current along a 1.6 um M9 strap first, which gave half of the drop.
+set bump_pitch 50.0
+set bumps {VDD {6.28 13.0} VSS {33.08 38.0}}
+set mesh_pitch 10.0
+set mesh_width 1.6
+if {fmod($bump_pitch, $mesh_pitch) != 0} { error "the bump pitch is no multiple of the mesh pitch" }
+set units [$block getDbUnitsPerMicron]
+set core_origin [list [expr {double([[$block getCoreArea] xMin]) / $units}] \
+    [expr {double([[$block getCoreArea] yMin]) / $units}]]
+
+# Offset, first net and spacing of a strap pair whose centres pass through the bumps
+proc mesh_straps {axis} {
+    set origin [lindex $::core_origin $axis]
+    foreach net {VDD VSS} {
+        set place [expr {fmod(fmod([lindex [dict get $::bumps $net] $axis] - $origin, $::mesh_pitch) + $::mesh_pitch, $::mesh_pitch)}]
+        if {$place < $::mesh_width / 2} { set place [expr {$place + $::mesh_pitch}] }
+        dict set centre $net $place
+    }
+    set first [expr {[dict get $centre VDD] <= [dict get $centre VSS] ? "POWER" : "GROUND"}]
+    set offset [expr {min([dict get $centre VDD], [dict get $centre VSS])}]
+    set spacing [expr {abs([dict get $centre VDD] - [dict get $centre VSS]) - $::mesh_width}]
+    if {$spacing < 1.0 || $spacing > $::mesh_pitch - 1.0 - 2 * $::mesh_width} {
+        error "the VDD and VSS bumps leave [format %.2f $spacing] um between their straps on axis $axis"
+    }
+    list -starts_with $first -offset $offset -spacing $spacing
+}
+
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch {*}[mesh_straps 1]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch {*}[mesh_straps 0]
+
+# Vias
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -55,4 +88,34 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+
+# Bumps on crossings
+# Every bump over the core must stand on an M8 to M9 via array of its own net.
+set core [$block getCoreArea]
+dict for {net bump} $bumps {
+    set arrays {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+            if {[[$via getBottomLayer] getName] eq "M8"} { lappend arrays [$box getBox] }
+        }
+    }
+    for {set x [lindex $bump 0]} {$x * $units < [$core xMax]} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [lindex $bump 1]} {$y * $units < [$core yMax]} {set y [expr {$y + $bump_pitch}]} {
+            set point [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
+            set landed 0
+            foreach array $arrays {
+                if {[$array xMin] <= [lindex $point 0] && [lindex $point 0] <= [$array xMax] &&
+                    [$array yMin] <= [lindex $point 1] && [lindex $point 1] <= [$array yMax]} {
+                    set landed 1
+                    break
+                }
+            }
+            if {!$landed} { error "the $net bump at ($x, $y) stands on no M8 to M9 via of its net" }
+        }
+    }
+    puts "$net: every bump over the core stands on an M8 to M9 via array"
+}
+
 save_stage 2_3_pdn

@@ -13,6 +13,62 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $share
 }
 
+# Map data buses
+# The write data of both maps and the read data of the far map run up to 80 um along the
+# map pin edges and turn at the map corners, where the global route overflowed by a track
+# or two. These nets, with the buffers and delay cells in line with them, keep to M4 and
+# above, which leaves M2 and M3 to the wiring of the cells beside the maps.
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        switch [$mterm getSigType] {
+            CLOCK { return 0 }
+            SIGNAL {
+                if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+                if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+            }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+proc signal_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction} { return $iterm }
+    }
+}
+
+set bus_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp {^(wd_in|rd_out)\[} $pin]} continue
+        set nets [list $net]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL" || [dict exists $bus_nets [$net getName]]} continue
+            dict set bus_nets [$net getName] 1
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {![is_repeater $cell]} continue
+                if {[string match wd_in* $pin] && [$other isOutputSignal]} {
+                    lappend nets [[signal_pin $cell INPUT] getNet]
+                } elseif {[string match rd_out* $pin] && [$other isInputSignal]} {
+                    lappend nets [[signal_pin $cell OUTPUT] getNet]
+                }
+            }
+        }
+    }
+}
+puts "map data nets kept to M4 and above: [dict size $bus_nets]"
+source $::env(ROUTE_HOOKS)
+keep_nets_on_layers [get_nets [dict keys $bus_nets]] M4 $::env(MAX_ROUTING_LAYER)
+
 # Global route
 global_route -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
@@ -30,8 +86,7 @@ check_placement -verbose
 
 # Final global route
 # The repaired placement is routed afresh, and the stage stops if more gcell edges than the
-# set limit overflow the reserve for detailed routing. The pin corners of the map macros
-# leave a few edges over by one track, which detailed routing closes.
+# set limit overflow the reserve for detailed routing.
 tee -variable routing { global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose }
 if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routing -> overflow]} {
     error "the global route printed no congestion table"

@@ -50,27 +50,106 @@ foreach inst [$block getInsts] {
     dict lappend domains $port $inst
 }
 
-# A synchronizer's first stage takes its D from a flop of the other domain, straight or
-# through the buffers that placement may have put on the wire.
-proc driving_flop {net} {
-    for {set depth 0} {$depth < 16 && $net ni {"" NULL}} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq ""} { return "" }
-        if {[$driver findITerm CLK] ne "NULL"} { return $driver }
-        set net [only_input $driver]
+# Synchronizer first stages
+# A first stage takes exactly one register of the other domain (or a macro) into its D,
+# through whatever gates stand in front of it, such as the reset gate of prm_sync. It feeds
+# one register alone, the second stage, whose D sees nothing else but the first stage and
+# the first stage's own inputs from its domain (the reset). The ring's mirror registers also
+# take one foreign register each, but they feed a read multiplexer, so they do not count.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} { return 0 }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} { return 1 }
     }
-    return ""
+    return 0
+}
+
+proc domain_of {inst} {
+    if {[[$inst getMaster] isBlock]} { return "" }
+    clock_port [[$inst findITerm CLK] getNet]
+}
+
+proc fanin_registers {inst} {
+    set found {}
+    set seen [dict create]
+    set nets [list [[$inst findITerm D] getNet]]
+    while {[llength $nets] && [dict size $seen] < 20000} {
+        set nets [lassign $nets net]
+        if {$net in {"" NULL}} continue
+        set driver [driver_of $net]
+        if {$driver eq "" || [dict exists $seen [$driver getName]]} continue
+        dict set seen [$driver getName] 1
+        if {[[$driver getMaster] isBlock] || [is_register $driver]} {
+            lappend found $driver
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { lappend nets [$iterm getNet] }
+        }
+    }
+    return $found
+}
+
+proc fanout_registers {inst} {
+    set found {}
+    set seen [dict create]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets] && [dict size $seen] < 20000} {
+        set nets [lassign $nets net]
+        if {$net in {"" NULL}} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock]} continue
+            if {[is_register $cell]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    dict set seen [$cell getName] 1
+                    lappend found $cell
+                }
+                continue
+            }
+            dict set seen [$cell getName] 1
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
 }
 
 proc first_stage {inst} {
-    set source [driving_flop [[$inst findITerm D] getNet]]
-    if {$source eq ""} { return 0 }
-    expr {[clock_port [[$source findITerm CLK] getNet]] ne [clock_port [[$inst findITerm CLK] getNet]]}
+    set domain [domain_of $inst]
+    set foreign 0
+    set local {}
+    foreach source [fanin_registers $inst] {
+        if {[domain_of $source] ne $domain} {
+            incr foreign
+        } else {
+            lappend local $source
+        }
+    }
+    if {$foreign != 1} { return 0 }
+    set targets [fanout_registers $inst]
+    if {[llength $targets] != 1 || [lindex $targets 0] eq $inst} { return 0 }
+    foreach source [fanin_registers [lindex $targets 0]] {
+        if {$source ne $inst && $source ni $local} { return 0 }
+    }
+    return 1
 }
 
+set first_stages [lmap inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![first_stage $inst]} continue
+    $inst getName
+}]
+puts "synchronizer first stages: [llength $first_stages]"
+
 # Chain sizes
-# Chains 0 to 13 take the core flops and 14 and 15 the ring flops, each domain split
-# evenly so that its chains differ by one flop at most.
+# The ring flops take the last SCAN_RING_CHAINS chains and the core flops the others, each
+# domain split evenly so that its chains differ by one flop at most.
 set total $::env(SCAN_CHAINS)
 set ring_chains $::env(SCAN_RING_CHAINS)
 set plan [list clk [expr {$total - $ring_chains}] ring_clk $ring_chains]
@@ -108,7 +187,7 @@ dict for {domain count} $plan {
         set order [lmap item [concat $west $east] { lindex $item 0 }]
 
         # A chain must not end on a synchronizer's first stage, so such a flop moves to the front.
-        for {set tries 0} {$tries < $size && [first_stage [lindex $order end]]} {incr tries} {
+        for {set tries 0} {$tries < $size && [[lindex $order end] getName] in $first_stages} {incr tries} {
             set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
         }
         lappend chains [list $domain $order]

@@ -9,3 +9,5 @@ cts-01,cts,0.0147,0.0,0.0051,-,-,13737
 route-01,route,0.0285,0.0,0.0062,15,1465,-
 route-02,final,0.0327,0.0,0.0102,2,0,13693
 signoff-01,signoff,-0.4992,-1.675,0.0102,2,0,13693
+route-03,route,0.0289,0.0,0.0102,0,0,-
+signoff-02,signoff,0.0362,0.0,0.0085,0,0,13734

@@ -20,13 +20,18 @@ sdc = ["constraints/prm_func.sdc"]
 name = "shift"
 sdc = ["constraints/prm_shift.sdc"]
 
+# The kit's views of both SRAMs carry power tables of their own, on top of which sign-off adds
+# power.macro_mw. The build writes copies without them, so each macro counts at the
+# specification's figure alone. The kit has typical views only, and these serve every corner.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lib = { typical = "$build/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
+lib = { typical = "$build/macros/fakeram7_64x256.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -47,32 +52,39 @@ modes = ["func"]
 reason = "the ring reset is asserted asynchronously and released through its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses both reset synchronizers, so the resets act directly and are timed as shift inputs"
+scheme = "synchroniser"
+from = ["u_ring.wr_gray", "u_ring.rd_gray"]
+reason = "Gray pointers of the ring FIFO, which change one bit a step, each bit into a two-flop synchronizer of the reading side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.wr_gray*", "u_ring.rd_gray*"]
-reason = "Gray pointers of the ring FIFO, which change one bit a step"
+from = ["u_ring.fifo_req", "u_ring.core_fifo_rst"]
+reason = "the FIFO reset handshake, in which the ring side raises a request level to the core and the core side answers with a level of its own"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.fifo_req*", "u_ring.core_fifo_rst*", "u_ring.mirror_req*", "u_ring.mirror_ack_q*", "u_core_reset.stage2*"]
-reason = "levels and toggles of the FIFO reset handshake and the status mirror, and the core reset as seen from the ring"
+from = ["u_ring.mirror_req", "u_ring.mirror_ack_q"]
+reason = "the status mirror handshake, in which each round sends a request toggle to the core and the acknowledge toggle comes back to the ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_reset_flag", "u_ring.u_sync_core_reset.sync"]
+reason = "the core reset flag into the ring, and the ring's synchronized copy of it back to the core, which clears the flag"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.fifo_mem*"]
-reason = "a FIFO word is written before the write pointer moves past it, and read only once the synchronized pointer shows it"
+from = ["u_ring.g_entry[*].word"]
+to = ["u_ring.cmd_q"]
+reason = "a FIFO entry is written before the write pointer moves past it, and cmd_q takes it only on a pop, which needs the synchronized write pointer to show it"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.snapshot*"]
-reason = "the snapshot holds still while a mirror round runs and is copied only when the synchronized toggle returns"
+from = ["u_ring.snapshot"]
+to = ["u_ring.mirror", "u_ring.snap_taken", "u_ring.snap_pending", "u_ring.snap_serve"]
+reason = "the snapshot loads only when a mirror request arrives, and the ring copies it once the synchronized acknowledge toggle has come back, after which it holds until the next request"
 
-# Bumps on the M9 straps, 50 um apart for each rail, VSS offset from VDD
+# Bumps 50 um apart for each rail, the VSS ones between the VDD ones, each over a crossing of
+# its own rail's M8 and M9 straps
 [power]
 sources.VDD = [["M9", 6.28, 13.0], ["M9", 56.28, 13.0], ["M9", 106.28, 13.0], ["M9", 156.28, 13.0], ["M9", 6.28, 63.0], ["M9", 56.28, 63.0], ["M9", 106.28, 63.0], ["M9", 156.28, 63.0], ["M9", 6.28, 113.0], ["M9", 56.28, 113.0], ["M9", 106.28, 113.0], ["M9", 156.28, 113.0]]
 sources.VSS = [["M9", 33.08, 38.0], ["M9", 83.08, 38.0], ["M9", 133.08, 38.0], ["M9", 183.08, 38.0], ["M9", 33.08, 88.0], ["M9", 83.08, 88.0], ["M9", 133.08, 88.0], ["M9", 183.08, 88.0]]

@@ -1,0 +1,22 @@
+name,figure,value
+prm,bench_cycles,24910
+prm,bench_idle_end_ns,16157.9
+prm,bench_idle_start_ns,13657.3
+prm,bench_load_end_ns,11798.4
+prm,bench_load_start_ns,8992.28
+prm,bench_status_refresh_ring_cycles,13
+prm,bench_sustained_lane_pct,99.81
+prm,bench_sustained_pixels_per_cycle,7.984
+prm,cell_area_um2,8275.51
+prm,core_area_um2,23481.6
+prm,die_area_um2,24162.3
+prm,excepted_endpoints,720
+prm,exceptions,16
+prm,hold_slack_ns,0.008504
+prm,max_delays_ns,10.909
+prm,period_ns,0.909
+prm,power_mw,34.4827
+prm,setup_slack_ns,0.03623
+prm,synth_cells,45614
+prm,timed_endpoints,47590
+prm,wire_length_um,393336
