@@ -122,8 +122,10 @@ switch $case {
         insert_after $core [lindex $core 10] $moved
     }
     chain_balance {
+        # Two flops leave core chain 2, which then is at least two shorter than the others.
         set flops [chain 2]
         bypass $flops [lindex $flops 20]
+        bypass $flops [lindex $flops 21]
     }
     ring_longer {
         # Core chain 0 loses 500 flops and becomes shorter than the ring chains.
