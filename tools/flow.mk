@@ -15,3 +15,6 @@ run_equivalence = bash tools/equiv.sh $(1) $(2)
 
 # The tree builder bounds skew with an option of its own.
 export CTS_SKEW_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# Commands of the router that flow/route.tcl calls by a neutral name
+export ROUTE_HOOKS = tools/route_hooks.tcl
