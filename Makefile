@@ -167,7 +167,7 @@ place final early signoff: $(MACRO_LIBS)
 # Whole sign-off
 # The command judges the final layout in both modes at every corner, and the project's own
 # checks then run on the same build. Every part runs, and the target fails if any failed.
-SIGNOFF_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck
+SIGNOFF_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck scan-bad xcheck-bad
 
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v runs/layout.png $(SYNTH_NETLIST)
 	rm -f $(BUILD_DIR)/signoff.failed
@@ -198,9 +198,16 @@ scan-sim: $(RESULTS_DIR)/6_final.v
 	SCAN_DIR=$(BUILD_DIR)/scan bash tests/scan/run_scan.sh $(RESULTS_DIR)/6_final.v $(REPORTS_DIR)/scan_chains.txt
 
 # Control outputs after the power-up reset, on the RTL and the final netlist
-.PHONY: xcheck
+.PHONY: xcheck scan-bad xcheck-bad
 xcheck: $(RESULTS_DIR)/6_final.v
 	XCHECK_DIR=$(BUILD_DIR)/xcheck bash tests/reset/run_xcheck.sh $(RESULTS_DIR)/6_final.v
+
+# The scan and reset checks each shown failing on a bad input
+scan-bad: $(RESULTS_DIR)/6_final.v
+	SCAN_DIR=$(BUILD_DIR)/scan bash tests/scan/bad.sh $(RESULTS_DIR)/6_final.v $(REPORTS_DIR)/scan_chains.txt
+
+xcheck-bad:
+	XCHECK_DIR=$(BUILD_DIR)/xcheck bash tests/reset/bad.sh
 
 # Standard-cell power in the stage turnaround against full load, on the final netlist
 .PHONY: idle-power

@@ -81,6 +81,8 @@ step signoff-early signoff run signoff/prm.toml -D build="$build" --early "$buil
 step floorplan make check-floorplan BUILD_DIR="$build"
 step netlist make check-netlist BUILD_DIR="$build"
 step bad-inputs make check-bad BUILD_DIR="$build"
+step reset-rtl env XCHECK_DIR="$build/xcheck" bash tests/reset/run_xcheck.sh
+step reset-bad make xcheck-bad BUILD_DIR="$build"
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
