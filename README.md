@@ -1,0 +1,89 @@
+# Berneray-PRM
+
+Berneray-PRM is the field-distortion and stage-error pixel remapper of one channel of a multibeam mask
+writer's data path. It takes eight 8-bit doses a cycle from the rasterizer, moves every pixel by its beam's
+calibrated offset plus the interpolated stage error, splits each dose bilinearly onto the four grid points
+around its landing place, sums the shares in SRAM accumulators with a read-modify-write pipeline, and sends
+finished rows as eight 10-bit doses a cycle to the blanker serializer. It is one flat block on ASAP7 at
+1.1 GHz, with about 53,000 placed cells, eight 128x64 register-file macros for the accumulators and two
+64x256 macros for the ping-pong beam calibration maps.
+
+![Routed layout](runs/layout.png)
+
+The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The block is signed off. A clean rebuild of commit a0d340d from a fresh clone gave **SIGNOFF PASS** (29
+checks passed, 5 not applicable), and every one of the project's own checks passed on the same build
+(run signoff-03, [runs/signoff-03.rst](runs/signoff-03.rst)). The figures below come from that run unless
+the table says otherwise. The RTL is frozen at commit 76b109e, and the specification derives the outline of
+190.404 x 126.900 um (24,162.3 um2) from the frozen RTL's synthesis.
+
+## Targets and results
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, both modes | >= 0 | +36.2 ps (func), +3,916 ps (shift) | signoff-03 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +27.0 ps SS, +8.5 ps FF | signoff-03 |
+| port budgets (pixels 410 ps, trace 500 ps, outputs 365 ps, ring 5 ns) | as specified | met, no exception on the stall or broadcast nets | signoff-03, sdc and exceptions checks |
+| sustained rate on the workload | >= 7.3 pixels a cycle, >= 91% | 7.984, 99.81% | signoff-03, bench goals |
+| steady offset stripe, 104 rows (review R1) | >= 7.3 pixels a cycle | 8.00 | main bench run steady |
+| pixel-to-bank latency without contention | <= 14 cycles | 13 | tests/unit/latency_tb.sv |
+| SLVT share of cells | <= 35% | 6.6% synthesized, 9.6% routed | signoff-03, netlist check |
+| idle standard-cell power in the stage turnaround | <= 15% of full load | 7.5% (1.867 of 25.048 mW) | signoff-03, idle-power check |
+| flops behind a clock gate | >= 90% | 98.4% | signoff-03, netlist check |
+| outline | 1.5:1, wider than tall, 52% at the start | 1.5004:1, 51.81% synthesized, 58.49% routed | signoff-03, floorplan check |
+| pin sides | pixels west, output east, trace north, ring and test south | as specified | floorplan check |
+| routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, M8 and M9 supply only | signoff-03, routing and floorplan checks |
+| static IR drop | <= 3% per rail | 1.04% VDD, 0.92% VSS | signoff-03 |
+| size | about 50,000 cells | 45,624 synthesized, 53,335 placed | signoff-03 |
+| DRC, LVS, router | clean | 0 markers beyond the stock classes, LVS clean, 0 violations | signoff-03 |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-03 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff-03 |
+| scan | 16 chains, balanced in each domain | 15 core chains of 706 and 707 flops, 1 ring chain of 553, shift simulation clean | signoff-03, scan-sim |
+
+Paths through the SRAM macros, their power and so the IR drop rest on the kit's typical-only macro views,
+which the sign-off command derates by 10%. These figures are estimates. The workload is a synthetic stage
+trace that the project makes itself (doc/specification.rst, section Verification).
+
+## Open items
+
+- Hand-off views are built by `make handoff` and read back into a new session, but no top level has timed
+  them yet. Both SPEF files hold the same parasitics, because the kit has one set of extraction rules.
+- The macros' timing, power and so the IR drop rest on typical-only views and are estimates.
+- The idle-power check takes its parasitics from the flow's extraction, not from the sign-off command's,
+  and its activity is zero-delay, so glitches are not counted.
+- The bump map (VDD from (6.28, 13.0) um and VSS from (33.08, 38.0) um, 50 um pitch) is the project's
+  assumption, written both in `flow/pdn.tcl` and in `signoff/prm.toml`, and must change in both together.
+- Only the 8-lane build exists. The specification describes the gearbox for 6 or 7 lanes, which is not built.
+
+## Building and testing
+
+The project needs the sign-off command `signoff` installed on the machine, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with docutils, and the
+synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), which
+also says which tool runs each step.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-test, unit benches, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement, equivalence of the placed netlist, the early sign-off on the placed layout, and the floorplan, scan and netlist checks with their bad inputs |
+| `make signoff` | rebuilds synthesis, floorplan, placement, clock tree, routing and GDS as needed, runs `signoff run signoff/prm.toml` in both modes at every corner, then the project's own checks (floorplan and scan, netlist, equivalence, scan shift, four-state reset, idle power) |
+| `make handoff` | writes GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes into `build/handoff` |
+| `make sim`, `make unit` | the main bench's twelve runs and the unit benches in both simulators |
+
+Every stage saves its database under `build/flow`, and make restarts from the first stage whose inputs
+changed. `build/` is never committed.
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module a file |
+| `tb/` | the main bench and our own models of the two SRAM macros and the clock gate |
+| `model/` | the reference model and the generator of `tests/cases/` |
+| `tests/` | unit benches, the project's own checks, the scan and reset simulations, the CI steps |
+| `constraints/` | SDC of the functional and the scan shift mode |
+| `flow/` | the layout stages, in OpenROAD commands |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `tools/` | everything that names the project's synthesis, layout, simulation and equivalence tools |
+| `runs/` | the run table, a record of each run that decided something, and the sign-off figures |
