@@ -42,7 +42,7 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
     $handoff/$::env(DESIGN_NAME)_$corner.lib
 
 # Constraints of both modes
-# The SDC files ask the sign-off helper for the mean clock arrival. The copies written here
+# The SDC files ask the sign-off command's SDC procedures for the mean clock arrival. The copies written here
 # hold its answers for this layout, so they can be read without it.
 if {$corner eq "SS"} {
     read_sdc -mode func $::env(SDC_FILE)

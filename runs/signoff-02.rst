@@ -87,7 +87,7 @@ FF, SPEF at SS and FF, and the SDC of both modes into ``build/handoff``. Each mo
 from a layout session that holds its corner alone and reads the functional SDC without its
 ``set_driving_cell`` lines. The kit has one set of extraction rules, so both SPEF files hold
 the same parasitics. The written SDC files carry the mean clock arrival of this layout in
-place of the sign-off helper, so they can be read without it. The model writer left out the
+place of the sign-off command's SDC procedures, so they can be read without it. The model writer left out the
 exceptions that end on ports (the false path to ``scan_out``), so the models are tighter
 there than the block. The LEF and both models were read back into a new session (one cell,
 190.404 x 126.900 um, 332 pins). No top level has timed the models yet.
