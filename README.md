@@ -11,7 +11,8 @@ finished rows as eight 10-bit doses a cycle to the blanker serializer. It is one
 ![Routed layout](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the plan's review is [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst),
+and what the chip top must give the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
