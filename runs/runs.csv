@@ -12,3 +12,4 @@ signoff-01,signoff,-0.4992,-1.675,0.0102,2,0,13693
 route-03,route,0.0289,0.0,0.0102,0,0,-
 signoff-02,signoff,0.0362,0.0,0.0085,0,0,13734
 signoff-03,signoff,0.0362,0.0,0.0085,0,0,13734
+signoff-04,signoff,0.0362,0.0,0.0085,0,0,13734

@@ -16,34 +16,35 @@ and what the chip top must give the block is in [doc/integration.rst](doc/integr
 
 ## Status
 
-The block is signed off. A clean rebuild of commit a0d340d from a fresh clone gave **SIGNOFF PASS** (29
+The block is signed off. A clean rebuild of commit 3f165bc from a fresh clone gave **SIGNOFF PASS** (29
 checks passed, 5 not applicable), and every one of the project's own checks passed on the same build
-(run signoff-03, [runs/signoff-03.rst](runs/signoff-03.rst)). The figures below come from that run unless
-the table says otherwise. The RTL is frozen at commit 76b109e, and the specification derives the outline of
+(run signoff-04, [runs/signoff-04.rst](runs/signoff-04.rst)). Its figures equal those of the earlier clean
+rebuild signoff-03 of commit a0d340d, which [runs/signoff-03.rst](runs/signoff-03.rst) gives in full, and
+the table below quotes them. The RTL is frozen at commit 76b109e, and the specification derives the outline of
 190.404 x 126.900 um (24,162.3 um2) from the frozen RTL's synthesis.
 
 ## Targets and results
 
-| target | limit | measured | source |
+| target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, both modes | >= 0 | +36.2 ps (func), +3,916 ps (shift) | signoff-03 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +27.0 ps SS, +8.5 ps FF | signoff-03 |
-| port budgets (pixels 410 ps, trace 500 ps, outputs 365 ps, ring 5 ns) | as specified | met, no exception on the stall or broadcast nets | signoff-03, sdc and exceptions checks |
-| sustained rate on the workload | >= 7.3 pixels a cycle, >= 91% | 7.984, 99.81% | signoff-03, bench goals |
+| setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty, both modes | >= 0 | +36.2 ps (func), +3,916 ps (shift) | signoff-03, -04 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +27.0 ps SS, +8.5 ps FF | signoff-03, -04 |
+| port budgets (pixels 410 ps, trace 500 ps, outputs 365 ps, ring 5 ns) | as specified | met, no exception on the stall or broadcast nets | signoff-03, -04, sdc and exceptions checks |
+| sustained rate on the workload | >= 7.3 pixels a cycle, >= 91% | 7.984, 99.81% | signoff-03, -04, bench goals |
 | steady offset stripe, 104 rows (review R1) | >= 7.3 pixels a cycle | 8.00 | main bench run steady |
 | pixel-to-bank latency without contention | <= 14 cycles | 13 | tests/unit/latency_tb.sv |
-| SLVT share of cells | <= 35% | 6.6% synthesized, 9.6% routed | signoff-03, netlist check |
-| idle standard-cell power in the stage turnaround | <= 15% of full load | 7.5% (1.867 of 25.048 mW) | signoff-03, idle-power check |
-| flops behind a clock gate | >= 90% | 98.4% | signoff-03, netlist check |
-| outline | 1.5:1, wider than tall, 52% at the start | 1.5004:1, 51.81% synthesized, 58.49% routed | signoff-03, floorplan check |
+| SLVT share of cells | <= 35% | 6.6% synthesized, 9.6% routed | signoff-03, -04, netlist check |
+| idle standard-cell power in the stage turnaround | <= 15% of full load | 7.5% (1.867 of 25.048 mW) | signoff-03, -04, idle-power check |
+| flops behind a clock gate | >= 90% | 98.4% | signoff-03, -04, netlist check |
+| outline | 1.5:1, wider than tall, 52% at the start | 1.5004:1, 51.81% synthesized, 58.49% routed | signoff-03, -04, floorplan check |
 | pin sides | pixels west, output east, trace north, ring and test south | as specified | floorplan check |
-| routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, M8 and M9 supply only | signoff-03, routing and floorplan checks |
-| static IR drop | <= 3% per rail | 1.04% VDD, 0.92% VSS | signoff-03 |
-| size | about 50,000 cells | 45,624 synthesized, 53,335 placed | signoff-03 |
-| DRC, LVS, router | clean | 0 markers beyond the stock classes, LVS clean, 0 violations | signoff-03 |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-03 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff-03 |
-| scan | 16 chains, balanced in each domain | 15 core chains of 706 and 707 flops, 1 ring chain of 553, shift simulation clean | signoff-03, scan-sim |
+| routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, M8 and M9 supply only | signoff-03, -04, routing and floorplan checks |
+| static IR drop | <= 3% per rail | 1.04% VDD, 0.92% VSS | signoff-03, -04 |
+| size | about 50,000 cells | 45,624 synthesized, 53,335 placed | signoff-03, -04 |
+| DRC, LVS, router | clean | 0 markers beyond the stock classes, LVS clean, 0 violations | signoff-03, -04 |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-03, -04 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff-03, -04 |
+| scan | 16 chains, balanced in each domain | 15 core chains of 706 and 707 flops, 1 ring chain of 553, shift simulation clean | signoff-03, -04, scan-sim |
 
 Paths through the SRAM macros, their power and so the IR drop rest on the kit's typical-only macro views,
 which the sign-off command derates by 10%. These figures are estimates. The workload is a synthetic stage
