@@ -60,6 +60,10 @@ trace that the project makes itself (doc/specification.rst, section Verification
 - The bump map (VDD from (6.28, 13.0) um and VSS from (33.08, 38.0) um, 50 um pitch) is the project's
   assumption, written both in `flow/pdn.tcl` and in `signoff/prm.toml`, and must change in both together.
 - Only the 8-lane build exists. The specification describes the gearbox for 6 or 7 lanes, which is not built.
+- Some things that the plan's review asked to watch cannot be seen at the ports, so the main bench does not
+  measure them: the read and write port use of each bank (review R1), the trace buffer's count at each
+  stripe boundary (R3), and the lanes' toggling in the idle window (R6), which shows only through the
+  idle-power figure. No bench measures them yet.
 
 ## Building and testing
 
