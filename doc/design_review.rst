@@ -23,8 +23,8 @@ runs (``+test=NAME``) and the own tests that cover each finding.
      - serious
      - A fresh bit for every word. A retire read sets it, an update of a fresh word takes zero without a
        macro read, and its write clears the bit. The retire budget is two words a beat.
-     - ``steady``, ``workload``, and the model's check that no pass asks a bank for two words
-       (``model/test_model.py``)
+     - ``steady``, ``workload``, the model's check that no pass asks a bank for two words
+       (``model/test_model.py``), and the port use of each bank on ``steady`` (``tests/unit/probe_tb.sv``)
    * - R2
      - Beams 40 to 43 at dy -0.75 px and 44 to 47 at +1.25 px touch rows ``r-1`` to ``r+2`` and need two
        passes. Under a single registered stall, stage 8 cannot hand on the first pass and keep the beat,
@@ -40,7 +40,8 @@ runs (``+test=NAME``) and the own tests that cover each finding.
      - serious
      - Sample ``r`` is the error at the end of row ``r``, the first row of a stripe is flat, and the last
        rows of a stripe become final once its last beat has left the banks.
-     - ``short`` (every row out, no stall at the end), ``tests/unit/front_tb.sv``
+     - ``short`` (every row out, no stall at the end), ``tests/unit/front_tb.sv``, and the trace buffer's
+       count at every stripe end (``tests/unit/probe_tb.sv``)
    * - R4
      - A map load right after a swap request overwrote the map about to serve, and a swap between two
        writes of one word split the word between the maps.
@@ -62,7 +63,8 @@ runs (``+test=NAME``) and the own tests that cover each finding.
      - serious
      - Data registers load when a beat arrives and the stage is not held. Valid bits load at every edge
        without a hold.
-     - ``stalls`` (gaps of one to three cycles, idle time after the last beat), ``workload`` (idle window)
+     - ``stalls`` (gaps of one to three cycles, idle time after the last beat), ``workload`` (idle window),
+       and no lane register changing in the idle window (``tests/unit/probe_tb.sv``)
    * - R7
      - The kit's only model of ``fakeregfile_128x64`` is single-port, ORs writes into the word and drives
        unknown data when idle, so clears would change nothing and the netlist could not bind to it.

@@ -60,10 +60,12 @@ trace that the project makes itself (doc/specification.rst, section Verification
 - The bump map (VDD from (6.28, 13.0) um and VSS from (33.08, 38.0) um, 50 um pitch) is the project's
   assumption, written both in `flow/pdn.tcl` and in `signoff/prm.toml`, and must change in both together.
 - Only the 8-lane build exists. The specification describes the gearbox for 6 or 7 lanes, which is not built.
-- Some things that the plan's review asked to watch cannot be seen at the ports, so the main bench does not
-  measure them: the read and write port use of each bank (review R1), the trace buffer's count at each
-  stripe boundary (R3), and the lanes' toggling in the idle window (R6), which shows only through the
-  idle-power figure. No bench measures them yet.
+- Three things that the plan's review asked to watch cannot be seen at the ports: the port use of each
+  bank (review R1), the trace buffer's count at each stripe end (R3) and the lanes' registers in the idle
+  window (R6). An own bench that reaches inside the block, `tests/unit/probe_tb.sv`, measures them on the
+  `steady` and `short` cases (at most 0.5 reads and 1.0 write a beat for any bank, an empty trace buffer at
+  every stripe end, no lane register change in 1,000 idle cycles). The R3 figure holds for a trace fed one
+  stripe at a time, as that bench feeds it.
 
 ## Building and testing
 
