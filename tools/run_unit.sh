@@ -15,7 +15,7 @@ esac
 
 benches="$*"
 if [ -z "$benches" ]; then
-  benches="front merge_bank ring_map latency"
+  benches="front merge_bank ring_map latency probe"
 fi
 
 work=${UNIT_DIR:-build/unit}
