@@ -87,3 +87,9 @@ min = 7.3
 [[goal]]
 figure = "bench_sustained_lane_pct"
 min = 91.0
+
+# Outline fixed at RTL freeze: the frozen synthesis at 52% utilization, 1.5:1,
+# 190.404 x 126.900 um
+[[goal]]
+figure = "die_area_um2"
+max = 24162.3
