@@ -49,9 +49,11 @@ that are complete, rounds them to 10-bit doses and sends them out.
    reset synchronizer                      ``prm_reset_sync`` 2
    ======================================= ================== ============================
 
-The lane count is the sizing parameter ``LANES``, built at 8. At 6 or 7 lanes an input gearbox would pass
-``LANES`` consecutive pixels a cycle with their doses and offsets, and the footprint argument in
-`Merge and passes`_ would still hold. Only the 8-lane build is implemented and verified.
+The block is built with eight lanes, one for each pixel of a beat. The requirements accept 6 to 8 lanes,
+but a lane takes at most one pixel a cycle, so 7.3 pixels a cycle sustained cannot be reached with fewer
+than 8. Eight lanes also come nearest the planned size of about 50,000 cells (see `Sizes and margins`_).
+The top module names the count as the parameter ``LANES``, which must stay at 8, because the merge
+crossbar and the input stage are written for eight pixels a beat.
 
 
 Arithmetic
@@ -536,31 +538,32 @@ workload's activity.
 Sizes and margins
 =================
 
-The first table gives the plan's estimates, which sized the first floorplan. The second gives the figures of
-the synthesis of the frozen RTL, from which the outline is fixed.
+The plan's estimates sized the first floorplan. The synthesis of the frozen RTL then replaced them, and the
+outline is fixed from it.
 
-.. table:: Area and outline
+.. table:: Plan's estimates and the synthesis of the frozen RTL (SS, 0.909 ns, ``make synth``)
 
-   ============ ============ =================================================================================
-   item         value        derivation
-   ============ ============ =================================================================================
-   logic cells  6,300 um2    estimate of the units
-   fresh bits   400 um2      1,024 flops
-   hold buffers 300 um2      about 60 ps on some 1,170 macro inputs
-   bank macros  2,247 um2    8 x 8.36 x 33.6 um
-   map macros   3,112 um2    2 x 33.25 x 46.8 um
-   core         23,800 um2   (7,000 + 5,359) / 0.52, as 189 x 126 um
-   placed cells about 50,000 to be replaced by the first synthesis
-   flops        about 11,400 10,800 core (2,500 in the lanes, 3,400 in the banks) and 600 ring, to be replaced
-   scan swap    +800 um2     0.07 um2 more for each flop, utilization rises to about 55%
-   ============ ============ =================================================================================
+   ============ ================= ============================================ =======================
+   item         plan's estimate   derivation of the estimate                   synthesis
+   ============ ================= ============================================ =======================
+   logic cells  6,300 um2         estimate of the units                        6,683.5 um2
+   fresh bits   400 um2           1,024 flops                                  included above
+   hold buffers 300 um2           about 60 ps on some 1,170 macro inputs       added in the layout
+   bank macros  2,247 um2         8 x 8.36 x 33.6 um                           2,247 um2
+   map macros   3,112 um2         2 x 33.25 x 46.8 um                          3,112 um2
+   cells        about 50,000      the requirements' planned size               45,624
+   flops        about 11,400      10,800 core (2,500 in the lanes, 3,400 in    11,161 (10,604 core,
+                                  the banks) and 600 ring                      557 ring)
+   core         23,800 um2        (7,000 + 5,359) / 0.52, as 189 x 126 um      23,481.6 um2
+   scan swap    +800 um2          0.07 um2 more for each flop, to about 55%    made in the layout
+   ============ ================= ============================================ =======================
 
-.. table:: Synthesis of the frozen RTL (SS, 0.909 ns, ``make synth``)
+.. table:: Outline from the synthesis of the frozen RTL
 
    =================== ============ ==========================================================================
    item                value        derivation
    =================== ============ ==========================================================================
-   cells               45,624       with ``LANES`` = 8, within 10% of the planned 50,000, so 8 lanes are built
+   cells               45,624       with ``LANES`` = 8, within 10% of the planned 50,000
    registers           11,161       10,604 core and 557 ring, all but the 8 reset synchronizer flops scanned
    area                12,042.5 um2 Liberty areas of cells and macros, 5,359 um2 of it macros
    area by LEF         12,165.5 um2 the cell and macro outlines that the floorplan sizes the core from
@@ -572,8 +575,8 @@ the synthesis of the frozen RTL, from which the outline is fixed.
 
 The RTL was frozen at commit 76b109e. From then on an RTL change needs a reason from a report, a review
 or a failing test. The die of 190.404 by 126.900 um, 24,162.3 um2, is the outline that the block is signed
-off at. The
-synthesized design fills 51.81% of the core, and the routed one 58.5%.
+off at, and the specification's limits hold it as a bound on the die area. The synthesized design fills
+51.81% of the core, and the routed one 58.5%.
 
 The two map macros take 93.6 um of the 126 um west edge, which leaves 32.4 um for the 68 pixel pins, a
 pitch of 0.48 um or ten M4 tracks. The bank array is 67.2 um tall and leaves about 29 um above and below it
