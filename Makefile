@@ -144,6 +144,11 @@ check-netlist: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	CHECK_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
 	CHECK_NETLIST=$(PLACED_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
 
+# The synthesized netlist alone, which needs no layout
+.PHONY: check-netlist-synth
+check-netlist-synth: $(SYNTH_NETLIST)
+	CHECK_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
+
 check-bad: $(RESULTS_DIR)/3_3_place.def $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) CHECK_PLACED_NETLIST=$(PLACED_NETLIST) \
 		BAD_DIR=$(BUILD_DIR)/checks/bad bash tests/checks/run_bad.sh

@@ -458,7 +458,10 @@ Clock gating
 Every register bank with a common load enable is clocked through an integrated clock gate
 (``ICGx2_ASAP7_75t_L`` inside ``prm_clock_gate``). The enable of a stage's data registers is "a beat arrives
 and the stage is not held", and the gate's test enable is ``scan_en``. Valid bits, the hold flops and the
-synchronizers may stay ungated. At least 90% of the flops must sit behind a gate.
+synchronizers may stay ungated. So may the small control flops, which share no load enable with a data
+register: the pointers and counts of the trace buffer and the ring FIFO, the pass counter, the handshake,
+map-select and gather flags of the ring node and the map loader, the fresh flags of the retire reads, and
+the event and mark flops that have a synchronous reset. At least 90% of the flops must sit behind a gate.
 
 When no beat is in flight no data register is clocked, so during a stage turnaround only the clock tree,
 the valid bits, the trace and ring logic and the gates themselves draw power. The standard cells' idle

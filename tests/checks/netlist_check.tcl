@@ -12,12 +12,21 @@ link_design [dict get $settings DESIGN_NAME]
 set block [ord::get_db_block]
 puts "netlist $netlist"
 
+# Spare cells
+# Spares stand unused in the layout with their inputs tied, so they count in neither share.
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { incr spares }
+}
+puts "left out $spares spare cells (spare_*) of the Vt and gating shares"
+
 # SLVT share
 # Physical cells (taps, fill, end caps) and macros are not counted.
 set counts [dict create L 0 R 0 SL 0 other 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
         dict incr counts $flavour
     } else {
@@ -36,18 +45,75 @@ if {$cells == 0} {
     passed slvt $figures
 }
 
+# Flops that may stay ungated
+# The kinds are those of the specification, section Clock gating. A register is matched by its
+# instance name with the escapes, the synthesis suffix after "$" and every index removed, so
+# g_bank[3].u_bank.s12_valid$_SDFFE_PP0P_ becomes g_bank.u_bank.s12_valid. Any other ungated
+# flop belongs to a register bank that has lost its gate.
+set ungated_kinds {
+    "valid bit" {
+        *valid* *.read_last u_retire.out_full
+    }
+    "hold flop" {
+        u_stall.hold u_stall.hold_* u_stall.underflow_q u_stall.slot_busy_q u_stall.backpressure_q
+        u_merge.chold
+    }
+    "synchronizer" {
+        u_core_reset.* u_ring_reset.* *.u_sync_*.meta *.u_sync_*.sync
+    }
+    "control flop" {
+        u_trace.write_ptr u_trace.read_ptr u_trace.count u_merge.s8_pass
+        u_ring.wr_bin u_ring.wr_gray u_ring.rd_bin u_ring.rd_gray
+        u_ring.fifo_req u_ring.fifo_cleared u_ring.core_fifo_rst u_ring.core_reset_flag
+        u_ring.mirror_req u_ring.mirror_ack_q u_ring.mirror_dirty
+        u_ring.snap_pending u_ring.snap_serve u_ring.snap_taken
+        u_ring.swap_sent u_ring.swap_taken u_ring.gather_mask u_ring.out_write_q u_ring.out_ack_q
+        u_map.serve_q u_map.pending_q u_map.part_mask u_map.write_pending u_map.read_map
+        g_bank.u_bank.rr_fresh u_input.mark_err u_retire.row_done
+        u_retire.out_row_last_q u_retire.out_stripe_last_q
+    }
+}
+
+proc plain_name {inst} {
+    string map {\\ ""} [$inst getName]
+}
+
+proc register_name {inst} {
+    set name [plain_name $inst]
+    regsub {\$.*$} $name "" name
+    regsub -all {\[[0-9]+\]} $name "" name
+    return $name
+}
+
+proc ungated_kind {inst} {
+    set name [register_name $inst]
+    foreach {kind patterns} $::ungated_kinds {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { return $kind }
+        }
+    }
+    return ""
+}
+
 # Gated flops
 set flops 0
 set gated 0
 set ungated {}
+set allowed [dict create]
 foreach inst [$block getInsts] {
-    if {![is_flop $inst]} continue
+    if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
     incr flops
     lassign [clock_of $inst] port behind_gate
     if {$behind_gate} {
         incr gated
+        continue
+    }
+    lappend ungated [$inst getName]
+    set kind [ungated_kind $inst]
+    if {$kind eq ""} {
+        violation ungated "[plain_name $inst] has no clock gate and is no valid bit, hold flop, synchronizer or control flop"
     } else {
-        lappend ungated [$inst getName]
+        dict incr allowed $kind
     }
 }
 if {$flops == 0} {
@@ -60,6 +126,11 @@ if {$flops == 0} {
         foreach name [lrange $ungated 0 9] { violation gating "ungated: $name" }
     }
     passed gating $figures
+    set by_kind {}
+    foreach {kind patterns} $ungated_kinds {
+        lappend by_kind "[expr {[dict exists $allowed $kind] ? [dict get $allowed $kind] : 0}] ${kind}s"
+    }
+    passed ungated "[llength $ungated] flops without a gate: [join $by_kind {, }]"
 }
 
 finish

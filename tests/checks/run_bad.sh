@@ -39,6 +39,7 @@ cases=(
     "top_layer     config   FAIL layers: MAX_ROUTING_LAYER is M8"
     "slvt_heavy    netlist  FAIL slvt: SLVT 4 of 10 cells"
     "ungated       netlist  FAIL gating: 8 of 10 flops"
+    "ungated_data  netlist  FAIL ungated: g_lane.3..u_lane.dose5.0.* has no clock gate"
     "equiv_mutant  equivalence  Verdict: NOT-EQUIVALENT"
 )
 

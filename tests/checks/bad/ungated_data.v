@@ -1,0 +1,54 @@
+// One bit of a lane's stage 5 dose takes the clock straight from the port. The other two ungated
+// flops are a valid bit and a synchronizer, which may stay ungated, and 38 of 41 flops are gated.
+module prm (clk, enable, a, y);
+  input clk;
+  input enable;
+  input a;
+  output y;
+  wire gated;
+  wire [40:0] q;
+
+  ICGx2_ASAP7_75t_L u_gate (.CLK(clk), .ENA(enable), .SE(1'b0), .GCLK(gated));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[0]$_DFF_P_  (.CLK(gated), .D(a), .QN(q[0]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[1]$_DFF_P_  (.CLK(gated), .D(q[0]), .QN(q[1]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[2]$_DFF_P_  (.CLK(gated), .D(q[1]), .QN(q[2]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[3]$_DFF_P_  (.CLK(gated), .D(q[2]), .QN(q[3]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[4]$_DFF_P_  (.CLK(gated), .D(q[3]), .QN(q[4]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[5]$_DFF_P_  (.CLK(gated), .D(q[4]), .QN(q[5]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[6]$_DFF_P_  (.CLK(gated), .D(q[5]), .QN(q[6]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[7]$_DFF_P_  (.CLK(gated), .D(q[6]), .QN(q[7]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[8]$_DFF_P_  (.CLK(gated), .D(q[7]), .QN(q[8]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[9]$_DFF_P_  (.CLK(gated), .D(q[8]), .QN(q[9]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_x[10]$_DFF_P_  (.CLK(gated), .D(q[9]), .QN(q[10]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[0]$_DFF_P_  (.CLK(gated), .D(q[10]), .QN(q[11]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[1]$_DFF_P_  (.CLK(gated), .D(q[11]), .QN(q[12]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[2]$_DFF_P_  (.CLK(gated), .D(q[12]), .QN(q[13]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[3]$_DFF_P_  (.CLK(gated), .D(q[13]), .QN(q[14]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[4]$_DFF_P_  (.CLK(gated), .D(q[14]), .QN(q[15]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[5]$_DFF_P_  (.CLK(gated), .D(q[15]), .QN(q[16]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[6]$_DFF_P_  (.CLK(gated), .D(q[16]), .QN(q[17]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[7]$_DFF_P_  (.CLK(gated), .D(q[17]), .QN(q[18]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[8]$_DFF_P_  (.CLK(gated), .D(q[18]), .QN(q[19]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[9]$_DFF_P_  (.CLK(gated), .D(q[19]), .QN(q[20]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.disp_y[10]$_DFF_P_  (.CLK(gated), .D(q[20]), .QN(q[21]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose3[0]$_DFF_P_  (.CLK(gated), .D(q[21]), .QN(q[22]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose3[1]$_DFF_P_  (.CLK(gated), .D(q[22]), .QN(q[23]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose3[2]$_DFF_P_  (.CLK(gated), .D(q[23]), .QN(q[24]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose3[3]$_DFF_P_  (.CLK(gated), .D(q[24]), .QN(q[25]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose3[4]$_DFF_P_  (.CLK(gated), .D(q[25]), .QN(q[26]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose3[5]$_DFF_P_  (.CLK(gated), .D(q[26]), .QN(q[27]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose3[6]$_DFF_P_  (.CLK(gated), .D(q[27]), .QN(q[28]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose3[7]$_DFF_P_  (.CLK(gated), .D(q[28]), .QN(q[29]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose4[0]$_DFF_P_  (.CLK(gated), .D(q[29]), .QN(q[30]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose4[1]$_DFF_P_  (.CLK(gated), .D(q[30]), .QN(q[31]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose4[2]$_DFF_P_  (.CLK(gated), .D(q[31]), .QN(q[32]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose4[3]$_DFF_P_  (.CLK(gated), .D(q[32]), .QN(q[33]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose4[4]$_DFF_P_  (.CLK(gated), .D(q[33]), .QN(q[34]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose4[5]$_DFF_P_  (.CLK(gated), .D(q[34]), .QN(q[35]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose4[6]$_DFF_P_  (.CLK(gated), .D(q[35]), .QN(q[36]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose4[7]$_DFF_P_  (.CLK(gated), .D(q[36]), .QN(q[37]));
+  DFFHQNx1_ASAP7_75t_R \u_input.s1_valid_q$_SDFFE_PP0P_  (.CLK(clk), .D(q[37]), .QN(q[38]));
+  DFFHQNx1_ASAP7_75t_R \u_ring.u_sync_req.meta$_DFF_P_  (.CLK(clk), .D(q[38]), .QN(q[39]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[3].u_lane.dose5[0]$_DFF_P_  (.CLK(clk), .D(q[39]), .QN(q[40]));
+  INVx1_ASAP7_75t_R u_out (.A(q[40]), .Y(y));
+endmodule
