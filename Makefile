@@ -27,7 +27,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl design.json
 	$(call run_synthesis,$(SYNTH_DIR)/synth.log)
 
 # Floorplan stages
-floorplan: $(RESULTS_DIR)/2_4_scan.odb
+floorplan: $(RESULTS_DIR)/2_5_spares.odb
 
 LAYOUT_COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
 
@@ -44,10 +44,13 @@ $(RESULTS_DIR)/2_3_pdn.odb: $(RESULTS_DIR)/2_2_macros.odb flow/pdn.tcl $(LAYOUT_
 $(RESULTS_DIR)/2_4_scan.odb: $(RESULTS_DIR)/2_3_pdn.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
 	$(call run_layout,flow/scan_swap.tcl,$(LOG_DIR)/2_4_scan.log)
 
+$(RESULTS_DIR)/2_5_spares.odb: $(RESULTS_DIR)/2_4_scan.odb flow/spares.tcl $(LAYOUT_COMMON)
+	$(call run_layout,flow/spares.tcl,$(LOG_DIR)/2_5_spares.log)
+
 # Placement stages
 place: $(RESULTS_DIR)/3_3_place.odb
 
-$(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/2_4_scan.odb flow/global_place.tcl $(LAYOUT_COMMON)
+$(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/2_5_spares.odb flow/global_place.tcl $(LAYOUT_COMMON)
 	$(call run_layout,flow/global_place.tcl,$(LOG_DIR)/3_1_global_place.log)
 
 $(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)

@@ -538,6 +538,92 @@ and 3.0 mW for each map macro, 22 mW in all (35 mA at 0.63 V), and the standard 
 workload's activity.
 
 
+Spare cells
+===========
+
+The layout carries spare cells so that a late fix can be made in metal alone. They stand in 18 groups,
+each beside the logic it would serve, and go in after the scan swap and before global placement, so that
+placement, the clock tree, routing and fill work around them from the start. Every input of a group is
+tied low through the group's own tie cell, and every output is left open. A fix moves a spare's inputs
+from the tie net to its logic and routes its output. A constant 1 comes from a spare inverter on the tie
+net.
+
+.. table:: Kit of one group
+
+   ===================================== ======== =========================================================
+   cell                                  in group use
+   ===================================== ======== =========================================================
+   ``INVx2_ASAP7_75t_R``                 4        inversions, a constant 1, the select of a multiplexer
+   ``BUFx2_ASAP7_75t_R``                 2        a long wire or a larger load after a fix
+   ``BUFx4_ASAP7_75t_R``                 1        as above, for a net of high fanout
+   ``NAND2x1_ASAP7_75t_R``               4        general logic, an extra term in an enable
+   ``NOR2x1_ASAP7_75t_R``                4        general logic, an extra term in a hold or clear
+   ``AOI21x1``, ``OAI21x1`` (RVT)        2 each   a condition widened or qualified in one cell
+   ``AOI22x1``, ``OAI22x1`` (RVT)        2 and 1  two product or sum terms in one cell
+   ``AO22x1_ASAP7_75t_R``                2        a two-input multiplexer, with an inverter on its select
+   ``XOR2x1_ASAP7_75t_R``                1        a bit of a count or a compare
+   ``SDFHx1_ASAP7_75t_R``                2        a new register bit, the scan flop that the design uses
+   ``ICGx2_ASAP7_75t_L``                 1        a clock gate for a new register bank
+   ``TIELOx1_ASAP7_75t_L``               1        holds every input of the group low
+   ===================================== ======== =========================================================
+
+ASAP7 has no two-input multiplexer cell, so ``AO22x1`` with an inverter stands in for one, as in the
+synthesized multiplexers. A group holds 29 cells in 3.57 um2 of cell area.
+
+.. table:: Number of spare cells
+
+   =============== ========= ===================================================================
+   item            value     derivation
+   =============== ========= ===================================================================
+   placed cells    53,335    the routed design of the clean rebuilds signoff-03 and signoff-04
+   target          about 533 1% of the placed cells
+   groups          18        input, trace, retire and ring one each, lanes 4, merge 2, banks 8
+   spare cells     522       18 groups of 29, 0.98% of the placed cells
+   area            64.3 um2  0.27% of the core
+   =============== ========= ===================================================================
+
+Each group stands where the placed design has the registers of its unit. Its cells are spread over eight
+rows, 1.35 um apart in a row, about 5 by 2.2 um in all, so that the placer fills the gaps with that logic.
+The global router's gcell is 0.57 um, and every group must have at least four registers of its unit within
+two gcells (1.14 um) of its outline.
+
+.. table:: Groups
+
+   ======================== ============================================================ ============
+   group                    place                                                        registers
+   ======================== ============================================================ ============
+   ``input``                west edge between the map macros, mid-way along the pixel    ``u_input``
+                            pins
+   ``trace``                10 um east of the north map's pin strip, 9 um below the core ``u_trace``
+                            top
+   ``lanes0`` to ``lanes3`` 30% of the way from the map pin strips to the bank array, at ``g_lane``
+                            90, 70, 50 and 30% of the core height
+   ``merge0``, ``merge1``   12 um west of the bank array, at a quarter and at three      ``u_merge``
+                            quarters of its height
+   ``bank0`` to ``bank7``   2 um outside the pin-edge keep-out of the bank's macro, at   ``g_bank``
+                            the macro's middle
+   ``retire``               mid-way between the bank array and the east core edge, level ``u_retire``
+                            with the array's bottom
+   ``ring``                 under the middle of the ring pins, 7 um above the core's     ``u_ring``
+                            south edge
+   ======================== ============================================================ ============
+
+Two units are not placed in their regions of the floorplan, both in signoff-04 and in spares-01. The
+placer draws the trace buffer to the lanes, beside the north map, and fills the south-east corner with the
+retire unit's output entries, so their groups stand there. It also moves most registers of banks 3 and 5
+away from their macros, those of bank 3 to the east of its macro and those of bank 5 below the array. The
+group at bank 3's pin edge therefore stands among bank 2's pipeline and the retire unit, and the one at bank
+5's pin edge among bank 4's pipeline. The bank groups serve the bank pipelines together, and a fix in bank
+3 or 5 takes the nearest bank group.
+
+Spares are placed fixed, and they and their tie nets are marked so that repair neither sizes nor buffers
+them. The clock pins of the spare flops and the clock gate are tied low, so the tree builder does not see
+them. The spare flops take no scan chain, because an unused flop in a chain would only add a shift cycle
+and a hold path. They are left out by name (``spare_*``), like the reset synchronizers, and a fix that puts
+one to use stitches it into a chain of its clock domain. The spares count in the utilization, and the
+netlist check leaves them out of its Vt and gating shares.
+
+
 Sizes and margins
 =================
 

@@ -28,7 +28,21 @@ export SCAN_CHAINS = 16
 # One ring chain is the fewest that stays no longer than the core chains (about 550 ring
 # flops against about 700 in each of the 15 core chains).
 export SCAN_RING_CHAINS = 1
-export SCAN_EXCLUDE = u_core_reset.* u_ring_reset.*
+# The spare flops stay out of the chains as well.
+export SCAN_EXCLUDE = u_core_reset.* u_ring_reset.* spare_*
+
+# Spare cells
+# Each group holds these cells and one tie cell, which every input of the group takes. Its
+# cells are spread over SPARE_ROWS rows, SPARE_PITCH um apart in a row.
+export SPARE_GATES = INVx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4
+export SPARE_COMPLEX = AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
+export SPARE_SEQUENTIAL = SDFHx1_ASAP7_75t_R 2 ICGx2_ASAP7_75t_L 1
+export SPARE_CELLS = $(SPARE_GATES) $(SPARE_COMPLEX) $(SPARE_SEQUENTIAL)
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+# Groups by unit: name, register prefix and count. Every bank macro also gets a group.
+export SPARE_UNITS = input u_input 1 trace u_trace 1 lanes g_lane 4 merge u_merge 2 retire u_retire 1 ring u_ring 1
+export SPARE_ROWS = 8
+export SPARE_PITCH = 1.35
 
 # Placement
 export PLACE_DENSITY = 0.55

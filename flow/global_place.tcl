@@ -1,7 +1,7 @@
 # Timing-driven global placement
 
 source flow/common.tcl
-load_stage 2_4_scan
+load_stage 2_5_spares
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

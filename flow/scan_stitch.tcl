@@ -42,9 +42,16 @@ proc centre {inst} {
 }
 
 # Flops by clock domain
+# Scan flops that SCAN_EXCLUDE names, the spares, take no chain.
+set excluded [split $::env(SCAN_EXCLUDE)]
 set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set skip 0
+    foreach pattern $excluded {
+        if {[string match $pattern [$inst getName]]} { set skip 1 }
+    }
+    if {$skip} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $domains $port]} { error "scan flop [$inst getName] is clocked from '$port'" }
     dict lappend domains $port $inst

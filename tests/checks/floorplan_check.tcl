@@ -311,6 +311,104 @@ foreach line [concat $hard_hits $soft_hits] { violation keepout $line }
 passed keepout [format "halo %.2f um and pin-edge keep-out %.2f um around %d macros, no cell inside" \
     [dict get $settings MACRO_HALO] [dict get $settings MACRO_PIN_HALO] [dict size $pin_sides]]
 
+# Spare cells
+# Every group holds its whole kit and one tie cell, fixed in place. All inputs of a group
+# are on its tie cell and all outputs are open. A group must stand within two gcells of the
+# global router (1.14 um) of at least four registers of the unit it serves. The bank groups
+# serve the bank pipelines together, since the placer keeps some of them away from their
+# own macro.
+set spare_kit [dict create [dict get $settings SPARE_TIE] 1]
+foreach {master count} [dict get $settings SPARE_CELLS] { dict incr spare_kit $master $count }
+set kit_size [tcl::mathop::+ {*}[dict values $spare_kit]]
+set spare_groups [dict create]
+foreach {unit prefix count} [dict get $settings SPARE_UNITS] {
+    for {set i 0} {$i < $count} {incr i} { dict set spare_groups [expr {$count == 1 ? $unit : "$unit$i"}] $prefix }
+}
+dict for {index inst} $banks { dict set spare_groups bank$index g_bank }
+
+set members [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_([a-z]+[0-9]*)_} $name -> group] || ![dict exists $spare_groups $group]} {
+        violation spares "$name belongs to no group"
+        continue
+    }
+    dict lappend members $group $inst
+    if {[$inst getPlacementStatus] ne "FIRM"} { violation spares "$name is not fixed" }
+}
+
+# Registers that each group serves
+set served [dict create]
+foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    dict for {group prefix} $spare_groups {
+        if {[string first $prefix. $name] == 0 || [string first $prefix\[ $name] == 0} { dict lappend served $group $inst }
+    }
+}
+
+set reach [expr {round(1.14 * [$block getDbUnitsPerMicron])}]
+set spare_count 0
+set nearest ""
+dict for {group prefix} $spare_groups {
+    if {![dict exists $members $group]} {
+        violation spares "group $group is missing"
+        continue
+    }
+    set cells [dict get $members $group]
+    incr spare_count [llength $cells]
+    set counts [dict create]
+    foreach inst $cells { dict incr counts [[$inst getMaster] getName] }
+    dict for {master count} $spare_kit {
+        set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+        if {$have < $count} { violation spares "group $group has $have of $count $master" }
+    }
+
+    # Tie and open outputs
+    set low ""
+    foreach inst $cells {
+        if {[[$inst getMaster] getName] eq [dict get $settings SPARE_TIE]} { set low [[lindex [signal_outputs $inst] 0] getNet] }
+    }
+    foreach inst $cells {
+        if {[[$inst getMaster] getName] eq [dict get $settings SPARE_TIE]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && ($low eq "" || $net ne $low)} {
+                violation spares "[$inst getName]/[[$iterm getMTerm] getName] is not on the tie cell of group $group"
+            } elseif {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                violation spares "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+            }
+        }
+    }
+
+    # Outline and the logic around it
+    set box [[lindex $cells 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set left [expr {min($left, [$box xMin])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set right [expr {max($right, [$box xMax])}]
+        set top [expr {max($top, [$box yMax])}]
+    }
+    set near 0
+    if {[dict exists $served $group]} {
+        foreach inst [dict get $served $group] {
+            set box [$inst getBBox]
+            if {[overlaps $box [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] [expr {$top + $reach}]]} { incr near }
+        }
+    }
+    if {$near < 4} {
+        violation spares [format "group %s at (%.2f, %.2f) has %d registers of %s within 1.14 um, fewer than 4" \
+            $group [micron $left] [micron $bottom] $near $prefix]
+    }
+    if {$nearest eq "" || $near < [lindex $nearest 1]} { set nearest [list $group $near] }
+}
+passed spares [format "%d groups of %d cells, %d in all, fixed, tied and open, at least %d registers served within 1.14 um (%s)" \
+    [dict size $spare_groups] $kit_size $spare_count [lindex $nearest 1] [lindex $nearest 0]]
+
 # Scan chains
 # Each chain is followed back from scan_out[i] through buffers and inverters to scan_in[i].
 set chain_count [dict get $settings SCAN_CHAINS]
@@ -362,26 +460,33 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {$complete} { lappend chains [list $index [lreverse $flops]] }
 }
 
-# Every scan flop is on a chain and shifts with scan_en. Only the flops that the flow
-# leaves out on purpose stay plain.
+# Every scan flop is on a chain and shifts with scan_en, but for the spare flops, which
+# SCAN_EXCLUDE names and which must stand on no chain. Only the other flops that it names
+# stay plain.
 set excluded [dict get $settings SCAN_EXCLUDE]
 set scan_flops 0
+set unchained 0
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue
     set name [$inst getName]
+    set listed 0
+    foreach pattern $excluded {
+        if {[string match $pattern $name]} { set listed 1 }
+    }
+    if {[is_scan_flop $inst] && $listed} {
+        incr unchained
+        if {[dict exists $chain_of $name]} { violation chains "$name is excluded by SCAN_EXCLUDE but stands on chain [dict get $chain_of $name]" }
+        continue
+    }
     if {[is_scan_flop $inst]} {
         incr scan_flops
         if {![dict exists $chain_of $name]} { violation chains "$name is on no chain" }
         if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { violation chains "SE of $name is not driven from scan_en" }
         continue
     }
-    set listed 0
-    foreach pattern $excluded {
-        if {[string match $pattern $name]} { set listed 1 }
-    }
     if {!$listed} { violation chains "$name ([[$inst getMaster] getName]) is no scan flop and is not excluded by SCAN_EXCLUDE" }
 }
-passed chains "[llength $chains] chains complete from scan_in to scan_out, $scan_flops scan flops all on a chain"
+passed chains "[llength $chains] chains complete from scan_in to scan_out, $scan_flops scan flops all on a chain, $unchained excluded scan flops on none"
 
 # One domain a chain
 set lengths [dict create]

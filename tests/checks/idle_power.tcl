@@ -74,10 +74,11 @@ foreach inst [$block getInsts] {
 }
 
 # Gated flops
+# Spare flops have their clock pins tied and are left out.
 set flops 0
 set gated 0
 foreach inst [$block getInsts] {
-    if {![is_flop $inst]} continue
+    if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
     incr flops
     if {[lindex [clock_of $inst] 1]} { incr gated }
 }

@@ -167,9 +167,15 @@ def main():
     repeated = len(chained) - len(set(chained))
     if repeated:
         faults.append(f"{repeated} flops sit in more than one chain")
-    unchained = scan_flops - set(chained)
+    # Spare scan flops stand by for metal-only fixes, with their scan inputs tied, and belong to no chain.
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    spares_chained = spares & set(chained)
+    if spares_chained:
+        faults.append(f"{len(spares_chained)} spare flops sit in a chain, for example {sorted(spares_chained)[0]}")
+    unchained = scan_flops - spares - set(chained)
     if unchained:
         faults.append(f"{len(unchained)} scan flops are in no chain, for example {sorted(unchained)[0]}")
+    print(f"{len(spares)} spare scan flops left out of the chains")
 
     # Table for the testbench
     # The length comes from the report, so that a chain broken in the netlist fails the shift

@@ -149,6 +149,25 @@ switch $case {
         [$meta findITerm SI] connect $last
         $scan_out connect [[$meta findITerm QN] getNet]
     }
+    spare_group {
+        # The spare group of bank 3 goes, with its tie net.
+        set group {}
+        foreach inst [$block getInsts] {
+            if {[string match spare_bank3_* [$inst getName]]} { lappend group $inst }
+        }
+        foreach inst $group { odb::dbInst_destroy $inst }
+        odb::dbNet_destroy [$block findNet spare_bank3_low]
+    }
+    spare_cells {
+        odb::dbInst_destroy [find_inst spare_merge0_nand2_3]
+    }
+    spare_chain {
+        # A spare flop joins chain 3. Its output is open, so it gets a net first.
+        set spare [find_inst spare_lanes0_sdfh_0]
+        [$spare findITerm QN] connect [odb::dbNet_create $block spare_lanes0_sdfh_0_q]
+        set flops [chain 3]
+        insert_after $flops [lindex $flops 10] $spare
+    }
     wire {
         # A signal wire on M8, as a routed database could hold it.
         set net [$block findNet pix_valid]
