@@ -18,3 +18,6 @@ export CTS_SKEW_ARGS = -max_skew $(CTS_MAX_SKEW)
 
 # Commands of the router that flow/route.tcl calls by a neutral name
 export ROUTE_HOOKS = tools/route_hooks.tcl
+
+# Post-processing of the timing models that flow/handoff.tcl writes
+export MODEL_HOOKS = tools/model_hooks.tcl
