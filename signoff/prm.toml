@@ -88,3 +88,37 @@ reason = "the snapshot loads only when a mirror request arrives, and the ring co
 [power]
 sources.VDD = [["M9", 6.28, 13.0], ["M9", 56.28, 13.0], ["M9", 106.28, 13.0], ["M9", 156.28, 13.0], ["M9", 6.28, 63.0], ["M9", 56.28, 63.0], ["M9", 106.28, 63.0], ["M9", 156.28, 63.0], ["M9", 6.28, 113.0], ["M9", 56.28, 113.0], ["M9", 106.28, 113.0], ["M9", 156.28, 113.0]]
 sources.VSS = [["M9", 33.08, 38.0], ["M9", 83.08, 38.0], ["M9", 133.08, 38.0], ["M9", 183.08, 38.0], ["M9", 33.08, 88.0], ["M9", 83.08, 88.0], ["M9", 133.08, 88.0], ["M9", 183.08, 88.0]]
+
+# Faults that the bench and the project's own checks must catch
+[[fault]]
+patch = "tests/faults/stall_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/conflict_pass_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swap_mid_stripe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/share_rounding.patch"
+fails = "bench"
+
+# The build step cuts a chain in the copy's final netlist, so its paths stay relative.
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py"
+command = "bash tests/scan/run_scan.sh build/flow/6_final.v build/flow/reports/scan_chains.txt"
+says = "1 chains failed"
+needs = ["build/flow/6_final.v", "build/flow/reports/scan_chains.txt"]
+
+# The share of gated flops stays above 90% without the lanes' stage 5 gate, so only the rule on
+# what may stay ungated catches it.
+[[fault]]
+patch = "tests/faults/ungated_lane_stage.patch"
+build = "make synth NUM_CORES=4"
+command = "make check-netlist-synth"
+says = "has no clock gate and is no valid bit"
+needs = ["build/synth/prm.v"]
