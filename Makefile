@@ -122,6 +122,27 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.v
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# Hand-off views read as the chip top reads them, outside CI. top-check-bad shows each part
+# failing on an altered copy of a view.
+TOP_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(BUILD_DIR)/top bash tools/run_top_check.sh
+
+.PHONY: top-check top-check-bad
+top-check: $(HANDOFF_VIEWS) $(RESULTS_DIR)/6_final.def
+	$(TOP_CHECK)
+
+top-check-bad: $(HANDOFF_VIEWS) $(RESULTS_DIR)/6_final.def
+	$(TOP_CHECK) --bad
+
+# Worst paths and path groups of the final layout, one corner a session
+# The kit has one set of extraction rules, so the final stage's SPEF serves both corners.
+PATHS_SPEF ?= $(RESULTS_DIR)/6_final.spef
+
+.PHONY: paths
+paths: $(REPORTS_DIR)/paths_SS.rpt $(REPORTS_DIR)/paths_FF.rpt
+
+$(REPORTS_DIR)/paths_%.rpt: $(RESULTS_DIR)/6_final.odb $(PATHS_SPEF) flow/report_paths.tcl $(LAYOUT_COMMON)
+	PATHS_CORNER=$* PATHS_SPEF=$(PATHS_SPEF) $(call run_layout,flow/report_paths.tcl,$(LOG_DIR)/8_paths_$*.log)
+
 # Layout picture
 runs/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 \

@@ -35,11 +35,43 @@ read_sdc $results/handoff_func_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $handoff/$::env(DESIGN_NAME)_$corner.spef
 
+# Scan outputs
+# The model writer drops exceptions that name an endpoint, so the false path to scan_out would
+# come back as clock-to-output arcs. Their port buffers are disabled instead, which leaves
+# scan_out without arcs, as the functional SDC leaves it untimed.
+foreach port [get_ports {scan_out[*]}] {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set_disable_timing [get_cells -of_objects $driver]
+}
+
 # Timing model
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-    $handoff/$::env(DESIGN_NAME)_$corner.lib
+set model $handoff/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $model
+
+# Derates in the delay arcs
+# The model writer puts the SDC's derates into the setup and hold arcs but not into the
+# clock-to-output arcs, which then read 5% short late and 5% long early, so a top would see
+# too much slack at the outputs. Those arcs are scaled afterwards by the SDC's own factors.
+# Clock tree paths keep the nominal latency.
+set derate [dict create]
+set source [open $::env(SDC_FILE)]
+foreach line [split [read $source] \n] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$} $line -> side kind value]} {
+        dict set derate $side $kind $value
+    }
+}
+close $source
+foreach side {early late} {
+    if {![dict exists $derate $side cell] || ![dict exists $derate $side net]
+        || [dict get $derate $side cell] != [dict get $derate $side net]} {
+        error "handoff: the SDC needs one $side derate for cells and nets alike, found [dict get $derate]"
+    }
+}
+
+source $::env(MODEL_HOOKS)
+scale_model_delays $model [dict get $derate early cell] [dict get $derate late cell]
 
 # Constraints of both modes
 # The SDC files ask the sign-off command's SDC procedures for the mean clock arrival. The copies written here
