@@ -196,11 +196,13 @@ place final early signoff: $(MACRO_LIBS)
 # Whole sign-off
 # The command judges the final layout in both modes at every corner, and the project's own
 # checks then run on the same build. Every part runs, and the target fails if any failed.
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck scan-bad xcheck-bad
+SIGNOFF_FLAGS ?=
 
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v runs/layout.png $(SYNTH_NETLIST)
 	rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/prm.toml -D build=$(BUILD_DIR) || touch $(BUILD_DIR)/signoff.failed
+	signoff run signoff/prm.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(BUILD_DIR)/signoff.failed
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS_DIR)/6_final.def || touch $(BUILD_DIR)/signoff.failed; \
 	done
@@ -244,6 +246,12 @@ idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 	IDLE_DIR=$(BUILD_DIR)/idle bash tests/checks/idle_power.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 
 SIGNOFF_CHECKS += idle-power
+
+# Release: the whole sign-off under the release bars, then the hand-off views, read as a top reads them
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff top-check top-check-bad paths
 
 early: $(RESULTS_DIR)/3_3_place.odb
 	signoff run signoff/prm.toml --early $(RESULTS_DIR)/3_3_place.def
