@@ -575,7 +575,7 @@ synthesized multiplexers. A group holds 29 cells in 3.57 um2 of cell area.
    =============== ========= ===================================================================
    item            value     derivation
    =============== ========= ===================================================================
-   placed cells    53,335    the routed design of the clean rebuilds signoff-03 and signoff-04
+   placed cells    53,335    the routed design without spares, signoff-03 and signoff-04
    target          about 533 1% of the placed cells
    groups          18        input, trace, retire and ring one each, lanes 4, merge 2, banks 8
    spare cells     522       18 groups of 29, 0.98% of the placed cells
@@ -665,7 +665,7 @@ outline is fixed from it.
 The RTL was frozen at commit 76b109e. From then on an RTL change needs a reason from a report, a review
 or a failing test. The die of 190.404 by 126.900 um, 24,162.3 um2, is the outline that the block is signed
 off at, and the specification's limits hold it as a bound on the die area. The synthesized design fills
-51.81% of the core, and the routed one 58.5%.
+51.81% of the core, and the routed one, spare cells included, 58.82% (signoff-05).
 
 The two map macros take 93.6 um of the 126 um west edge, which leaves 32.4 um for the 68 pixel pins, a
 pitch of 0.48 um or ten M4 tracks. The bank array is 67.2 um tall and leaves about 29 um above and below it

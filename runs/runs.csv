@@ -13,3 +13,5 @@ route-03,route,0.0289,0.0,0.0102,0,0,-
 signoff-02,signoff,0.0362,0.0,0.0085,0,0,13734
 signoff-03,signoff,0.0362,0.0,0.0085,0,0,13734
 signoff-04,signoff,0.0362,0.0,0.0085,0,0,13734
+spares-01,final,0.0462,0.0,0.0094,0,0,13812
+signoff-05,signoff,0.0462,0.0,0.0094,0,0,13812

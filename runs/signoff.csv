@@ -7,16 +7,16 @@ prm,bench_load_start_ns,8992.28
 prm,bench_status_refresh_ring_cycles,13
 prm,bench_sustained_lane_pct,99.81
 prm,bench_sustained_pixels_per_cycle,7.984
-prm,cell_area_um2,8275.51
+prm,cell_area_um2,8352.44
 prm,core_area_um2,23481.6
 prm,die_area_um2,24162.3
 prm,excepted_endpoints,720
 prm,exceptions,16
-prm,hold_slack_ns,0.008504
+prm,hold_slack_ns,0.009367
 prm,max_delays_ns,10.909
 prm,period_ns,0.909
-prm,power_mw,34.4827
-prm,setup_slack_ns,0.03623
+prm,power_mw,34.4921
+prm,setup_slack_ns,0.046246
 prm,synth_cells,45614
 prm,timed_endpoints,47590
-prm,wire_length_um,393336
+prm,wire_length_um,390841
