@@ -5,13 +5,15 @@ Berneray-PRM integration notes
 The chip carries 16 copies of ``prm``, one for each column group of the beam array. Each copy is one flat
 hard block with its own clock tree, power grid and scan chains. This note says what the chip top must give
 the block and what it gets back. The ports and registers are specified in the interface specification, and
-the figures below come from the sign-off run signoff-03 unless a line says otherwise.
+the figures below come from signoff-06, the release run of release 1.0, unless a line says otherwise.
 
 
 Views
 =====
 
-``make handoff`` writes the views of the signed-off layout into ``build/handoff``.
+``make handoff`` writes the views of the signed-off layout into ``build/handoff``, and ``make release``
+rebuilds the layout, signs it off under the release bars and then writes them. Each view can also be
+remade alone from a routed build by naming its file, for example ``make build/handoff/prm_FF.lib``.
 
 .. table:: Hand-off views
 
@@ -19,7 +21,7 @@ Views
    file               contents
    ================== ======================================================================================
    ``prm.gds``        layout, with the kit's cells; the SRAM macros are empty cells to be merged at the top
-   ``prm.lef``        abstract, 190.404 x 126.900 um, 332 pins, obstructions on the used layers
+   ``prm.lef``        abstract, 190.404 x 126.900 um, 332 pins, obstructions on every layer from M1 to M9
    ``prm_SS.lib``     timing model at SS, 0.63 V, 100 C
    ``prm_FF.lib``     timing model at FF
    ``prm.v``          final netlist, without fill and taps
@@ -30,8 +32,20 @@ Views
    ================== ======================================================================================
 
 Each timing model is written in a session that loads its corner alone, from the functional SDC without
-its driving cells, so the fast model keeps the fast clock-to-output times. The models leave out the false
-path to ``scan_out``, so they are tighter there than the block. No top level has read these models yet.
+its driving cells, so the fast model keeps the fast clock-to-output times. Every arc carries the block's
+5% derates, so a top that derates its own cells must give the block's cell a derate of 1.0, or the block
+is derated twice. The scan outputs have no arcs, as the functional SDC leaves them untimed, and the
+models serve the functional mode only. Scan shift at the top is timed with the netlist, the SPEF and
+``prm_shift.sdc``.
+
+``make top-check`` reads the views as the top will: a top netlist that holds one ``prm``, the abstract
+and one corner's model, with the port budgets below as the top's delays, against the flat block at the
+same corner. In the release run every port of the model came within -1.7 to +0.9 ps of the flat block
+once the block's credit for the common part of its clock tree was taken off. The model is tighter by
+that credit at the outputs, by up to 12.7 ps at ``trace_ready`` and ``out_valid``. Run views-01 found and
+fixed two faults of the views, clock-to-output arcs without the derates and arcs on ``scan_out``. The same check compares the
+abstract's pins with the layout, both models' pins with the netlist, and the arcs of the two models.
+It has not placed or routed a top against the abstract, nor merged the GDS.
 
 Every path through the SRAM macros rests on the kit's typical-only macro views, which sign-off derates by
 10%. The macros' timing, power and the IR drop are therefore estimates.
@@ -41,15 +55,34 @@ Clocks and resets
 =================
 
 ``clk`` runs at 1.1 GHz (0.909 ns) and ``ring_clk`` at 100 MHz, asynchronous to it. In scan shift both run
-at 10 ns. The block's own tree gives ``clk`` an insertion delay of 227 ps at SS, 168 ps at TT and 135 ps at
-FF, with 31 ps of skew, and the registers at the ports lie within 14 ps of that mean. The top should balance
-its own tree to these latencies, since the port budgets below count from the mean clock arrival.
+at 10 ns. The top should balance its own tree to the block's insertion delays, since the port budgets
+below count from the mean clock arrival at the block's registers.
+
+.. table:: Mean clock arrival at the registers, from the clock pin (signoff-06)
+
+   ============ ======== ======== ========
+   clock        SS       TT       FF
+   ============ ======== ======== ========
+   ``clk``      222.4 ps 163.9 ps 131.2 ps
+   ``ring_clk`` 124.0 ps 91.0 ps  72.2 ps
+   ============ ======== ======== ========
+
+The skew of ``clk`` is 34.5 ps, and the registers at the ports lie within 17.2 ps of the mean arrival.
+The SDC takes one register near the mean as its reference, at its late arrival for input setup and output
+hold and its early arrival otherwise (203.4 and 238.8 ps at SS, 120.3 and 140.4 ps at FF for ``clk``,
+signoff-06).
 
 At power-up both resets must be asserted together, and ``rst_n`` must stay low for at least five
 ``ring_clk`` cycles after ``ring_rst_n`` falls. Only then does the core see both resets at once, which
 empties the ring crossing on both sides and puts map 0 in service. Later either reset may be asserted alone
 at any time, and neither changes the serving map. The edge counts at every port are given in the interface
 specification, section Resets at the ports.
+
+Inside the block each reset is bounded to its synchronizer by a maximum delay of one period that leaves
+out the clock latency. The models carry each reset as a setup arc against its clock, with the block's
+insertion delay already inside it. A top that copies the block's bound onto these pins counts that delay
+twice, 215 ps at SS in signoff-06. The top should instead bound the reset wire to the pin. The block
+uses 53.1 ps of the bound for ``rst_n`` and 60.9 ps for ``ring_rst_n`` at SS (signoff-06).
 
 
 Port timing
@@ -68,9 +101,18 @@ Port timing
    ========================================= ================= ====================
 
 Inputs were timed driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF. Every output is driven
-from flops through a few gates at most, and every port has a buffer next to its pin. Pins are placed by side:
-pixels on the west edge between the two map macros, doses out on the east, the trace at the north centre,
-and the ring, test, ``clk`` and ``rst_n`` ports on the south, with ``clk`` and ``rst_n`` at its centre.
+from flops through a few gates at most, and every port has a buffer next to its pin.
+
+.. table:: Pins
+
+   ===== ===== ===================================================================================== ====
+   edge  layer ports                                                                                 pins
+   ===== ===== ===================================================================================== ====
+   west  M4    ``pix_*``, between the two map macros                                                 68
+   east  M4    ``out_*``                                                                             84
+   north M5    ``trace_*``                                                                           34
+   south M5    ``ring_*``, ``scan_*``, ``test_mode``, with ``clk`` and ``rst_n`` at the centre       144
+   ===== ===== ===================================================================================== ====
 
 
 Register ring and maps
@@ -92,8 +134,9 @@ Power
 The block is fed only at bump points on its M9 straps, 50 um apart for each rail: VDD from (6.28, 13.0) um
 and VSS from (33.08, 38.0) um in the block's frame, and the M8 straps are placed so that every bump stands
 on an M8 and M9 crossing. The top must place its bumps there, or the grid must be redrawn. On the workload
-at TT the block draws 34.5 mW, of which the macros take 22.3 mW at the specification's 2.0 mW for each bank
-and 3.0 mW for each map. Its static drop is 1.04% on VDD and 0.92% on VSS. The block takes the whole 3%
+at TT (0.7 V) the block draws 34.5 mW, about 49 mA on each rail, of which the macros take 22.3 mW at the
+specification's 2.0 mW for each bank and 3.0 mW for each map. Its static drop is 1.03% on the worse rail
+(7.2 mV). The block takes the whole 3%
 budget only while it is fed directly at its bumps. Where the chip adds a grid level between the bumps and
 the block, the drops add, and the 3% must be shared out between the levels.
 
@@ -101,8 +144,9 @@ the block, the drops add, and the 3% must be shared out between the levels.
 Scan
 ====
 
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both resets held inactive. The 16
-chains are stitched by location and stay within one clock domain.
+Scan shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en`` high and both resets held
+inactive, which the shift SDC sets by case analysis. The 16 chains are stitched by location and stay
+within one clock domain. The 36 spare flops of the layout are in no chain.
 
 .. table:: Scan chains of the signed-off layout
 
@@ -117,6 +161,23 @@ chains are stitched by location and stay within one clock domain.
 ASAP7's scan flop has only an inverted output, so a chain's polarity depends on its path, and a new layout
 can change it. ``make scan-sim`` traces the chains of the final netlist and writes their lengths and
 polarities into its build folder. The reset synchronizer flops are not scanned.
+
+
+Estimates
+=========
+
+The kit has typical-only views of both SRAM macros, which sign-off derates by 10%. Every figure that
+rests on them is an estimate: the paths into and out of the macros (the map read at the pixel inputs, the
+bank reads and writes), the macros' power at the specification's 2.0 and 3.0 mW, and so the total power,
+the rail currents and the IR drop.
+
+
+Spare cells
+===========
+
+The layout carries 522 spare cells in 18 groups, inputs tied low and outputs open (the specification,
+section Spare cells). A fix in metal alone changes M1 to M7 only, and the views are then written again by
+``make handoff``.
 
 
 Levels

@@ -767,3 +767,19 @@ and the ring master, and checks every output beat and the counters against the c
 full-load phases for power. Unit benches under ``tests/unit/`` check the front end, the merge and banks,
 the ring and map loader, and the pixel-to-bank latency. The design review table names the test that covers
 each finding.
+
+Sign-off plants six faults of this design in a copy of the project, and each must make a check fail that
+passes without it.
+
+.. table:: Planted faults
+
+   ============================ ===================================================== ============================
+   fault                        change                                                caught by
+   ============================ ===================================================== ============================
+   ``stall_late``               the registered hold takes effect one cycle late       bench, run ``stalls``
+   ``conflict_pass_lost``       a beat on both rows of one parity loses a pass        bench, run ``workload``
+   ``swap_mid_stripe``          a map swap takes effect in the middle of a stripe     bench, run ``maps``
+   ``share_rounding``           one of the four shares rounds half down               bench, run ``workload``
+   ``cut_scan_chain``           a chain of the final netlist is cut in its middle     scan shift simulation
+   ``ungated_lane_stage``       the lanes' stage 5 registers lose their clock gate    netlist check, resynthesized
+   ============================ ===================================================== ============================
