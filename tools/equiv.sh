@@ -15,8 +15,9 @@ for input in "$netlist" "$stages"; do
 done
 netlist=$(realpath "$netlist")
 stages=$(realpath "$stages")
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN_JSON:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it

@@ -5,3 +5,9 @@
 proc keep_nets_on_layers {nets bottom top} {
     set_net_routing -layers $bottom-$top $nets
 }
+
+# Drops the layer ranges of keep_nets_on_layers, so that the detailed router leaves the
+# existing wires of those nets where they are.
+proc release_net_layers {nets} {
+    set_net_routing -reset $nets
+}

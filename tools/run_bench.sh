@@ -4,7 +4,8 @@
 #   tools/run_bench.sh [--verilator-only | --four-state-only] [RUN ...]
 #
 # Results and logs go to build/bench/. Exits non-zero when any run does not end
-# with BENCH PASS.
+# with BENCH PASS. DESIGN_JSON names another design file, whose RTL and bench
+# files are taken instead (eco/design.json for the ECO's patched copy).
 
 set -u
 
@@ -27,12 +28,25 @@ mkdir -p "$work"
 threads=4
 period_ns=0.909
 
-# RTL files: design.json when it exists, else rtl/*.v
-if [ -f design.json ]; then
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# RTL and bench files: the design file when it exists, else rtl/*.v and tb/prm_tb.sv
+design=${DESIGN_JSON:-design.json}
+if [ -f "$design" ]; then
+  mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+  mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+elif [ -n "${DESIGN_JSON:-}" ]; then
+  echo "design file $design is missing"
+  exit 1
 else
   rtl=(rtl/*.v)
+  bench=(tb/prm_tb.sv)
 fi
+if [ "${#rtl[@]}" -eq 0 ] || [ "${#bench[@]}" -eq 0 ]; then
+  echo "no RTL or bench files in $design"
+  exit 1
+fi
+for file in "${rtl[@]}" "${bench[@]}"; do
+  [ -f "$file" ] || { echo "source $file named by $design is missing"; exit 1; }
+done
 
 # Models of the macros and kit cells, unless the RTL list defines them already
 for model in tb/macros/*.v; do
@@ -46,7 +60,7 @@ for model in tb/macros/*.v; do
   [ "$defined" = 1 ] || rtl+=("$model")
 done
 
-sources=("${rtl[@]}" tb/prm_tb.sv)
+sources=("${rtl[@]}" "${bench[@]}")
 failures=0
 
 run_one() {
