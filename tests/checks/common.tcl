@@ -199,3 +199,81 @@ proc clock_of {inst} {
 proc micron {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
+
+# Spare cells
+# A spare is used once a fix has rewired it, so that its output drives a load or one of its
+# inputs has left the tie net of its group (spare_GROUP_low). The scan pins of a spare flop
+# and the scan inputs that it feeds do not count, since a flop that only sits in a chain does
+# nothing for the design. A tie cell is used while it holds an input of a used spare or of
+# the design low.
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
+proc spare_tie_net {inst} {
+    if {![regexp {^spare_([a-z]+[0-9]*)_} [$inst getName] -> group]} { return "" }
+    return spare_${group}_low
+}
+
+proc is_scan_pin {iterm} {
+    expr {[is_scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] in {SI SE}}
+}
+
+# Input pins on a net, but for scan inputs, and output ports
+proc net_loads {net} {
+    set loads {}
+    if {$net eq "NULL"} { return $loads }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && !([is_scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI")} {
+            lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [list "" [$bterm getName]] }
+    }
+    return $loads
+}
+
+# Used spares and tie cells by name
+proc used_spares {block} {
+    set used [dict create]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} continue
+        set inputs [signal_inputs $inst]
+        if {[llength $inputs] == 0} {
+            lappend ties $inst
+            continue
+        }
+        set low [spare_tie_net $inst]
+        set rewired 0
+        foreach iterm $inputs {
+            if {[is_scan_pin $iterm]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $low} { set rewired 1 }
+        }
+        foreach iterm [signal_outputs $inst] {
+            if {[llength [net_loads [$iterm getNet]]]} { set rewired 1 }
+        }
+        if {$rewired} { dict set used [$inst getName] $inst }
+    }
+    foreach tie $ties {
+        foreach iterm [signal_outputs $tie] {
+            foreach load [net_loads [$iterm getNet]] {
+                set cell [lindex $load 0]
+                if {$cell eq "" || ![is_spare $cell] || [dict exists $used [$cell getName]]} {
+                    dict set used [$tie getName] $tie
+                }
+            }
+        }
+    }
+    return $used
+}
+
+proc spare_count {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[is_spare $inst]} { incr count }
+    }
+    return $count
+}

@@ -312,11 +312,13 @@ passed keepout [format "halo %.2f um and pin-edge keep-out %.2f um around %d mac
     [dict get $settings MACRO_HALO] [dict get $settings MACRO_PIN_HALO] [dict size $pin_sides]]
 
 # Spare cells
-# Every group holds its whole kit and one tie cell, fixed in place. All inputs of a group
-# are on its tie cell and all outputs are open. A group must stand within two gcells of the
-# global router (1.14 um) of at least four registers of the unit it serves. The bank groups
-# serve the bank pipelines together, since the placer keeps some of them away from their
-# own macro.
+# Every group holds its whole kit and one tie cell, fixed in place, and a spare that a fix
+# has put to use still counts in its group. An unused spare has all its inputs on the tie
+# cell and its output open. A used one must have every input on a driven net and drive a
+# load, and a used flop or clock gate must take a clock. A group must stand within two gcells
+# of the global router (1.14 um) of at least four registers of the unit it serves. The bank
+# groups serve the bank pipelines together, since the placer keeps some of them away from
+# their own macro.
 set spare_kit [dict create [dict get $settings SPARE_TIE] 1]
 foreach {master count} [dict get $settings SPARE_CELLS] { dict incr spare_kit $master $count }
 set kit_size [tcl::mathop::+ {*}[dict values $spare_kit]]
@@ -325,6 +327,182 @@ foreach {unit prefix count} [dict get $settings SPARE_UNITS] {
     for {set i 0} {$i < $count} {incr i} { dict set spare_groups [expr {$count == 1 ? $unit : "$unit$i"}] $prefix }
 }
 dict for {index inst} $banks { dict set spare_groups bank$index g_bank }
+
+# Liberty functions of the cells that used spares take, read for one Vt flavour at a time
+proc liberty_function {master pin} {
+    set name [$master getName]
+    if {[sta::find_liberty_cell $name] eq "NULL" && [regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+        set flavour [dict get {L LVT R RVT SL SLVT} $flavour]
+        if {![info exists ::liberty_read($flavour)]} {
+            set ::liberty_read($flavour) 1
+            set directory [dict get $::settings PLATFORM_DIR]/lib/NLDM
+            # The kit's tables have timing groups on output ports, which are of no use here.
+            suppress_message STA 1212
+            foreach file [list AO_${flavour}_TT_nldm_211120.lib.gz OA_${flavour}_TT_nldm_211120.lib.gz \
+                SIMPLE_${flavour}_TT_nldm_211120.lib.gz INVBUF_${flavour}_TT_nldm_220122.lib.gz] {
+                read_liberty $directory/asap7sc7p5t_$file
+            }
+        }
+    }
+    set cell [sta::find_liberty_cell $name]
+    if {$cell eq "NULL"} { return "" }
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+        set port [$ports next]
+        if {[$port bus_name] eq $pin} { return [$port function] }
+    }
+    return ""
+}
+
+# Truth table of an expression over variables, bit i of a row giving the variable i
+proc truth_table {expression variables} {
+    set table 0
+    set count [llength $variables]
+    for {set row 0} {$row < (1 << $count)} {incr row} {
+        for {set i 0} {$i < $count} {incr i} { set value([lindex $variables $i]) [expr {($row >> $i) & 1}] }
+        if {[expr $expression]} { set table [expr {$table | (1 << $row)}] }
+    }
+    return $table
+}
+
+proc permutations {items} {
+    if {[llength $items] <= 1} { return [list $items] }
+    set result {}
+    foreach item $items {
+        foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] { lappend result [concat [list $item] $rest] }
+    }
+    return $result
+}
+
+set function_names {
+    BUF {a} INV {!a}
+    AND2 {a && b} NAND2 {!(a && b)} OR2 {a || b} NOR2 {!(a || b)} XOR2 {a != b} XNOR2 {a == b}
+    AND3 {a && b && c} NAND3 {!(a && b && c)} OR3 {a || b || c} NOR3 {!(a || b || c)}
+    AO21 {(a && b) || c} AOI21 {!((a && b) || c)} OA21 {(a || b) && c} OAI21 {!((a || b) && c)}
+    AO22 {(a && b) || (c && d)} AOI22 {!((a && b) || (c && d))}
+    OA22 {(a || b) && (c || d)} OAI22 {!((a || b) && (c || d))}
+}
+
+# Name of a combinational function whose tied inputs are held low, over the inputs that it
+# still depends on
+proc function_name {function inputs tied} {
+    set expression [string map {* " && " + " || " & " && " | " || " ^ " != "} $function]
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {$value(&)} expression
+    foreach pin $tied { set expression [string map [list "\$value($pin)" 0] $expression] }
+    set live [lmap pin $inputs { if {$pin in $tied} continue; set pin }]
+    set table [truth_table $expression $live]
+
+    set support {}
+    set count [llength $live]
+    for {set i 0} {$i < $count} {incr i} {
+        for {set row 0} {$row < (1 << $count)} {incr row} {
+            if {(($table >> $row) & 1) != (($table >> ($row ^ (1 << $i))) & 1)} {
+                lappend support [lindex $live $i]
+                break
+            }
+        }
+    }
+    if {[llength $support] == 0} { return "constant [expr {$table & 1}]" }
+    foreach pin $live {
+        if {$pin ni $support} { set expression [string map [list "\$value($pin)" 0] $expression] }
+    }
+    set table [truth_table $expression $support]
+
+    foreach {name body} $::function_names {
+        set letters [lsort -unique [regexp -all -inline {[a-d]} $body]]
+        if {[llength $letters] != [llength $support]} continue
+        foreach order [permutations $support] {
+            set candidate [string map [concat {*}[lmap letter $letters pin $order { list $letter "\$value($pin)" }]] $body]
+            if {[truth_table $candidate $support] == $table} { return "$name of [join $order { }]" }
+        }
+    }
+    format "a function of %s with truth table 0x%x" [join $support { }] $table
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc load_names {loads} {
+    set names [lmap load $loads {
+        lassign $load cell pin
+        expr {$cell eq "" ? "port $pin" : "[$cell getName]/$pin"}
+    }]
+    if {[llength $names] > 4} { set names [concat [lrange $names 0 3] "and [expr {[llength $names] - 4}] more"] }
+    join $names ", "
+}
+
+# One line on a used spare: the function it took, the nets on its live inputs and its loads
+proc describe_spare {inst low} {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set outputs [signal_outputs $inst]
+    if {[llength [signal_inputs $inst]] == 0} {
+        set loads {}
+        foreach iterm $outputs {
+            foreach load [net_loads [$iterm getNet]] {
+                set cell [lindex $load 0]
+                if {$cell eq "" || ![is_spare $cell] || [dict exists $::used [$cell getName]]} { lappend loads $load }
+            }
+        }
+        return "$name: tie low, holds [load_names $loads]"
+    }
+
+    set inputs {}
+    set tied {}
+    set nets {}
+    foreach iterm [signal_inputs $inst] {
+        set pin [[$iterm getMTerm] getName]
+        lappend inputs $pin
+        if {$low ne "NULL" && $low ne "" && [$iterm getNet] eq $low} {
+            lappend tied $pin
+        } else {
+            set net [$iterm getNet]
+            lappend nets "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+    }
+    regexp {^([A-Z0-9]+?)x[0-9]} [$master getName] -> kind
+    switch [kind_of $master] {
+        scan { set function [expr {"SE" in $tied && "SI" in $tied ? "flop" : "scan flop"}] }
+        flop { set function flop }
+        gate { set function "clock gate" }
+        default {
+            set output [[[lindex $outputs 0] getMTerm] getName]
+            set expression [liberty_function $master $output]
+            if {$expression eq ""} {
+                violation spares "$name: no Liberty function of [$master getName]/$output, so the function it took is unknown"
+                set function unknown
+            } else {
+                set function [function_name $expression $inputs $tied]
+            }
+        }
+    }
+    set text [expr {[llength $tied] ? "$kind with [join $tied { }] tied low: $function" : "$kind: $function"}]
+    foreach iterm $outputs {
+        set loads [net_loads [$iterm getNet]]
+        lappend nets "[[$iterm getMTerm] getName] drives [expr {[llength $loads] ? [load_names $loads] : "nothing"}]"
+    }
+    return "$name: $text, [join $nets {, }]"
+}
+
+# Rules for a used spare
+proc check_used_spare {inst low} {
+    set name [$inst getName]
+    foreach iterm [signal_inputs $inst] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            violation spares "[pin_name $iterm] of a used spare is on no net"
+        } elseif {[driver_of $net] eq "" && [input_port_of $net] eq ""} {
+            violation spares "[pin_name $iterm] of a used spare is on [$net getName], which nothing drives"
+        }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net ne "NULL" && $net eq $low} {
+            violation spares "[pin_name $iterm] of a used spare is on the tie net, so it takes no clock"
+        }
+    }
+    set loads 0
+    foreach iterm [signal_outputs $inst] { incr loads [llength [net_loads [$iterm getNet]]] }
+    if {$loads == 0} { violation spares "$name is used but drives nothing" }
+}
 
 set members [dict create]
 foreach inst [$block getInsts] {
@@ -349,6 +527,8 @@ foreach inst [$block getInsts] {
 }
 
 set reach [expr {round(1.14 * [$block getDbUnitsPerMicron])}]
+set used [used_spares $block]
+set used_lines {}
 set spare_count 0
 set nearest ""
 dict for {group prefix} $spare_groups {
@@ -371,6 +551,11 @@ dict for {group prefix} $spare_groups {
         if {[[$inst getMaster] getName] eq [dict get $settings SPARE_TIE]} { set low [[lindex [signal_outputs $inst] 0] getNet] }
     }
     foreach inst $cells {
+        if {[dict exists $used [$inst getName]]} {
+            lappend used_lines [describe_spare $inst $low]
+            if {[[$inst getMaster] getName] ne [dict get $settings SPARE_TIE]} { check_used_spare $inst $low }
+            continue
+        }
         if {[[$inst getMaster] getName] eq [dict get $settings SPARE_TIE]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -406,8 +591,10 @@ dict for {group prefix} $spare_groups {
     }
     if {$nearest eq "" || $near < [lindex $nearest 1]} { set nearest [list $group $near] }
 }
-passed spares [format "%d groups of %d cells, %d in all, fixed, tied and open, at least %d registers served within 1.14 um (%s)" \
-    [dict size $spare_groups] $kit_size $spare_count [lindex $nearest 1] [lindex $nearest 0]]
+foreach line $used_lines { puts "used $line" }
+passed spares [format "%d groups of %d cells, %d in all, fixed, %d used and %d tied and open, at least %d registers served within 1.14 um (%s)" \
+    [dict size $spare_groups] $kit_size $spare_count [dict size $used] [expr {$spare_count - [dict size $used]}] \
+    [lindex $nearest 1] [lindex $nearest 0]]
 
 # Scan chains
 # Each chain is followed back from scan_out[i] through buffers and inverters to scan_in[i].
@@ -460,18 +647,23 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {$complete} { lappend chains [list $index [lreverse $flops]] }
 }
 
-# Every scan flop is on a chain and shifts with scan_en, but for the spare flops, which
-# SCAN_EXCLUDE names and which must stand on no chain. Only the other flops that it names
-# stay plain.
+# Every scan flop is on a chain and shifts with scan_en, but for the unused spare flops,
+# which SCAN_EXCLUDE names and which must stand on no chain. Only the other flops that it
+# names stay plain. A used spare flop is part of the design, so it is stitched like any other.
 set excluded [dict get $settings SCAN_EXCLUDE]
 set scan_flops 0
 set unchained 0
+set used_flops 0
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue
     set name [$inst getName]
     set listed 0
     foreach pattern $excluded {
         if {[string match $pattern $name]} { set listed 1 }
+    }
+    if {[dict exists $used $name]} {
+        set listed 0
+        incr used_flops
     }
     if {[is_scan_flop $inst] && $listed} {
         incr unchained
@@ -486,7 +678,8 @@ foreach inst [$block getInsts] {
     }
     if {!$listed} { violation chains "$name ([[$inst getMaster] getName]) is no scan flop and is not excluded by SCAN_EXCLUDE" }
 }
-passed chains "[llength $chains] chains complete from scan_in to scan_out, $scan_flops scan flops all on a chain, $unchained excluded scan flops on none"
+set spare_flops [expr {$used_flops == 0 ? "" : $used_flops == 1 ? " (one of them a used spare)" : " ($used_flops of them used spares)"}]
+passed chains "[llength $chains] chains complete from scan_in to scan_out, $scan_flops scan flops all on a chain$spare_flops, $unchained excluded scan flops on none"
 
 # One domain a chain
 set lengths [dict create]

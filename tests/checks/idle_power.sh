@@ -64,7 +64,7 @@ IDLE_WORK_DIR=$work IDLE_NETLIST=$netlist IDLE_SPEF=$spef IDLE_LOAD_ACTIVITY=$wo
   IDLE_TURNAROUND_ACTIVITY=$work/turnaround.tsv \
   openroad -no_splash -exit -threads 4 tests/checks/idle_power.tcl > "$work/power.log" 2>&1
 status=$?
-grep -E '^(netlist|gated flops|(load|turnaround) window [0-9]|ok |FAIL |[0-9]+ violations|no violations)' "$work/power.log"
+grep -E '^(netlist|spare cells|gated flops|(load|turnaround) window [0-9]|ok |FAIL |[0-9]+ violations|no violations)' "$work/power.log"
 if [ "$status" -ne 0 ] && ! grep -q '^FAIL ' "$work/power.log"; then
   tail -n 5 "$work/power.log"
   echo "FAIL idle-power: the power run ended with exit $status"

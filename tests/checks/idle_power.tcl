@@ -74,11 +74,15 @@ foreach inst [$block getInsts] {
 }
 
 # Gated flops
-# Spare flops have their clock pins tied and are left out.
+# Unused spare flops have their clock pins tied and are left out. A spare flop that a fix has
+# put to use counts like any other. Every spare counts in the power, used or not.
+set used [used_spares $block]
+set spares [spare_count $block]
+puts "spare cells: [dict size $used] used, [expr {$spares - [dict size $used]}] unused, the unused flops left out of the gated share"
 set flops 0
 set gated 0
 foreach inst [$block getInsts] {
-    if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
+    if {![is_flop $inst] || ([is_spare $inst] && ![dict exists $used [$inst getName]])} continue
     incr flops
     if {[lindex [clock_of $inst] 1]} { incr gated }
 }

@@ -13,12 +13,15 @@ set block [ord::get_db_block]
 puts "netlist $netlist"
 
 # Spare cells
-# Spares stand unused in the layout with their inputs tied, so they count in neither share.
-set spares 0
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { incr spares }
+# A spare that a fix has put to use is part of the design and counts in both shares. The
+# unused ones stand with their inputs tied and count in neither.
+set used [used_spares $block]
+set spares [spare_count $block]
+puts "spare cells (spare_*): [dict size $used] used and counted, [expr {$spares - [dict size $used]}] unused and left out of the Vt and gating shares"
+
+proc left_out {inst} {
+    expr {[is_spare $inst] && ![dict exists $::used [$inst getName]]}
 }
-puts "left out $spares spare cells (spare_*) of the Vt and gating shares"
 
 # SLVT share
 # Physical cells (taps, fill, end caps) and macros are not counted.
@@ -26,7 +29,7 @@ set counts [dict create L 0 R 0 SL 0 other 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}} continue
-    if {[string match spare_* [$inst getName]]} continue
+    if {[left_out $inst]} continue
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
         dict incr counts $flavour
     } else {
@@ -101,7 +104,7 @@ set gated 0
 set ungated {}
 set allowed [dict create]
 foreach inst [$block getInsts] {
-    if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
+    if {![is_flop $inst] || [left_out $inst]} continue
     incr flops
     lassign [clock_of $inst] port behind_gate
     if {$behind_gate} {

@@ -38,11 +38,18 @@ cases=(
     "spare_group   layout   FAIL spares: group bank3 is missing"
     "spare_cells   layout   FAIL spares: group merge0 has 3 of 4 NAND2x1_ASAP7_75t_R"
     "spare_chain   layout   FAIL chains: spare_lanes0_sdfh_0 is excluded by SCAN_EXCLUDE but stands on chain 3"
+    "spare_open    layout   FAIL spares: spare_ring_nand2_0/B of a used spare is on no net"
+    "spare_no_load layout   FAIL spares: spare_ring_nor2_0 is used but drives nothing"
+    "spare_nodrive layout   FAIL spares: spare_ring_xor2_0/A of a used spare is on spare_ring_xor2_0_a, which nothing drives"
+    "spare_clock   layout   FAIL spares: spare_ring_icg_0/CLK of a used spare is on the tie net, so it takes no clock"
+    "spare_nochain layout   FAIL chains: spare_ring_sdfh_1 is on no chain"
     "wire          layout   FAIL layers: net pix_valid is routed up to level 8"
     "top_layer     config   FAIL layers: MAX_ROUTING_LAYER is M8"
     "slvt_heavy    netlist  FAIL slvt: SLVT 4 of 10 cells"
     "ungated       netlist  FAIL gating: 8 of 10 flops"
     "ungated_data  netlist  FAIL ungated: g_lane.3..u_lane.dose5.0.* has no clock gate"
+    "spare_slvt    netlist  FAIL slvt: SLVT 4 of 11 cells"
+    "spare_ungated netlist  FAIL ungated: spare_input_sdfh_0 has no clock gate"
     "equiv_mutant  equivalence  Verdict: NOT-EQUIVALENT"
 )
 

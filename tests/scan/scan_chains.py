@@ -67,6 +67,55 @@ def read_netlist(path):
     return ports, drivers, instances
 
 
+def used_spares(ports, drivers, instances):
+    """Spares that a fix has rewired, and the tie cells that hold one of their inputs or the design's.
+
+    A spare is used when its output drives a load or one of its inputs has left the tie net of
+    its group (spare_GROUP_low). The scan pins of a spare flop and the scan inputs that it feeds
+    do not count, since a flop that only sits in a chain does nothing for the design.
+    """
+    # An input that the netlist leaves open is missing from its instance, so each master's
+    # inputs are taken from every instance of it.
+    inputs = {}
+    loads = {}
+    for name, (master, pins) in instances.items():
+        flop = cell_kind(master) == "flop"
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                continue
+            inputs.setdefault(master, set()).add(pin)
+            if not (flop and pin == "SI"):
+                loads.setdefault(net, []).append(name)
+    for net, driver in drivers.items():
+        if driver[0] == "assign":
+            loads.setdefault(driver[2], []).append(None)
+    outputs = {port for port, (direction, _, _) in ports.items() if direction == "output"}
+    for net in drivers:
+        if re.sub(r"\[\d+\]$", "", net) in outputs:
+            loads.setdefault(net, []).append(None)
+
+    used = set()
+    ties = []
+    for name, (master, pins) in instances.items():
+        if not name.startswith("spare_"):
+            continue
+        if not inputs.get(master):
+            ties.append(name)
+            continue
+        group = re.match(r"spare_([a-z]+[0-9]*)_", name)
+        low = f"spare_{group.group(1)}_low" if group else None
+        flop = cell_kind(master) == "flop"
+        rewired = any(pins.get(pin) != low for pin in inputs[master] if not (flop and pin in ("SI", "SE")))
+        drives = any(loads.get(net) for pin, net in pins.items() if pin in OUTPUT_PINS)
+        if rewired or drives:
+            used.add(name)
+    for name in ties:
+        for pin, net in instances[name][1].items():
+            if any(load is None or not load.startswith("spare_") or load in used for load in loads.get(net, [])):
+                used.add(name)
+    return used
+
+
 def trace_chain(index, drivers, instances, limit):
     """Walk back from scan_out[index] to a scan input port."""
     net = f"scan_out[{index}]"
@@ -167,15 +216,20 @@ def main():
     repeated = len(chained) - len(set(chained))
     if repeated:
         faults.append(f"{repeated} flops sit in more than one chain")
-    # Spare scan flops stand by for metal-only fixes, with their scan inputs tied, and belong to no chain.
-    spares = {name for name in scan_flops if name.startswith("spare_")}
+    # Unused spare scan flops stand by for metal-only fixes, with their scan inputs tied, and
+    # belong to no chain. A spare flop that a fix has put to use is stitched like any other.
+    used = used_spares(ports, drivers, instances)
+    spare_cells = [name for name in instances if name.startswith("spare_")]
+    spares = {name for name in scan_flops if name.startswith("spare_") and name not in used}
     spares_chained = spares & set(chained)
     if spares_chained:
-        faults.append(f"{len(spares_chained)} spare flops sit in a chain, for example {sorted(spares_chained)[0]}")
+        faults.append(f"{len(spares_chained)} unused spare flops sit in a chain, for example {sorted(spares_chained)[0]}")
     unchained = scan_flops - spares - set(chained)
     if unchained:
         faults.append(f"{len(unchained)} scan flops are in no chain, for example {sorted(unchained)[0]}")
-    print(f"{len(spares)} spare scan flops left out of the chains")
+    used_flops = len(scan_flops & used)
+    print(f"spare cells: {len(used)} used, {len(spare_cells) - len(used)} unused; {used_flops} used spare flops "
+          f"held to the chains like the design's, {len(spares)} unused ones left out of them")
 
     # Table for the testbench
     # The length comes from the report, so that a chain broken in the netlist fails the shift

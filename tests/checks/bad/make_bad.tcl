@@ -168,6 +168,69 @@ switch $case {
         set flops [chain 3]
         insert_after $flops [lindex $flops 10] $spare
     }
+    spare_open {
+        # A spare NAND2 takes over the D input of a ring flop, with A on the old D net and B
+        # left on no net.
+        set spare [find_inst spare_ring_nand2_0]
+        set flop [find_inst u_ring.mirror]
+        [$spare findITerm A] disconnect
+        [$spare findITerm A] connect [[$flop findITerm D] getNet]
+        [$spare findITerm B] disconnect
+        set net [odb::dbNet_create $block spare_ring_nand2_0_y]
+        [$spare findITerm Y] connect $net
+        [$flop findITerm D] disconnect
+        [$flop findITerm D] connect $net
+    }
+    spare_no_load {
+        # A spare NOR2 takes a ring flop's D net on both inputs and drives nothing.
+        set spare [find_inst spare_ring_nor2_0]
+        set net [[[find_inst u_ring.mirror] findITerm D] getNet]
+        foreach pin {A B} {
+            [$spare findITerm $pin] disconnect
+            [$spare findITerm $pin] connect $net
+        }
+    }
+    spare_nodrive {
+        # A spare XOR2 takes over the D input of a ring flop, with A on a net that nothing drives.
+        set spare [find_inst spare_ring_xor2_0]
+        set flop [find_inst u_ring.mirror]
+        [$spare findITerm A] disconnect
+        [$spare findITerm A] connect [odb::dbNet_create $block spare_ring_xor2_0_a]
+        set net [odb::dbNet_create $block spare_ring_xor2_0_y]
+        [$spare findITerm Y] connect $net
+        [$flop findITerm D] disconnect
+        [$flop findITerm D] connect $net
+    }
+    spare_clock {
+        # The spare clock gate drives the clock pin of a ring flop, but its own clock pin stays
+        # on the tie net.
+        set spare [find_inst spare_ring_icg_0]
+        set flop [find_inst u_ring.mirror]
+        [$spare findITerm ENA] disconnect
+        [$spare findITerm ENA] connect [[$flop findITerm D] getNet]
+        set net [odb::dbNet_create $block spare_ring_icg_0_gclk]
+        [$spare findITerm GCLK] connect $net
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $net
+    }
+    spare_nochain {
+        # A spare flop copies a ring flop and takes over one of its loads, but stays off the
+        # chains with its scan pins tied.
+        set spare [find_inst spare_ring_sdfh_1]
+        set flop [find_inst u_ring.mirror]
+        foreach pin {D CLK} {
+            [$spare findITerm $pin] disconnect
+            [$spare findITerm $pin] connect [[$flop findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block spare_ring_sdfh_1_q]
+        [$spare findITerm QN] connect $net
+        foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            $iterm disconnect
+            $iterm connect $net
+            break
+        }
+    }
     wire {
         # A signal wire on M8, as a routed database could hold it.
         set net [$block findNet pix_valid]
