@@ -16,6 +16,11 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/prm.v
 export RESULTS_DIR = $(BUILD_DIR)/flow
 export REPORTS_DIR = $(BUILD_DIR)/flow/reports
 LOG_DIR = $(BUILD_DIR)/flow/logs
+export ECO_DIR = $(BUILD_DIR)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_RESULTS = $(ECO_DIR)/flow
+ECO_REPORTS = $(ECO_RESULTS)/reports
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/prm.v
 
 .PHONY: synth floorplan place cts route final signoff sim early check-floorplan check-netlist check-bad equiv clean
 .DELETE_ON_ERROR:
@@ -88,50 +93,71 @@ PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 PLATFORM_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(RESULTS_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(PLATFORM_LEFS) --reference-dir $(RESULTS_DIR)
+# $(call gds_rules,RESULTS)
+define gds_rules
+$(1)/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+		--lef-files $$(PLATFORM_LEFS) --reference-dir $(1)
 
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
-		-rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(PLATFORM_GDS)" \
-		-rd seal_file="" -rd layer_map="" -rd tech_file=$(RESULTS_DIR)/klayout.lyt \
-		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 \
-		|| { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+$(1)/6_final.gds: $(1)/6_final.def $(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$$(DESIGN_NAME) \
+		-rd in_def=$(1)/6_final.def -rd in_files="$$(PLATFORM_GDS)" \
+		-rd seal_file="" -rd layer_map="" -rd tech_file=$(1)/klayout.lyt \
+		-rd out_file=$$@ -r $$(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_gds.log; exit 1; }
+endef
+
+$(eval $(call gds_rules,$(RESULTS_DIR)))
 
 # Hand-off views
 # Each corner's timing model comes from a layout session of its own, and the SS session also
-# writes the abstract and the constraints of both modes.
+# writes the abstract and the constraints of both modes. `make handoff` writes the views of
+# the current release (1.1, the ECO layout) and `make handoff-1.0` those of release 1.0.
+HANDOFF_SUFFIXES = .gds .v .lef _func.sdc _shift.sdc _SS.lib _FF.lib _SS.spef _FF.spef
+
+# $(call handoff_rules,RESULTS,HANDOFF)
+define handoff_rules
+$(2)/$$(DESIGN_NAME)_%.lib $(2)/$$(DESIGN_NAME)_%.spef: $(1)/6_final.odb flow/handoff.tcl $$(LAYOUT_COMMON)
+	mkdir -p $(2)
+	RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports HANDOFF_CORNER=$$* HANDOFF_DIR=$(2) \
+		$$(call run_layout,flow/handoff.tcl,$(1)/logs/7_handoff_$$*.log)
+
+$(2)/$$(DESIGN_NAME).lef $(2)/$$(DESIGN_NAME)_func.sdc $(2)/$$(DESIGN_NAME)_shift.sdc: $(2)/$$(DESIGN_NAME)_SS.lib ;
+
+$(2)/$$(DESIGN_NAME).gds: $(1)/6_final.gds
+	mkdir -p $(2)
+	cp $$< $$@
+
+$(2)/$$(DESIGN_NAME).v: $(1)/6_final.v
+	mkdir -p $(2)
+	cp $$< $$@
+endef
+
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef _func.sdc _shift.sdc _SS.lib _FF.lib _SS.spef _FF.spef)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),$(HANDOFF_SUFFIXES))
+HANDOFF_1_0_DIR = $(BUILD_DIR)/handoff-1.0
+HANDOFF_1_0_VIEWS = $(addprefix $(HANDOFF_1_0_DIR)/$(DESIGN_NAME),$(HANDOFF_SUFFIXES))
 
-.PHONY: handoff
+.PHONY: handoff handoff-1.0
 handoff: $(HANDOFF_VIEWS)
+handoff-1.0: $(HANDOFF_1_0_VIEWS)
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
-	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/handoff.tcl,$(LOG_DIR)/7_handoff_$*.log)
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib ;
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.v
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(eval $(call handoff_rules,$(ECO_RESULTS),$(HANDOFF_DIR)))
+$(eval $(call handoff_rules,$(RESULTS_DIR),$(HANDOFF_1_0_DIR)))
 
 # Hand-off views read as the chip top reads them, outside CI. top-check-bad shows each part
 # failing on an altered copy of a view.
-TOP_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(BUILD_DIR)/top bash tools/run_top_check.sh
+TOP_CHECK = bash tools/run_top_check.sh
 
-.PHONY: top-check top-check-bad
-top-check: $(HANDOFF_VIEWS) $(RESULTS_DIR)/6_final.def
-	$(TOP_CHECK)
+.PHONY: top-check top-check-bad top-check-1.0
+top-check: $(HANDOFF_VIEWS) $(ECO_RESULTS)/6_final.def
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(BUILD_DIR)/top $(TOP_CHECK)
 
-top-check-bad: $(HANDOFF_VIEWS) $(RESULTS_DIR)/6_final.def
-	$(TOP_CHECK) --bad
+top-check-bad: $(HANDOFF_VIEWS) $(ECO_RESULTS)/6_final.def
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(BUILD_DIR)/top $(TOP_CHECK) --bad
+
+top-check-1.0: $(HANDOFF_1_0_VIEWS) $(RESULTS_DIR)/6_final.def
+	HANDOFF_DIR=$(HANDOFF_1_0_DIR) TOP_DIR=$(BUILD_DIR)/top-1.0 $(TOP_CHECK)
 
 # Worst paths and path groups of the final layout, one corner a session
 # The kit has one set of extraction rules, so the final stage's SPEF serves both corners.
@@ -193,14 +219,15 @@ $(BUILD_DIR)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_liberty.tcl
 
 place final early signoff: $(MACRO_LIBS)
 
-# Whole sign-off
+# Whole sign-off of release 1.0
 # The command judges the final layout in both modes at every corner, and the project's own
 # checks then run on the same build. Every part runs, and the target fails if any failed.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck scan-bad xcheck-bad
 SIGNOFF_FLAGS ?=
 
-signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v runs/layout.png $(SYNTH_NETLIST)
+.PHONY: signoff-1.0
+signoff-1.0: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v runs/layout.png $(SYNTH_NETLIST)
 	rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/prm.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(BUILD_DIR)/signoff.failed
 	for check in $(SIGNOFF_CHECKS); do \
@@ -247,8 +274,17 @@ idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 
 SIGNOFF_CHECKS += idle-power
 
-# Release: the whole sign-off under the release bars, then the hand-off views, read as a top reads them
-.PHONY: release
+# Release 1.1 and release 1.0 together
+# Both sign-offs run whatever the first gives, and the target fails if either failed.
+.PHONY: signoff release
+signoff:
+	rm -f $(BUILD_DIR)/signoff-both.failed
+	$(MAKE) --no-print-directory signoff-1.0 || touch $(BUILD_DIR)/signoff-both.failed
+	$(MAKE) --no-print-directory signoff-eco1 || touch $(BUILD_DIR)/signoff-both.failed
+	test ! -e $(BUILD_DIR)/signoff-both.failed
+
+# Release: both sign-offs under the release bars, then the hand-off views of release 1.1, read
+# as a top reads them
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff top-check top-check-bad paths
@@ -258,3 +294,89 @@ early: $(RESULTS_DIR)/3_3_place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR)
+
+# Release 1.1: a metal-only ECO on release 1.0's routed database
+# The RTL, model and bench of release 1.1 are release 1.0's with the patches of eco/ applied,
+# in a copy under build/eco/src, which eco/design.json names. Their synthesis is compared with
+# the released netlist, and eco/eco1.tcl maps the changed cones onto spare cells and routes
+# the touched nets afresh. The final stage of the flow then writes its views.
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_LAYOUT = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS)
+RELEASE_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.py) $(shell find tests/cases -type f)
+
+.PHONY: eco-src eco-synth eco-cones eco
+eco-src: $(ECO_SRC)/patched
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-cones: $(ECO_DIR)/cones/cones.txt
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/rerouted.txt runs/layout_eco1.png
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RELEASE_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/patched $(SDC_FILE) tools/synth.tcl design.json
+	mkdir -p $(ECO_DIR)/synth
+	SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)" $(call run_synthesis,$(ECO_DIR)/synth/synth.log)
+
+# Register inputs that differ between the released netlist and the resynthesized one
+$(ECO_DIR)/cones/cones.txt: $(RESULTS_DIR)/6_final.v $(ECO_SYNTH_NETLIST) tools/eco_cones.py
+	$(call run_cone_diff,$(RESULTS_DIR)/6_final.v,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/cones)
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS_DIR)/6_final.odb $(ECO_DIR)/cones/cones.txt eco/eco1.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
+	mkdir -p $(ECO_RESULTS)/logs
+	$(ECO_LAYOUT) ECO_START=$(RESULTS_DIR)/6_final.odb $(call run_layout,eco/eco1.tcl,$(ECO_RESULTS)/logs/5_eco.log)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
+	$(ECO_LAYOUT) $(call run_layout,flow/final.tcl,$(ECO_RESULTS)/logs/6_final.log)
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
+
+$(eval $(call gds_rules,$(ECO_RESULTS)))
+
+$(ECO_REPORTS)/rerouted.txt: $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def eco/rerouted.py
+	python3 eco/rerouted.py $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.txt $@
+
+runs/layout_eco1.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 \
+		openroad -no_splash -exit flow/picture.tcl > $(ECO_RESULTS)/logs/6_picture.log 2>&1 \
+		|| { tail -20 $(ECO_RESULTS)/logs/6_picture.log; exit 1; }
+
+# Own checks on the ECO layout
+# The scan chains are release 1.0's, which the ECO leaves as they are.
+.PHONY: eco-check-floorplan eco-check-netlist eco-equiv eco-scan-sim eco-xcheck eco-idle-power
+eco-check-floorplan: $(ECO_RESULTS)/6_final.def $(ECO_SYNTH_NETLIST)
+	CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) openroad -no_splash -exit tests/checks/floorplan_check.tcl
+
+eco-check-netlist: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v
+	CHECK_NETLIST=$(ECO_SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
+	CHECK_NETLIST=$(ECO_RESULTS)/6_final.v openroad -no_splash -exit tests/checks/netlist_check.tcl
+
+eco-equiv: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_NETLIST)
+	DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO_DIR)/synth $(call run_equivalence,$(ECO_RESULTS)/6_final.v,$(ECO_DIR)/equiv)
+
+eco-scan-sim: $(ECO_RESULTS)/6_final.v
+	SCAN_DIR=$(ECO_DIR)/scan bash tests/scan/run_scan.sh $(ECO_RESULTS)/6_final.v $(REPORTS_DIR)/scan_chains.txt
+
+eco-xcheck: $(ECO_RESULTS)/6_final.v
+	XCHECK_DIR=$(ECO_DIR)/xcheck bash tests/reset/run_xcheck.sh $(ECO_RESULTS)/6_final.v
+
+eco-idle-power: $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
+	IDLE_DIR=$(ECO_DIR)/idle bash tests/checks/idle_power.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
+
+ECO_CHECKS = eco-check-floorplan eco-check-netlist eco-equiv eco-scan-sim eco-xcheck eco-idle-power
+
+# Sign-off of release 1.1, then the project's own checks on its layout
+.PHONY: signoff-eco1
+signoff-eco1: eco $(MACRO_LIBS)
+	rm -f $(ECO_DIR)/signoff.failed
+	signoff run signoff/prm_eco1.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(ECO_DIR)/signoff.failed
+	for check in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || touch $(ECO_DIR)/signoff.failed; \
+	done
+	test ! -e $(ECO_DIR)/signoff.failed

@@ -75,9 +75,12 @@ Pixels
 A row is 64 beats, counted by the block from the first beat after a core reset. Beat ``k`` of a row holds
 columns ``8k`` to ``8k+7``. A stripe ends with beat 63 of a row when that beat carries ``pix_stripe_last``.
 The marks are otherwise only checked, and each beat with a wrong mark adds one to ``MARK_ERRORS``. A mark is
-wrong when ``pix_row_last`` is set on a beat other than 63 or clear on beat 63, or when ``pix_stripe_last`` is
-set on a beat other than 63. Such a ``pix_stripe_last`` is otherwise ignored, and a row still ends after beat
-63 when ``pix_row_last`` is missing.
+wrong when ``pix_row_last`` is set on a beat other than 63 or clear on beat 63. A row still ends after beat 63
+when ``pix_row_last`` is missing.
+
+From release 1.1, ``pix_stripe_last`` may be held high on every beat of a stripe's last row, as a row
+attribute. A ``pix_stripe_last`` on a beat other than 63 is ignored and is not a wrong mark. In release 1.0
+it was ignored in the same way but counted in ``MARK_ERRORS``.
 
 ``pix_ready`` is low while the core is in reset, during every full hold, and for one cycle when a swap takes
 effect with no stripe open. It is also low for ``n - 1`` cycles when a beat of ``n`` passes reaches the
@@ -123,7 +126,7 @@ its data unchanged.
    ============== ======================= ====== =========== =================================================================================================
    offset         name                    access after reset ack
    ============== ======================= ====== =========== =================================================================================================
-   0x000          ``ID``                  R      0x5052_4D01 always for a read
+   0x000          ``ID``                  R      see below   always for a read
    0x001          ``MAP_STATUS``          R      see below   always for a read
    0x002          ``SWAP``                W                  unless a swap is pending, a word is partly gathered or the core is in reset
    0x010          ``CLAMP_X``             R      0           after the first refresh that follows a reset of either domain, and not while the core is in reset
@@ -140,6 +143,17 @@ its data unchanged.
 
 Any other access passes without ``ack``. That covers other offsets, writes to read-only registers, reads
 of ``SWAP`` and ``MAP``, and offsets 0xA00 to 0xBFF and 0xE00 to 0xFFF.
+
+``ID`` gives the block and its release, so that software can tell them apart.
+
+.. table:: ``ID``
+
+   ======= ===========
+   release ``ID``
+   ======= ===========
+   1.0     0x5052_4D01
+   1.1     0x5052_4D02
+   ======= ===========
 
 .. table:: ``MAP_STATUS``
 

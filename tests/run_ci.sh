@@ -65,6 +65,16 @@ step unit make unit
 step signoff-function signoff run signoff/prm.toml --only lock,design,bench,mutants,coverage \
     --out "$build/signoff/ci-function" -j "$cores"
 
+# Release 1.1: the patched copy, the ECO configuration's lock, design and bench, and each
+# release's bench on the other's RTL
+step eco-src make eco-src BUILD_DIR="$build"
+step eco-model python3 "$build/eco/src/model/test_model.py"
+step eco-model-cases sh -c "python3 $build/eco/src/model/prm_model.py $build/eco/src/tests/cases/*"
+step eco-function signoff run signoff/prm_eco1.toml --only lock,design,bench \
+    --out "$build/signoff/ci-eco-function" -j "$cores"
+step eco-cross bash tests/eco/cross_check.sh
+step eco-cross-bad bash tests/eco/cross_bad.sh
+
 # Flow through placement, which stops on an unconstrained endpoint, an illegal macro or an
 # unconnected supply
 step place make place BUILD_DIR="$build" NUM_CORES="$cores"
