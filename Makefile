@@ -287,7 +287,7 @@ signoff:
 # as a top reads them
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff top-check top-check-bad paths
+	$(MAKE) handoff top-check top-check-bad paths eco-endpoints handoff-1.0
 
 early: $(RESULTS_DIR)/3_3_place.odb
 	signoff run signoff/prm.toml --early $(RESULTS_DIR)/3_3_place.def
@@ -309,7 +309,7 @@ RELEASE_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.py) $(sh
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-cones: $(ECO_DIR)/cones/cones.txt
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/rerouted.txt runs/layout_eco1.png
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/rerouted.txt runs/layout_eco1.png runs/eco1_nets.png
 
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(RELEASE_SOURCES)
 	rm -rf $(ECO_SRC)
@@ -347,6 +347,16 @@ runs/layout_eco1.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
 		openroad -no_splash -exit flow/picture.tcl > $(ECO_RESULTS)/logs/6_picture.log 2>&1 \
 		|| { tail -20 $(ECO_RESULTS)/logs/6_picture.log; exit 1; }
 
+# The touched nets and the used spares, over the die and around the ring group. Highlights
+# need the GUI, which draws offscreen.
+runs/eco1_nets.png runs/eco1_ring.png: $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.txt eco/picture.tcl
+	rm -f runs/eco1_nets.png runs/eco1_ring.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< ECO_REPORT=$(ECO_REPORTS)/eco.txt PICTURE=runs/eco1_nets.png \
+		PICTURE_ZOOM=runs/eco1_ring.png PICTURE_RESOLUTION=0.2 \
+		openroad -gui -no_splash -exit eco/picture.tcl > $(ECO_RESULTS)/logs/6_eco_picture.log 2>&1 \
+		|| { tail -20 $(ECO_RESULTS)/logs/6_eco_picture.log; exit 1; }
+	test -s runs/eco1_nets.png && test -s runs/eco1_ring.png
+
 # Own checks on the ECO layout
 # The scan chains are release 1.0's, which the ECO leaves as they are.
 .PHONY: eco-check-floorplan eco-check-netlist eco-equiv eco-scan-sim eco-xcheck eco-idle-power
@@ -380,3 +390,13 @@ signoff-eco1: eco $(MACRO_LIBS)
 		$(MAKE) --no-print-directory $$check || touch $(ECO_DIR)/signoff.failed; \
 	done
 	test ! -e $(ECO_DIR)/signoff.failed
+
+# Slack at the changed registers before and after the ECO, one corner a session
+.PHONY: eco-endpoints
+eco-endpoints: $(ECO_RESULTS)/6_final.odb $(RESULTS_DIR)/6_final.odb eco/endpoints.tcl
+	for corner in SS FF; do \
+		PATHS_CORNER=$$corner $(call run_layout,eco/endpoints.tcl,$(LOG_DIR)/9_eco_endpoints_$$corner.log); \
+		PATHS_CORNER=$$corner $(ECO_LAYOUT) $(call run_layout,eco/endpoints.tcl,$(ECO_RESULTS)/logs/9_eco_endpoints_$$corner.log); \
+	done
+	cat $(REPORTS_DIR)/eco_endpoints_SS.txt $(REPORTS_DIR)/eco_endpoints_FF.txt
+	cat $(ECO_REPORTS)/eco_endpoints_SS.txt $(ECO_REPORTS)/eco_endpoints_FF.txt

@@ -16,3 +16,4 @@ signoff-04,signoff,0.0362,0.0,0.0085,0,0,13734
 spares-01,final,0.0462,0.0,0.0094,0,0,13812
 signoff-05,signoff,0.0462,0.0,0.0094,0,0,13812
 signoff-06,signoff,0.0462,0.0,0.0094,0,0,13812
+eco1-01,eco,0.0462,0.0,0.0094,0,0,13812

@@ -20,3 +20,24 @@ prm,setup_slack_ns,0.046246
 prm,synth_cells,45614
 prm,timed_endpoints,47590
 prm,wire_length_um,390841
+prm_eco1,bench_cycles,24910
+prm_eco1,bench_idle_end_ns,16157.9
+prm_eco1,bench_idle_start_ns,13657.3
+prm_eco1,bench_load_end_ns,11798.4
+prm_eco1,bench_load_start_ns,8992.28
+prm_eco1,bench_status_refresh_ring_cycles,13
+prm_eco1,bench_sustained_lane_pct,99.81
+prm_eco1,bench_sustained_pixels_per_cycle,7.984
+prm_eco1,cell_area_um2,8352.44
+prm_eco1,core_area_um2,23481.6
+prm_eco1,die_area_um2,24162.3
+prm_eco1,excepted_endpoints,720
+prm_eco1,exceptions,16
+prm_eco1,hold_slack_ns,0.009367
+prm_eco1,max_delays_ns,10.909
+prm_eco1,period_ns,0.909
+prm_eco1,power_mw,34.4922
+prm_eco1,setup_slack_ns,0.046246
+prm_eco1,synth_cells,45661
+prm_eco1,timed_endpoints,47590
+prm_eco1,wire_length_um,390890
