@@ -6,14 +6,19 @@ The chip carries 16 copies of ``prm``, one for each column group of the beam arr
 hard block with its own clock tree, power grid and scan chains. This note says what the chip top must give
 the block and what it gets back. The ports and registers are specified in the interface specification, and
 the figures below come from signoff-06, the release run of release 1.0, unless a line says otherwise.
+Release 1.1 changes two things at the ports (a stripe mark off beat 63 is no longer counted, and ``ID``
+reads 0x5052_4D02) in metal alone. Its LEF abstract is release 1.0's, and its timing models differ only at the ring
+inputs, whose arcs into the frame decode are up to 22 ps longer at SS, and at the row and stripe marks,
+by 9 ps or less (the specification, section Release 1.1, and run signoff-07).
 
 
 Views
 =====
 
-``make handoff`` writes the views of the signed-off layout into ``build/handoff``, and ``make release``
-rebuilds the layout, signs it off under the release bars and then writes them. Each view can also be
-remade alone from a routed build by naming its file, for example ``make build/handoff/prm_FF.lib``.
+``make handoff`` writes the views of release 1.1 into ``build/handoff``, and ``make handoff-1.0`` those
+of release 1.0 into ``build/handoff-1.0``. ``make release`` rebuilds both layouts, signs them off under the
+release bars and then writes the views. Each view can also be remade alone from a routed build by naming
+its file, for example ``make build/handoff/prm_FF.lib``.
 
 .. table:: Hand-off views
 
@@ -177,7 +182,7 @@ Spare cells
 
 The layout carries 522 spare cells in 18 groups, inputs tied low and outputs open (the specification,
 section Spare cells). A fix in metal alone changes M1 to M7 only, and the views are then written again by
-``make handoff``.
+``make handoff``. Release 1.1 uses two of them, both ``AO22x1`` cells of the ring group.
 
 
 Levels

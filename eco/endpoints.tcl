@@ -23,3 +23,10 @@ foreach pattern {u_input.mark_err* u_ring.out_data_q\[0\]* u_ring.out_data_q\[1\
 }
 close $report
 puts [exec cat $reports/eco_endpoints_$corner.txt]
+
+# The shift mode's worst setup path ends at the ring's output data, through the frame decode
+# that the ID change loads with two more inputs.
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -to [get_pins {u_ring.out_data_q[26]$_DFF_P_/D}] -format full -fields {fanout cap} \
+    > $reports/eco_shift_path_$corner.txt

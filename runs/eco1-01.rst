@@ -75,7 +75,8 @@ outline, M8, V8 or M9. No cell was added, removed, moved or resized.
 Timing
 ------
 
-The worst paths of release 1.1 are those of release 1.0, with the same slack at every corner and mode.
+The worst functional paths of release 1.1 are those of release 1.0, with the same slack at every corner.
+Release 1.0's figures are from signoff-06 and from signoff-07, its clean rebuild.
 
 .. table:: Worst slack, sign-off
 
@@ -86,6 +87,8 @@ The worst paths of release 1.1 are those of release 1.0, with the same slack at 
    setup, FF      +235.4 ps                +235.4 ps
    hold, SS       +30.7 ps                 +30.7 ps
    hold, FF       +9.4 ps                  +9.4 ps
+   setup shift SS +3,931.6 ps              +3,914.7 ps
+   setup shift FF +4,463.8 ps              +4,454.4 ps
    ============== ======================== ===========
 
 .. table:: Slack at the changed registers' data pins, ``make eco-endpoints``
@@ -107,6 +110,12 @@ at SS grew by 24.8 ps, and setup, which the accept term sets, stayed. Bit 0 has 
 and its hold grew by 36 and 16 ps. Bit 1 has the spare in the side input of its ``OAI21``, off its
 longest path, and lost 20 ps of setup at SS. Both bits are in the ring domain at 10 ns, with over 4 ns
 left.
+
+The shift mode's worst setup path, from ``ring_in_addr[8]`` to ``u_ring.out_data_q[26]``, lost 16.9 ps at
+SS and 9.4 ps at FF. It runs through the ``OR4`` of "no ``ID`` read", which now also drives the two
+spares. ``make eco-endpoints`` reports that path on both layouts at SS: the ``OR4`` drives 5 pins and
+4.49 fF where it drove 3 and 2.43 fF, and takes 93.3 ps where it took 80.3, and the ``AND2`` after it
+takes 70.3 ps for 63.4 on the slower edge. The path keeps over 3.9 ns.
 
 Benches across the releases
 ---------------------------
