@@ -62,7 +62,7 @@ Release 1.1 is signed off: a clean rebuild of commit 1312ef1 from a fresh clone,
 (`signoff/prm_eco1.toml`, 31 passed, the frozen check among them), both under the release bars with
 nothing pending. Every one of the project's own checks passed on both layouts, and release 1.1's views
 were written and read back as a chip top reads them (run signoff-07, [runs/signoff-07.rst](runs/signoff-07.rst)).
-The table above quotes that run. The commits after 1312ef1 change only documents and run records.
+The table above quotes that run. The commits after 1312ef1 change only documents, run records and the report script `eco/endpoints.tcl`, which now also writes the shift-mode path that eco1-01 quotes.
 Release 1.0 stays signed off as commit 1b7548b (run signoff-06), and `make signoff-1.0` and
 `make handoff-1.0` still rebuild and sign off its layout and views unchanged.
 
