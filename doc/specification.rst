@@ -888,3 +888,6 @@ passes without it.
    ``cut_scan_chain``           a chain of the final netlist is cut in its middle     scan shift simulation
    ``ungated_lane_stage``       the lanes' stage 5 registers lose their clock gate    netlist check, resynthesized
    ============================ ===================================================== ============================
+
+Release 1.1's configuration plants two faults of its own, each of which leaves one of its changes out of
+the RTL patch (``eco1_no_id`` and ``eco1_no_mark_rule``). The ``marks`` run of its bench catches both.
