@@ -22,6 +22,33 @@ ECO_RESULTS = $(ECO_DIR)/flow
 ECO_REPORTS = $(ECO_RESULTS)/reports
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/prm.v
 
+# The 1,250 MHz grade
+# With GRADE=1250 the synthesis, layout and check targets below build the grade in a folder of
+# its own, from release 1.1's patched sources and with the grade's constraints and settings.
+# The grade's own targets near the end of this file call make so.
+GRADE ?=
+GRADE_DIR = $(BUILD_DIR)/grade_1250
+GRADE_SRC = $(GRADE_DIR)/src
+GRADE_PATCHES = $(wildcard grade_1250/*.patch)
+RELEASE_RTL_FILES := $(RTL_FILES)
+RELEASE_RESULTS_DIR = $(BUILD_DIR)/flow
+CHECKS_DIR = $(BUILD_DIR)
+SIGNOFF_CONFIG = signoff/prm.toml
+LAYOUT_PICTURE = runs/layout.png
+ifeq ($(GRADE),1250)
+include flow/config_1250.mk
+export SDC_FUNC = $(SDC_FILE)
+export SYNTH_DIR = $(GRADE_DIR)/synth
+export RESULTS_DIR = $(GRADE_DIR)/flow
+export REPORTS_DIR = $(GRADE_DIR)/flow/reports
+LOG_DIR = $(GRADE_DIR)/flow/logs
+RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+LAYOUT_PICTURE = runs/layout_1250.png
+CHECKS_DIR = $(GRADE_DIR)
+SIGNOFF_CONFIG = signoff/prm_1250.toml
+export DESIGN_JSON = grade_1250/design.json
+endif
+
 .PHONY: synth floorplan place cts route final signoff sim early check-floorplan check-netlist check-bad equiv clean
 .DELETE_ON_ERROR:
 
@@ -77,7 +104,7 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl tools/route_
 	$(call run_layout,flow/route.tcl,$(LOG_DIR)/5_route.log)
 
 # Final stage
-final: $(RESULTS_DIR)/6_final.gds runs/layout.png
+final: $(RESULTS_DIR)/6_final.gds $(LAYOUT_PICTURE)
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
 	$(call run_layout,flow/final.tcl,$(LOG_DIR)/6_final.log)
@@ -133,7 +160,15 @@ $(2)/$$(DESIGN_NAME).v: $(1)/6_final.v
 	cp $$< $$@
 endef
 
+ifeq ($(GRADE),1250)
+HANDOFF_DIR = $(BUILD_DIR)/handoff-1250
+HANDOFF_SOURCE = $(RESULTS_DIR)
+TOP_DIR = $(BUILD_DIR)/top-1250
+else
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_SOURCE = $(ECO_RESULTS)
+TOP_DIR = $(BUILD_DIR)/top
+endif
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),$(HANDOFF_SUFFIXES))
 HANDOFF_1_0_DIR = $(BUILD_DIR)/handoff-1.0
 HANDOFF_1_0_VIEWS = $(addprefix $(HANDOFF_1_0_DIR)/$(DESIGN_NAME),$(HANDOFF_SUFFIXES))
@@ -142,21 +177,21 @@ HANDOFF_1_0_VIEWS = $(addprefix $(HANDOFF_1_0_DIR)/$(DESIGN_NAME),$(HANDOFF_SUFF
 handoff: $(HANDOFF_VIEWS)
 handoff-1.0: $(HANDOFF_1_0_VIEWS)
 
-$(eval $(call handoff_rules,$(ECO_RESULTS),$(HANDOFF_DIR)))
-$(eval $(call handoff_rules,$(RESULTS_DIR),$(HANDOFF_1_0_DIR)))
+$(eval $(call handoff_rules,$(HANDOFF_SOURCE),$(HANDOFF_DIR)))
+$(eval $(call handoff_rules,$(RELEASE_RESULTS_DIR),$(HANDOFF_1_0_DIR)))
 
 # Hand-off views read as the chip top reads them, outside CI. top-check-bad shows each part
 # failing on an altered copy of a view.
 TOP_CHECK = bash tools/run_top_check.sh
 
 .PHONY: top-check top-check-bad top-check-1.0
-top-check: $(HANDOFF_VIEWS) $(ECO_RESULTS)/6_final.def
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(BUILD_DIR)/top $(TOP_CHECK)
+top-check: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/6_final.def
+	RESULTS_DIR=$(HANDOFF_SOURCE) REPORTS_DIR=$(HANDOFF_SOURCE)/reports HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TOP_DIR) $(TOP_CHECK)
 
-top-check-bad: $(HANDOFF_VIEWS) $(ECO_RESULTS)/6_final.def
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(BUILD_DIR)/top $(TOP_CHECK) --bad
+top-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/6_final.def
+	RESULTS_DIR=$(HANDOFF_SOURCE) REPORTS_DIR=$(HANDOFF_SOURCE)/reports HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TOP_DIR) $(TOP_CHECK) --bad
 
-top-check-1.0: $(HANDOFF_1_0_VIEWS) $(RESULTS_DIR)/6_final.def
+top-check-1.0: $(HANDOFF_1_0_VIEWS) $(RELEASE_RESULTS_DIR)/6_final.def
 	HANDOFF_DIR=$(HANDOFF_1_0_DIR) TOP_DIR=$(BUILD_DIR)/top-1.0 $(TOP_CHECK)
 
 # Worst paths and path groups of the final layout, one corner a session
@@ -170,7 +205,7 @@ $(REPORTS_DIR)/paths_%.rpt: $(RESULTS_DIR)/6_final.odb $(PATHS_SPEF) flow/report
 	PATHS_CORNER=$* PATHS_SPEF=$(PATHS_SPEF) $(call run_layout,flow/report_paths.tcl,$(LOG_DIR)/8_paths_$*.log)
 
 # Layout picture
-runs/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
+$(LAYOUT_PICTURE): $(RESULTS_DIR)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 \
 		openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
@@ -201,13 +236,13 @@ check-netlist-synth: $(SYNTH_NETLIST)
 
 check-bad: $(RESULTS_DIR)/3_3_place.def $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) CHECK_PLACED_NETLIST=$(PLACED_NETLIST) \
-		BAD_DIR=$(BUILD_DIR)/checks/bad bash tests/checks/run_bad.sh
+		BAD_DIR=$(CHECKS_DIR)/checks/bad bash tests/checks/run_bad.sh
 
 # A later netlist is proved with EQUIV_NETLIST pointing at it.
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 equiv: $(EQUIV_NETLIST)
-	$(call run_equivalence,$(EQUIV_NETLIST),$(BUILD_DIR)/equiv)
+	$(call run_equivalence,$(EQUIV_NETLIST),$(CHECKS_DIR)/equiv)
 
 # Timing-only macro views
 # Sign-off reads these copies of the SRAM views, whose power tables are removed, so that
@@ -253,24 +288,24 @@ ci:
 # Scan shift through every chain of the final netlist
 .PHONY: scan-sim
 scan-sim: $(RESULTS_DIR)/6_final.v
-	SCAN_DIR=$(BUILD_DIR)/scan bash tests/scan/run_scan.sh $(RESULTS_DIR)/6_final.v $(REPORTS_DIR)/scan_chains.txt
+	SCAN_DIR=$(CHECKS_DIR)/scan bash tests/scan/run_scan.sh $(RESULTS_DIR)/6_final.v $(REPORTS_DIR)/scan_chains.txt
 
 # Control outputs after the power-up reset, on the RTL and the final netlist
 .PHONY: xcheck scan-bad xcheck-bad
 xcheck: $(RESULTS_DIR)/6_final.v
-	XCHECK_DIR=$(BUILD_DIR)/xcheck bash tests/reset/run_xcheck.sh $(RESULTS_DIR)/6_final.v
+	XCHECK_DIR=$(CHECKS_DIR)/xcheck bash tests/reset/run_xcheck.sh $(RESULTS_DIR)/6_final.v
 
 # The scan and reset checks each shown failing on a bad input
 scan-bad: $(RESULTS_DIR)/6_final.v
-	SCAN_DIR=$(BUILD_DIR)/scan bash tests/scan/bad.sh $(RESULTS_DIR)/6_final.v $(REPORTS_DIR)/scan_chains.txt
+	SCAN_DIR=$(CHECKS_DIR)/scan bash tests/scan/bad.sh $(RESULTS_DIR)/6_final.v $(REPORTS_DIR)/scan_chains.txt
 
 xcheck-bad:
-	XCHECK_DIR=$(BUILD_DIR)/xcheck bash tests/reset/bad.sh
+	XCHECK_DIR=$(CHECKS_DIR)/xcheck bash tests/reset/bad.sh
 
 # Standard-cell power in the stage turnaround against full load, on the final netlist
 .PHONY: idle-power
 idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
-	IDLE_DIR=$(BUILD_DIR)/idle bash tests/checks/idle_power.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
+	IDLE_DIR=$(CHECKS_DIR)/idle bash tests/checks/idle_power.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 
 SIGNOFF_CHECKS += idle-power
 
@@ -290,7 +325,7 @@ release:
 	$(MAKE) handoff top-check top-check-bad paths eco-endpoints handoff-1.0
 
 early: $(RESULTS_DIR)/3_3_place.odb
-	signoff run signoff/prm.toml --early $(RESULTS_DIR)/3_3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_place.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR)
@@ -301,9 +336,9 @@ clean:
 # the released netlist, and eco/eco1.tcl maps the changed cones onto spare cells and routes
 # the touched nets afresh. The final stage of the flow then writes its views.
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RELEASE_RTL_FILES))
 ECO_LAYOUT = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS)
-RELEASE_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.py) $(shell find tests/cases -type f)
+RELEASE_SOURCES = $(RELEASE_RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.py) $(shell find tests/cases -type f)
 
 .PHONY: eco-src eco-synth eco-cones eco
 eco-src: $(ECO_SRC)/patched
@@ -400,3 +435,25 @@ eco-endpoints: $(ECO_RESULTS)/6_final.odb $(RESULTS_DIR)/6_final.odb eco/endpoin
 	done
 	cat $(REPORTS_DIR)/eco_endpoints_SS.txt $(REPORTS_DIR)/eco_endpoints_FF.txt
 	cat $(ECO_REPORTS)/eco_endpoints_SS.txt $(ECO_REPORTS)/eco_endpoints_FF.txt
+
+# The 1,250 MHz grade: release 1.1's function at 0.800 ns in the same slot
+# Its sources are release 1.1's patched RTL with the grade's own patches, if any, applied to
+# a copy. The grade's targets run make with GRADE=1250, which moves synthesis and layout into
+# the grade's folder and takes its constraints and settings.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1250
+
+$(GRADE_SRC)/patched: $(ECO_SRC)/patched $(GRADE_PATCHES)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_SRC)/rtl $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(GRADE_SRC)/rtl/%.v: $(GRADE_SRC)/patched ;
+
+.PHONY: grade-src
+grade-src: $(GRADE_SRC)/patched
+
+# The stage and check targets of the grade, such as place-1250 or check-floorplan-1250
+%-1250:
+	$(GRADE_MAKE) $*

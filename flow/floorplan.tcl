@@ -31,6 +31,14 @@ set core_height [expr {ceil($height / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {ceil(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
+
+# A grade that must fit another grade's slot takes that outline as given.
+if {[info exists ::env(DIE_WIDTH)]} {
+    set die_width $::env(DIE_WIDTH)
+    set die_height $::env(DIE_HEIGHT)
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+}
 puts [format "cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $core_width $core_height $die_width $die_height]
 
