@@ -2,6 +2,11 @@
 
 NUM_CORES ?= 8
 SYNTH_EFFORT ?= medium
+# The 1,250 MHz grade is synthesized at high effort, which reaches its clock by the estimate
+# in less area than the medium build, whose cells and macros would fill 52.3% of the core.
+ifeq ($(GRADE),1250)
+SYNTH_EFFORT = high
+endif
 export SYNTH_EFFORT
 
 # $(call run_synthesis,LOG)
