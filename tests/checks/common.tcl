@@ -3,13 +3,22 @@
 package require json
 
 # Flow settings
-# Reads the export lines of a make include. $(NAME) is expanded from earlier lines or the
-# environment, and a setting given in the environment wins over a ?= default.
-proc read_settings {path} {
+# Reads the export lines of make includes, given in the order in which make reads them, so
+# that a grade's file sets over the common one. $(NAME) is expanded from earlier lines or the
+# environment, and a setting given in the environment or an earlier file wins over a ?= default.
+proc read_settings {paths} {
     set settings [dict create]
+    foreach path $paths {
+        set settings [read_settings_file $path $settings]
+    }
+    return $settings
+}
+
+proc read_settings_file {path settings} {
     set file [open $path]
     foreach line [split [read $file] \n] {
         if {![regexp {^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*?)\s*$} $line -> name operator value]} continue
+        if {$operator eq "?=" && [dict exists $settings $name]} continue
         if {$operator eq "?=" && [info exists ::env($name)]} {
             set value $::env($name)
         }

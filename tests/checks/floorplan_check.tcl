@@ -31,9 +31,15 @@ proc overlaps {box left bottom right top} {
 
 # Utilization
 # The core is sized for 52% and rounded up to whole rows and sites, so the synthesized
-# cells and macros fill between 51 and 52% of it. The placed or routed design may fill 60%.
+# cells and macros fill between 51 and 52% of it. Where the settings give the outline, as
+# for a grade that takes another grade's slot, the core is not sized from the cells, and they
+# must fill at most 52% of it. The placed or routed design may fill 60%.
 set setting [dict get $settings CORE_UTILIZATION]
 if {$setting != 52} { violation utilization "CORE_UTILIZATION is $setting, the specification starts at 52" }
+set given_outline [expr {[dict exists $settings DIE_WIDTH] && [dict exists $settings DIE_HEIGHT]}]
+if {!$given_outline && ([dict exists $settings DIE_WIDTH] || [dict exists $settings DIE_HEIGHT])} {
+    violation outline "the settings give only one of DIE_WIDTH and DIE_HEIGHT"
+}
 
 set synthesized_area 0.0
 set file [open $synthesized]
@@ -47,7 +53,9 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set start [expr {100.0 * $synthesized_area / $core_area}]
-if {$start > 52.0 || $start < 51.0} {
+if {$given_outline && $start > 52.0} {
+    violation utilization [format "synthesized cells and macros fill %.2f%% of the given core, over 52%%" $start]
+} elseif {!$given_outline && ($start > 52.0 || $start < 51.0)} {
     violation utilization [format "synthesized cells and macros fill %.2f%% of the core, outside 51 to 52%%" $start]
 }
 
@@ -61,7 +69,8 @@ set placed [expr {100.0 * $placed_area / $core_area}]
 if {$placed > 60.0} {
     violation utilization [format "cells and macros fill %.2f%% of the core, over 60%%" $placed]
 }
-passed utilization [format "core %.1f um2, synthesized %.2f%%, now %.2f%% (limit 60%%)" $core_area $start $placed]
+passed utilization [format "core %.1f um2, synthesized %.2f%%%s, now %.2f%% (limit 60%%)" $core_area $start \
+    [expr {$given_outline ? " (at most 52% of the given outline)" : ""}] $placed]
 
 # Outline
 set setting [dict get $settings DIE_ASPECT]
@@ -70,7 +79,16 @@ set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - 1.5) > 0.015 || $die_width <= $die_height} {
     violation outline [format "die %.3f x %.3f um is %.4f:1, not 1.5:1 and wider than tall" $die_width $die_height $aspect]
 }
-passed outline [format "die %.3f x %.3f um, %.4f:1" $die_width $die_height $aspect]
+set slot ""
+if {$given_outline} {
+    set given_width [dict get $settings DIE_WIDTH]
+    set given_height [dict get $settings DIE_HEIGHT]
+    if {abs($die_width - $given_width) > 0.0005 || abs($die_height - $given_height) > 0.0005} {
+        violation outline [format "die %.3f x %.3f um, not the given %.3f x %.3f um" $die_width $die_height $given_width $given_height]
+    }
+    set slot ", as given by DIE_WIDTH and DIE_HEIGHT"
+}
+passed outline [format "die %.3f x %.3f um, %.4f:1%s" $die_width $die_height $aspect $slot]
 
 # Macros by role
 set banks [dict create]

@@ -9,6 +9,10 @@ set spef [require_env IDLE_SPEF]
 set windows [list load [require_env IDLE_LOAD_ACTIVITY] turnaround [require_env IDLE_TURNAROUND_ACTIVITY]]
 set work [require_env IDLE_WORK_DIR]
 set limit_pct 15.0
+if {![info exists ::env(IDLE_PERIOD_NS)] || ![string is double -strict $::env(IDLE_PERIOD_NS)] || $::env(IDLE_PERIOD_NS) <= 0} {
+    error "IDLE_PERIOD_NS must give the period of clk in ns"
+}
+set period_ns $::env(IDLE_PERIOD_NS)
 
 # Views at the typical corner, where sign-off measures power
 read_views $platform
@@ -104,8 +108,10 @@ foreach {window activity} $windows {
     }
     set nets 0
     set missing 0
+    set clock_density ""
     while {[gets $file line] >= 0} {
         lassign [split $line \t] name density duty
+        if {$name eq "clk"} { set clock_density $density }
         set net [sta::find_net $name]
         if {$net eq "NULL"} {
             incr missing
@@ -120,6 +126,17 @@ foreach {window activity} $windows {
     }
     close $file
     if {$missing} { violation activity "$missing signals of the $window window are no net of the netlist" }
+
+    # The simulation must have run clk at the period measured for, since power follows the
+    # toggle rates of the dump. Two transitions make a period.
+    if {$clock_density eq ""} {
+        violation clock "the $window window has no activity of clk, so its period cannot be confirmed"
+    } else {
+        set simulated_ns [expr {$clock_density > 0 ? 2.0 / $clock_density : 0.0}]
+        set clock_line [format "clock in the %s window: %.4f ns simulated, %.4f ns measured for" $window $simulated_ns $period_ns]
+        puts $clock_line
+        if {abs($simulated_ns - $period_ns) > 0.005 * $period_ns} { violation clock $clock_line }
+    }
 
     # Every signal pin of a cell must take its activity from the simulation.
     set pins 0

@@ -34,6 +34,48 @@ else:
 PYTHON
 }
 
+# Another design's RTL
+# DESIGN_JSON names another design file, such as grade_1250/design.json. Its files stand in
+# for those of design.json by name, through a folder of links, over which the files of
+# XCHECK_RTL_DIR, if given, still take their place.
+if [ -n "${DESIGN_JSON:-}" ]; then
+  if [ ! -f "$DESIGN_JSON" ]; then
+    echo "design file $DESIGN_JSON is missing"
+    echo "XCHECK FAIL"
+    exit 1
+  fi
+  names() {
+    python3 -c 'import json, os, sys; print("\n".join(sorted(os.path.basename(f) for f in json.load(open(sys.argv[1]))["files"])))' "$1"
+  }
+  if [ "$(names "$DESIGN_JSON")" != "$(names design.json)" ]; then
+    echo "the files of $DESIGN_JSON do not match those of design.json by name, so they cannot stand in for them"
+    echo "XCHECK FAIL"
+    exit 1
+  fi
+  links=$work/design_rtl
+  rm -rf "$links"
+  mkdir -p "$links"
+  mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN_JSON")
+  for file in "${files[@]}"; do
+    if [ ! -f "$file" ]; then
+      echo "source $file named by $DESIGN_JSON is missing"
+      echo "XCHECK FAIL"
+      exit 1
+    fi
+    case "$file" in
+      /*) ln -s "$file" "$links/" ;;
+      *) ln -s "$root/$file" "$links/" ;;
+    esac
+  done
+  if [ -n "${XCHECK_RTL_DIR:-}" ]; then
+    for file in "$XCHECK_RTL_DIR"/*; do
+      [ -f "$file" ] && ln -sf "$(cd "$(dirname "$file")" && pwd)/$(basename "$file")" "$links/"
+    done
+  fi
+  export XCHECK_RTL_DIR=$links
+  echo "RTL of $DESIGN_JSON"
+fi
+
 echo "bits: pix_ready trace_ready out_valid out_row_last out_stripe_last ring_out_valid ring_out_ack ring_out_write"
 for level in $levels; do
   bash tools/run_xcheck.sh "$level" "$work/$level" $([ "$level" = netlist ] && echo "$netlist") || failures=$((failures + 1))

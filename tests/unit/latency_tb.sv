@@ -4,7 +4,6 @@
 module latency_tb;
 
   localparam [3:0] NODE = 4'h5;
-  localparam [31:0] BLOCK_ID = 32'h5052_4D01;
   localparam integer LATENCY = 13;
   localparam integer LATENCY_LIMIT = 14;
 
@@ -12,6 +11,14 @@ module latency_tb;
   // in one pass and never meets a bank conflict.
   localparam [15:0] OFFSET_X = 16'd1024;
   localparam [15:0] OFFSET_Y = 16'd2048;
+
+  // The ID of the release under test, release 1.0's unless +block_id gives another
+  logic [31:0] block_id;
+
+  initial begin
+    if (!$value$plusargs("block_id=%h", block_id))
+      block_id = 32'h5052_4D01;
+  end
 
   // clocks
   real period_ns;
@@ -348,7 +355,7 @@ module latency_tb;
 
   always @(negedge ring_clk) begin
     if (ring_first_pending) begin
-      if (!(ring_out_valid && ring_out_ack && ring_out_data == BLOCK_ID))
+      if (!(ring_out_valid && ring_out_ack && ring_out_data == block_id))
         fail("ID read in the first ring cycle after the ring reset not served");
       ring_first_checks = ring_first_checks + 1;
       ring_first_pending = 1'b0;
