@@ -21,6 +21,7 @@ rm -f "$vcd"
 sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist_rvt.v"
 cells=("$platform"/verilog/stdcell/asap7sc7p5t_*.v)
 
+# ACTIVITY_PERIOD_NS sets the core clock, 0.909 ns unless given.
 # Registers start from random values, as in the sign-off gate runs, so that nothing is left
 # unknown where the reset does not reach.
 log=$work/activity_sim.log
@@ -28,7 +29,7 @@ start=$(date +%s.%N)
 poppy sim --top prm_activity_tb --threads 4 --cache "$work/poppy_cache" -nospecify -initreg random:1 \
   "${cells[@]}" tb/macros/fakeram7_64x256.v tb/macros/fakeregfile_128x64.v \
   "$work/netlist_rvt.v" tb/prm_tb.sv tests/checks/activity_tb.sv \
-  +test=workload +period_ns=0.909 "+activity_vcd=$vcd" > "$log" 2>&1
+  +test=workload "+period_ns=${ACTIVITY_PERIOD_NS:-0.909}" "+activity_vcd=$vcd" > "$log" 2>&1
 code=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 

@@ -30,14 +30,40 @@ runs_of() {
   esac
 }
 
-# RTL files: design.json when it exists, else rtl/*.v
-if [ -f design.json ]; then
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# RTL files: the design file when it exists, else rtl/*.v. DESIGN_JSON names another design
+# file, such as grade_1250/design.json for the 1,250 MHz grade's patched copy.
+design=${DESIGN_JSON:-design.json}
+if [ -f "$design" ]; then
+  mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+elif [ -n "${DESIGN_JSON:-}" ]; then
+  echo "design file $design is missing"
+  exit 1
 else
   rtl=(rtl/*.v)
 fi
+for file in "${rtl[@]}"; do
+  [ -f "$file" ] || { echo "source $file named by $design is missing"; exit 1; }
+done
 models=(tb/macros/*.v)
 
+# Core clock
+# A bench that reads +period_ns gets the period of clk from another design file. The others
+# keep their own clock, which is said below when it is not the design's.
+period_ns=""
+if [ -n "${DESIGN_JSON:-}" ]; then
+  period_ns=$(python3 -c 'import json, sys
+print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' "$design") ||
+    { echo "design file $design gives no period of clk"; exit 1; }
+fi
+period_of() {
+  if [ -n "$period_ns" ] && grep -q '"period_ns=%' "tests/unit/$1_tb.sv"; then
+    echo "+period_ns=$period_ns"
+  elif [ -n "$period_ns" ]; then
+    echo "note: $1_tb reads no +period_ns and runs on its own core clock, not the $period_ns ns of $design" >&2
+  fi
+}
+
+# UNIT_PLUSARGS go to every run, such as the ID of the release under test.
 failures=0
 
 judge() {
@@ -74,6 +100,8 @@ for bench in $benches; do
     continue
   fi
 
+  clock=$(period_of "$bench")
+
   # Verilator
   if [[ " $simulators " == *" verilator "* ]]; then
     build=$work/verilator_$bench
@@ -84,7 +112,7 @@ for bench in $benches; do
       for plusarg in $(runs_of "$bench"); do
         name=$bench${plusarg#-}
         [ "$plusarg" = "-" ] && plusarg=""
-        run_one verilator "$name" "$work/verilator_${name//[+=]/_}.log" "$build/${bench}_tb" $plusarg
+        run_one verilator "$name" "$work/verilator_${name//[+=]/_}.log" "$build/${bench}_tb" $plusarg $clock ${UNIT_PLUSARGS:-}
       done
     else
       echo "verilator build of $bench failed, see $work/verilator_${bench}_build.log"
@@ -100,7 +128,7 @@ for bench in $benches; do
       [ "$plusarg" = "-" ] && plusarg=""
       run_one poppy "$name" "$work/poppy_${name//[+=]/_}.log" \
         poppy sim --top "${bench}_tb" --threads "$threads" --cache "$work/poppy_cache" \
-        "${rtl[@]}" "${models[@]}" "$source_file" $plusarg
+        "${rtl[@]}" "${models[@]}" "$source_file" $plusarg $clock ${UNIT_PLUSARGS:-}
     done
   fi
 done
