@@ -17,3 +17,4 @@ spares-01,final,0.0462,0.0,0.0094,0,0,13812
 signoff-05,signoff,0.0462,0.0,0.0094,0,0,13812
 signoff-06,signoff,0.0462,0.0,0.0094,0,0,13812
 eco1-01,eco,0.0462,0.0,0.0094,0,0,13812
+start-1250,final,-0.0630,-7.974,0.0094,-,-,13812

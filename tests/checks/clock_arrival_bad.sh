@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# Clock arrival check on a bad input, which it must fail: the same inputs as tests/checks/clock_arrival.sh
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+work=${ARRIVAL_BAD_DIR:-build/checks/bad_clock_arrival}
+root_cell=${ARRIVAL_BAD_ROOT_CELL:-BUFx4_ASAP7_75t_L}
+layout=${ARRIVAL_GRADE_DEF:-}
+mkdir -p "$work"
+
+if [ -z "$layout" ] || [ ! -f "$layout" ]; then
+  echo "FAIL late_root: ARRIVAL_GRADE_DEF ('$layout') is missing, so the bad input cannot be made"
+  exit 1
+fi
+
+# Late clock root
+# The bad layout is the grade's with the cell that the clk port drives, the root of the
+# tree, swapped for a leaf buffer. On release 1.1's tree that delays the registers by 32 ps at
+# SS and 13 ps at FF. Nets and pins stay as they are, so the grade's SPEF still fits the copy.
+root_instance=$(awk '
+  /^NETS / { nets = 1 }
+  /^END NETS/ { nets = 0 }
+  nets && $1 == "-" && $2 == "clk" { open = 1 }
+  open {
+    line = $0
+    last = match(line, /(^| )[+;]/)
+    if (last) line = substr(line, 1, RSTART)
+    while (match(line, /\( [^ ]+ [^ ]+ \)/)) {
+      split(substr(line, RSTART + 2, RLENGTH - 4), pair, " ")
+      if (pair[1] != "PIN") print pair[1]
+      line = substr(line, RSTART + RLENGTH)
+    }
+    if (last) exit
+  }' "$layout")
+if [ "$(echo "$root_instance" | grep -c .)" -ne 1 ]; then
+  echo "FAIL late_root: the clk port drives '$root_instance', not one root cell"
+  exit 1
+fi
+
+bad=$work/late_root.def
+awk -v name="$root_instance" -v cell="$root_cell" '
+  /^COMPONENTS / { components = 1 }
+  /^END COMPONENTS/ { components = 0 }
+  components && $1 == "-" && $2 == name {
+    if ($3 == cell) { print "the root is already " cell > "/dev/stderr"; exit 1 }
+    old = $3
+    at = index($0, " " old " ")
+    $0 = substr($0, 1, at) cell substr($0, at + length(old) + 1)
+    swapped++
+  }
+  { print }
+  END {
+    if (swapped != 1) exit 1
+    print name ": " old " swapped for " cell > "/dev/stderr"
+  }' "$layout" > "$bad" 2> "$work/late_root.txt"
+if [ $? -ne 0 ]; then
+  echo "FAIL late_root: the root $root_instance could not be swapped ($(cat "$work/late_root.txt"))"
+  exit 1
+fi
+cat "$work/late_root.txt"
+
+# Both corners must fail on the mean, and on nothing else.
+ARRIVAL_DIR=$work ARRIVAL_GRADE_DEF=$bad bash tests/checks/clock_arrival.sh > "$work/check.log" 2>&1
+status=$?
+if [ "$status" -eq 0 ]; then
+  echo "FAIL late_root: the check passed on a bad input"
+  exit 1
+fi
+result=0
+for corner in SS FF; do
+  expected="^FAIL mean: $corner mean .* apart, at most 5$"
+  if ! grep -Eq -- "$expected" "$work/check.log"; then
+    echo "FAIL late_root: the check failed (exit $status) without the expected line at $corner: $expected"
+    result=1
+  fi
+done
+if grep -E '^FAIL ' "$work/check.log" | grep -Ev '^FAIL mean: (SS|FF) mean '; then
+  echo "FAIL late_root: the check also failed for another reason"
+  result=1
+fi
+if [ "$result" -ne 0 ]; then
+  tail -n 20 "$work/check.log"
+  exit 1
+fi
+grep -E '^(FAIL mean|1,250 MHz)' "$work/check.log" | sed 's/^/     /'
+echo "ok   late_root: the check fails on the mean at SS and FF"
