@@ -35,8 +35,14 @@ RELEASE_RESULTS_DIR = $(BUILD_DIR)/flow
 CHECKS_DIR = $(BUILD_DIR)
 SIGNOFF_CONFIG = signoff/prm.toml
 LAYOUT_PICTURE = runs/layout.png
+GRADE_CONFIG =
+PIN_REFERENCE =
+CHECK_CONFIG = flow/config.mk
+UNIT_FLAGS =
+CONSTRAINTS_FLAGS =
 ifeq ($(GRADE),1250)
 include flow/config_1250.mk
+GRADE_CONFIG = flow/config_1250.mk
 export SDC_FUNC = $(SDC_FILE)
 export SYNTH_DIR = $(GRADE_DIR)/synth
 export RESULTS_DIR = $(GRADE_DIR)/flow
@@ -44,70 +50,90 @@ export REPORTS_DIR = $(GRADE_DIR)/flow/reports
 LOG_DIR = $(GRADE_DIR)/flow/logs
 RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 LAYOUT_PICTURE = runs/layout_1250.png
+# The grade's pins stand where the 1.1 GHz grade's stand, so its floorplan reads that layout.
+export PIN_REFERENCE_DEF = $(RELEASE_RESULTS_DIR)/6_final.def
+PIN_REFERENCE = $(PIN_REFERENCE_DEF)
 CHECKS_DIR = $(GRADE_DIR)
 SIGNOFF_CONFIG = signoff/prm_1250.toml
 export DESIGN_JSON = grade_1250/design.json
+CHECK_CONFIG = flow/config.mk flow/config_1250.mk
+# The grade has release 1.1's function, so the unit benches expect its ID.
+UNIT_FLAGS = UNIT_DIR=$(GRADE_DIR)/unit UNIT_PLUSARGS=+block_id=50524D02
+UNIT_BENCHES = latency probe
+CONSTRAINTS_FLAGS = CHECK_DERIVED_BOUNDS=1
 endif
 
 .PHONY: synth floorplan place cts route final signoff sim early check-floorplan check-netlist check-bad equiv clean
 .DELETE_ON_ERROR:
 
+# Content stamps
+# A checkout is laid anew for each session, so the dates of its files tell nothing. A step
+# whose inputs hold the same bytes as at its last run is only touched, not run again.
+input_sum = cat $^ | md5sum | cut -d ' ' -f 1
+define unless_unchanged
+if [ -e $@ ] && [ "$$($(input_sum))" = "$$(cat $@.inputs 2>/dev/null)" ]; then touch $@; echo "$@: inputs unchanged"; \
+else $(1) && $(input_sum) > $@.inputs; fi
+endef
+
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl design.json
 	mkdir -p $(SYNTH_DIR)
-	$(call run_synthesis,$(SYNTH_DIR)/synth.log)
+	$(call unless_unchanged,$(call run_synthesis,$(SYNTH_DIR)/synth.log))
 
 # Floorplan stages
 floorplan: $(RESULTS_DIR)/2_5_spares.odb
 
-LAYOUT_COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
+LAYOUT_COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE) $(GRADE_CONFIG)
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(PIN_REFERENCE)
 	mkdir -p $(LOG_DIR)
-	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log)
+	$(call unless_unchanged,$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log))
 
 $(RESULTS_DIR)/2_2_macros.odb: $(RESULTS_DIR)/2_1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/macros.tcl,$(LOG_DIR)/2_2_macros.log)
+	$(call unless_unchanged,$(call run_layout,flow/macros.tcl,$(LOG_DIR)/2_2_macros.log))
 
 $(RESULTS_DIR)/2_3_pdn.odb: $(RESULTS_DIR)/2_2_macros.odb flow/pdn.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/pdn.tcl,$(LOG_DIR)/2_3_pdn.log)
+	$(call unless_unchanged,$(call run_layout,flow/pdn.tcl,$(LOG_DIR)/2_3_pdn.log))
 
 $(RESULTS_DIR)/2_4_scan.odb: $(RESULTS_DIR)/2_3_pdn.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/scan_swap.tcl,$(LOG_DIR)/2_4_scan.log)
+	$(call unless_unchanged,$(call run_layout,flow/scan_swap.tcl,$(LOG_DIR)/2_4_scan.log))
 
-$(RESULTS_DIR)/2_5_spares.odb: $(RESULTS_DIR)/2_4_scan.odb flow/spares.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/spares.tcl,$(LOG_DIR)/2_5_spares.log)
+$(RESULTS_DIR)/2_5_spares.odb: $(RESULTS_DIR)/2_4_scan.odb flow/spares.tcl flow/spare_sites.tcl $(LAYOUT_COMMON)
+	$(call unless_unchanged,$(call run_layout,flow/spares.tcl,$(LOG_DIR)/2_5_spares.log))
 
 # Placement stages
 place: $(RESULTS_DIR)/3_3_place.odb
 
-$(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/2_5_spares.odb flow/global_place.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/global_place.tcl,$(LOG_DIR)/3_1_global_place.log)
+# The spare groups follow the global placement where the settings ask for it.
+SPARE_FOLLOW = $(if $(filter 1,$(SPARE_FOLLOW_PLACEMENT)),flow/spares_follow.tcl flow/spare_sites.tcl)
+
+$(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/2_5_spares.odb flow/global_place.tcl $(LAYOUT_COMMON) $(SPARE_FOLLOW)
+	$(call unless_unchanged,$(call run_layout,flow/global_place.tcl,$(LOG_DIR)/3_1_global_place.log))
 
 $(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/scan_stitch.tcl,$(LOG_DIR)/3_2_scan_stitch.log)
+	$(call unless_unchanged,$(call run_layout,flow/scan_stitch.tcl,$(LOG_DIR)/3_2_scan_stitch.log))
 
 $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/place.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/place.tcl,$(LOG_DIR)/3_3_place.log)
+	$(call unless_unchanged,$(call run_layout,flow/place.tcl,$(LOG_DIR)/3_3_place.log))
 
 # Clock tree stage
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/cts.tcl,$(LOG_DIR)/4_cts.log)
+	$(call unless_unchanged,$(call run_layout,flow/cts.tcl,$(LOG_DIR)/4_cts.log))
 
 # Routing stage
 route: $(RESULTS_DIR)/5_route.odb
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/route.tcl,$(LOG_DIR)/5_route.log)
+	$(call unless_unchanged,$(call run_layout,flow/route.tcl,$(LOG_DIR)/5_route.log))
 
 # Final stage
 final: $(RESULTS_DIR)/6_final.gds $(LAYOUT_PICTURE)
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/final.tcl,$(LOG_DIR)/6_final.log)
+	$(call unless_unchanged,$(call run_layout,flow/final.tcl,$(LOG_DIR)/6_final.log))
 
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb ;
 
@@ -216,23 +242,36 @@ PLACED_NETLIST = $(RESULTS_DIR)/3_3_place.v
 $(RESULTS_DIR)/3_3_place.def: $(RESULTS_DIR)/3_3_place.odb ;
 
 $(PLACED_NETLIST): $(RESULTS_DIR)/3_3_place.odb flow/write_netlist.tcl $(LAYOUT_COMMON)
-	$(call run_layout,flow/write_netlist.tcl,$(LOG_DIR)/3_4_netlist.log)
+	$(call unless_unchanged,$(call run_layout,flow/write_netlist.tcl,$(LOG_DIR)/3_4_netlist.log))
 
 # Checks
 # A routed layout is checked with CHECK_DEF pointing at its DEF.
 CHECK_DEF ?= $(RESULTS_DIR)/3_3_place.def
 
 check-floorplan: $(CHECK_DEF) $(SYNTH_NETLIST)
-	CHECK_DEF=$(CHECK_DEF) CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/floorplan_check.tcl
+	CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_DEF=$(CHECK_DEF) CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/floorplan_check.tcl
 
 check-netlist: $(SYNTH_NETLIST) $(PLACED_NETLIST)
-	CHECK_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
-	CHECK_NETLIST=$(PLACED_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
+	CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
+	CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_NETLIST=$(PLACED_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
 
 # The synthesized netlist alone, which needs no layout
 .PHONY: check-netlist-synth
 check-netlist-synth: $(SYNTH_NETLIST)
-	CHECK_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
+	CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
+
+# Reset and crossing bounds against the period of their clock (review finding G1). The
+# grade's constraints must also derive every bound, so that their text holds no typed period.
+# Any netlist with the block's ports serves, so the check takes the one there is and fails
+# if there is none.
+.PHONY: check-constraints check-constraints-bad
+check-constraints: $(SDC_FILE)
+	$(CONSTRAINTS_FLAGS) CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_WORK_DIR=$(CHECKS_DIR)/checks/constraints \
+		bash tests/checks/constraints_check.sh $(SDC_FILE)
+
+# The grade's constraints with the core reset's bound typed as 909 ps, and as 800 ps
+check-constraints-bad: $(SDC_FILE)
+	CHECK_NETLIST=$(SYNTH_NETLIST) BAD_DIR=$(CHECKS_DIR)/checks/bad_constraints bash tests/checks/constraints_bad.sh
 
 check-bad: $(RESULTS_DIR)/3_3_place.def $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) CHECK_PLACED_NETLIST=$(PLACED_NETLIST) \
@@ -275,10 +314,13 @@ sim:
 	bash tools/run_bench.sh
 
 # Unit benches
+# UNIT_BENCHES names some of them, such as latency and probe, which run on the grade's RTL.
+UNIT_BENCHES ?=
+
 .PHONY: unit
 unit:
 	@test -f tools/run_unit.sh || { echo "tools/run_unit.sh is missing, so the unit benches cannot run"; exit 1; }
-	bash tools/run_unit.sh
+	$(UNIT_FLAGS) bash tools/run_unit.sh $(UNIT_BENCHES)
 
 # Landing checks, the README's test command
 .PHONY: ci
@@ -305,7 +347,7 @@ xcheck-bad:
 # Standard-cell power in the stage turnaround against full load, on the final netlist
 .PHONY: idle-power
 idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
-	IDLE_DIR=$(CHECKS_DIR)/idle bash tests/checks/idle_power.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
+	CHECK_CONFIG="$(CHECK_CONFIG)" IDLE_DIR=$(CHECKS_DIR)/idle bash tests/checks/idle_power.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 
 SIGNOFF_CHECKS += idle-power
 
@@ -360,22 +402,22 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/patched $(SDC_FILE) tools/synth.tcl design.json
 	SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)" $(call run_synthesis,$(ECO_DIR)/synth/synth.log)
 
 # Register inputs that differ between the released netlist and the resynthesized one
-$(ECO_DIR)/cones/cones.txt: $(RESULTS_DIR)/6_final.v $(ECO_SYNTH_NETLIST) tools/eco_cones.py
-	$(call run_cone_diff,$(RESULTS_DIR)/6_final.v,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/cones)
+$(ECO_DIR)/cones/cones.txt: $(RELEASE_RESULTS_DIR)/6_final.v $(ECO_SYNTH_NETLIST) tools/eco_cones.py
+	$(call run_cone_diff,$(RELEASE_RESULTS_DIR)/6_final.v,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/cones)
 
-$(ECO_RESULTS)/5_route.odb: $(RESULTS_DIR)/6_final.odb $(ECO_DIR)/cones/cones.txt eco/eco1.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
+$(ECO_RESULTS)/5_route.odb: $(RELEASE_RESULTS_DIR)/6_final.odb $(ECO_DIR)/cones/cones.txt eco/eco1.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
 	mkdir -p $(ECO_RESULTS)/logs
-	$(ECO_LAYOUT) ECO_START=$(RESULTS_DIR)/6_final.odb $(call run_layout,eco/eco1.tcl,$(ECO_RESULTS)/logs/5_eco.log)
+	$(call unless_unchanged,$(ECO_LAYOUT) ECO_START=$(RELEASE_RESULTS_DIR)/6_final.odb $(call run_layout,eco/eco1.tcl,$(ECO_RESULTS)/logs/5_eco.log))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
-	$(ECO_LAYOUT) $(call run_layout,flow/final.tcl,$(ECO_RESULTS)/logs/6_final.log)
+	$(call unless_unchanged,$(ECO_LAYOUT) $(call run_layout,flow/final.tcl,$(ECO_RESULTS)/logs/6_final.log))
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
 
 $(eval $(call gds_rules,$(ECO_RESULTS)))
 
-$(ECO_REPORTS)/rerouted.txt: $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def eco/rerouted.py
-	python3 eco/rerouted.py $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.txt $@
+$(ECO_REPORTS)/rerouted.txt: $(RELEASE_RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def eco/rerouted.py
+	python3 eco/rerouted.py $(RELEASE_RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.txt $@
 
 runs/layout_eco1.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 \
@@ -457,3 +499,36 @@ grade-src: $(GRADE_SRC)/patched
 # The stage and check targets of the grade, such as place-1250 or check-floorplan-1250
 %-1250:
 	$(GRADE_MAKE) $*
+
+# Mean clock arrival at the core registers against the 1.1 GHz grade's (review finding G2)
+# The 1.1 GHz layout is release 1.1's, which the top builds first, as make signoff-1250 does.
+ARRIVAL_INPUTS = ARRIVAL_REFERENCE_DEF=$(ECO_RESULTS)/6_final.def ARRIVAL_REFERENCE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	ARRIVAL_REFERENCE_SDC=constraints/prm_func.sdc ARRIVAL_GRADE_DEF=$(RESULTS_DIR)/6_final.def \
+	ARRIVAL_GRADE_SPEF=$(RESULTS_DIR)/6_final.spef ARRIVAL_GRADE_SDC=$(SDC_FILE) ARRIVAL_THREADS=$(NUM_CORES) \
+	ARRIVAL_MACRO_DIR=$(BUILD_DIR)/macros
+
+.PHONY: clock-arrival clock-arrival-bad
+clock-arrival: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(MACRO_LIBS)
+	$(ARRIVAL_INPUTS) ARRIVAL_DIR=$(CHECKS_DIR)/clock_arrival bash tests/checks/clock_arrival.sh
+
+# The same with the root of the grade's tree swapped for a leaf buffer
+clock-arrival-bad: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(MACRO_LIBS)
+	$(ARRIVAL_INPUTS) ARRIVAL_BAD_DIR=$(CHECKS_DIR)/checks/bad_clock_arrival bash tests/checks/clock_arrival_bad.sh
+
+# Sign-off of the 1,250 MHz grade, then the project's own checks on its layout
+# The [frozen] table starts from release 1.0's layout and the arrival check compares with
+# release 1.1's, so both are built first.
+GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power unit \
+	check-constraints check-constraints-bad clock-arrival clock-arrival-bad scan-bad
+
+.PHONY: signoff-grade signoff-1250
+signoff-grade: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(LAYOUT_PICTURE) $(SYNTH_NETLIST) $(MACRO_LIBS)
+	rm -f $(GRADE_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(GRADE_DIR)/signoff.failed
+	for check in $(GRADE_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS_DIR)/6_final.def || touch $(GRADE_DIR)/signoff.failed; \
+	done
+	test ! -e $(GRADE_DIR)/signoff.failed
+
+signoff-1250: $(RELEASE_RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
+	$(GRADE_MAKE) signoff-grade

@@ -75,5 +75,37 @@ set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:$
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance $corner_gap \
     -min_distance 8 -min_distance_in_tracks
 
+# A grade in another grade's slot takes every signal pin of that layout as it stands, since
+# the placer above also weighs the netlist and would move some.
+if {[info exists ::env(PIN_REFERENCE_DEF)]} {
+    set reference [open $::env(PIN_REFERENCE_DEF)]
+    set in_pins 0
+    set moved 0
+    foreach line [split [read $reference] \n] {
+        if {[regexp {^PINS } $line]} { set in_pins 1 }
+        if {[regexp {^END PINS} $line]} { break }
+        if {!$in_pins} continue
+        if {[regexp {^\s*- (\S+) \+ NET} $line -> pin]} {
+            set special [string match *SPECIAL* $line]
+            set shape ""
+        }
+        if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            set shape [list $layer $x1 $y1 $x2 $y2]
+        }
+        if {[regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient] && !$special} {
+            if {$orient ne "N" || $shape eq ""} { error "pin $pin of $::env(PIN_REFERENCE_DEF) is not an upright single shape" }
+            lassign $shape layer x1 y1 x2 y2
+            place_pin -pin_name $pin -layer $layer -placed_status \
+                -location [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]] \
+                -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+            incr moved
+        }
+    }
+    close $reference
+    set signal_pins [llength [get_ports *]]
+    if {$moved != $signal_pins} { error "$moved pins taken from $::env(PIN_REFERENCE_DEF) for $signal_pins ports" }
+    puts "pins: $moved taken from $::env(PIN_REFERENCE_DEF)"
+}
+
 report_design_area
 save_stage 2_1_floorplan

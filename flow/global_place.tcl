@@ -52,4 +52,10 @@ puts [format "map select: %d cells in %.2f x %.2f um from (%.2f, %.2f)" [dict si
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Spare groups
+# Where the settings ask for it, the groups move to the registers that they serve.
+if {[info exists ::env(SPARE_FOLLOW_PLACEMENT)] && $::env(SPARE_FOLLOW_PLACEMENT)} {
+    source flow/spares_follow.tcl
+}
+
 save_stage 3_1_global_place
