@@ -3,8 +3,8 @@ Berneray-PRM design review
 ===========================
 
 The plan was reviewed before any design work by reviewers who had no part in it, and again after the
-changes that followed. Each finding was shown with a failing case. R1 to R9 come from the first review and
-S1 to S6 from the second. The specification carries every fix, and the last column names the main bench
+changes that followed. Each finding was shown with a failing case. R1 to R9 come from the first review,
+S1 to S6 from the second, and G1 to G3 from the review of the 1,250 MHz grade's plan. The specification carries every fix, and the last column names the main bench
 runs (``+test=NAME``) and the own tests that cover each finding.
 
 .. list-table::
@@ -133,3 +133,32 @@ runs (``+test=NAME``) and the own tests that cover each finding.
      - A core reset pauses the FIFO's read side and keeps its entries and the partly gathered word. Only
        a ring reset empties the FIFO.
      - ``reset_core``, ``tests/unit/ring_map_tb.sv``
+   * - G1
+     - The reset bound on ``rst_n`` and both crossing bounds were typed as 909 ps. Carried into the
+       1,250 MHz grade, ``rst_n`` falling 10 ps before an edge reaches the input stage's reset in 300 ps
+       but ``pix_ready`` at the rasterizer only at 885 ps, after the second edge at 810 ps, so a beat is
+       taken while the logic behind it is in reset, and a Gray pointer may show two steps to its reader.
+     - serious
+     - The grade's functional constraints define ``clk`` once and derive every bound that stands for a
+       core period from it (800 ps). The ``ring_rst_n`` bound stays one ring period.
+     - the constraints check (``make check-constraints-1250``) with its two bad inputs, the grade's fault
+       ``core_period_typed``, sign-off timing of the grade, and ``reset_core`` and ``reset_ring`` on the
+       grade's RTL
+   * - G2
+     - The drop-in list kept the outline, pins and mesh but not the clock insertion delay on which the
+       port budgets rest. A tree 17 ps earlier leaves a pixel input 373 ps in place of 390 ps at the chip
+       top, and one 18 ps later leaves the outputs 347 ps and moves hold across the boundary by as much.
+       The block's own sign-off cannot see it, since its reference register moves with its tree.
+     - serious
+     - The mean clock arrival at the core registers stays within 5 ps of the 1.1 GHz grade's at SS and
+       FF, with the port budgets' reference register at the mean. The grade's tree has a stronger root
+       to hold it there.
+     - the clock arrival check (``make clock-arrival-1250``) and its bad input, the top-level check on the
+       grade's views
+   * - G3
+     - The grade's targets fixed the outline but left out the starting utilization. Synthesis at 800 ps
+       and one more lane stage add about 400 um2, about 53.5 to 54% of the same core.
+     - medium
+     - At most 52% of the same core at the start. Timing is closed by threshold voltage and sizing in
+       the layout, and the grade is synthesized at a higher effort that meets the clock in less area.
+     - the floorplan check on the grade's synthesized netlist and layout

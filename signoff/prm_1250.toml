@@ -97,3 +97,12 @@ start = "$build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "the 1,250 MHz grade is a drop-in for the 1.1 GHz grade, with the same outline, pins, supply mesh and bumps"
+
+# Faults of the grade
+# A reset or crossing bound typed as one period of the 1.1 GHz clock only loosens timing, so
+# the sign-off's own timing passes it, and the constraints check catches it.
+[[fault]]
+patch = "tests/faults/core_period_typed.patch"
+command = "env DESIGN_JSON=grade_1250/design.json CHECK_DERIVED_BOUNDS=1 CHECK_NETLIST=build/grade_1250/synth/prm.v bash tests/checks/constraints_check.sh"
+says = "FAIL bounds: from rst_n: 909.000 ps"
+needs = ["build/grade_1250/synth/prm.v"]
