@@ -351,20 +351,29 @@ idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 
 SIGNOFF_CHECKS += idle-power
 
-# Release 1.1 and release 1.0 together
-# Both sign-offs run whatever the first gives, and the target fails if either failed.
+# Releases 1.0 and 1.1 and the 1,250 MHz grade together
+# Each sign-off runs whatever the ones before gave, and the target fails if any failed.
 .PHONY: signoff release
 signoff:
-	rm -f $(BUILD_DIR)/signoff-both.failed
-	$(MAKE) --no-print-directory signoff-1.0 || touch $(BUILD_DIR)/signoff-both.failed
-	$(MAKE) --no-print-directory signoff-eco1 || touch $(BUILD_DIR)/signoff-both.failed
-	test ! -e $(BUILD_DIR)/signoff-both.failed
+	rm -f $(BUILD_DIR)/signoff-all.failed
+	$(MAKE) --no-print-directory signoff-1.0 || touch $(BUILD_DIR)/signoff-all.failed
+	$(MAKE) --no-print-directory signoff-eco1 || touch $(BUILD_DIR)/signoff-all.failed
+	$(MAKE) --no-print-directory signoff-1250 || touch $(BUILD_DIR)/signoff-all.failed
+	test ! -e $(BUILD_DIR)/signoff-all.failed
 
-# Release: both sign-offs under the release bars, then the hand-off views of release 1.1, read
-# as a top reads them
+# Release: the three sign-offs under the release bars, then the hand-off views of release 1.1
+# and the grade, read as a top reads them, and the path reports. The views are written
+# whatever the sign-offs gave, and the target fails if anything failed.
+RELEASE_VIEWS = handoff top-check top-check-bad paths eco-endpoints handoff-1.0 \
+	handoff-1250 top-check-1250 top-check-bad-1250 paths-1250 lef-pins lef-pins-bad
+
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff top-check top-check-bad paths eco-endpoints handoff-1.0
+	rm -f $(BUILD_DIR)/release.failed
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || touch $(BUILD_DIR)/release.failed
+	for target in $(RELEASE_VIEWS); do \
+		$(MAKE) --no-print-directory $$target || touch $(BUILD_DIR)/release.failed; \
+	done
+	test ! -e $(BUILD_DIR)/release.failed
 
 early: $(RESULTS_DIR)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_place.def
@@ -532,3 +541,12 @@ signoff-grade: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(LAYOUT_PICT
 
 signoff-1250: $(RELEASE_RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
 	$(GRADE_MAKE) signoff-grade
+
+# Pins of the grade's abstract against those of release 1.1's, and the same check on a copy
+# whose clock pin moved
+.PHONY: lef-pins lef-pins-bad
+lef-pins: $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(BUILD_DIR)/handoff-1250/$(DESIGN_NAME).lef
+	python3 tests/checks/lef_pins.py $^
+
+lef-pins-bad: $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(BUILD_DIR)/handoff-1250/$(DESIGN_NAME).lef
+	LEF_BAD_DIR=$(BUILD_DIR)/checks/bad_lef bash tests/checks/lef_pins_bad.sh $^

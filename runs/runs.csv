@@ -18,3 +18,7 @@ signoff-05,signoff,0.0462,0.0,0.0094,0,0,13812
 signoff-06,signoff,0.0462,0.0,0.0094,0,0,13812
 eco1-01,eco,0.0462,0.0,0.0094,0,0,13812
 start-1250,final,-0.0630,-7.974,0.0094,-,-,13812
+grade-01,cts,0.0016,0.0,0.0100,2,-,13844
+grade-02,final,0.0233,0.0,0.0062,1,0,13836
+grade-03,final,0.0169,0.0,0.0042,1,0,-
+grade-04,final,0.0255,0.0,0.0046,0,0,13838

@@ -28,13 +28,14 @@ step() {
 
 # A constraint that names nothing only warns in the timer, so the layout logs are searched for it.
 constraints_match() {
+    local logs=$1
     local hits
-    hits=$(grep -h -E '\[WARNING STA-(036[0-9]|0471)\]' "$build"/flow/logs/*.log | sort -u)
+    hits=$(grep -h -E '\[WARNING STA-(036[0-9]|0471)\]' "$logs"/*.log | sort -u)
     if [ -n "$hits" ]; then
         echo "$hits"
         return 1
     fi
-    ls "$build"/flow/logs/3_3_place.log > /dev/null
+    ls "$logs"/3_3_place.log > /dev/null
 }
 
 docs_parse() {
@@ -78,7 +79,7 @@ step eco-cross-bad bash tests/eco/cross_bad.sh
 # Flow through placement, which stops on an unconstrained endpoint, an illegal macro or an
 # unconnected supply
 step place make place BUILD_DIR="$build" NUM_CORES="$cores"
-step constraints-match constraints_match
+step constraints-match constraints_match "$build/flow/logs"
 
 # Placed netlist against the RTL
 step equivalence make equiv BUILD_DIR="$build" NUM_CORES="$cores"
@@ -93,6 +94,21 @@ step netlist make check-netlist BUILD_DIR="$build"
 step bad-inputs make check-bad BUILD_DIR="$build"
 step reset-rtl env XCHECK_DIR="$build/xcheck" bash tests/reset/run_xcheck.sh
 step reset-bad make xcheck-bad BUILD_DIR="$build"
+
+# The 1,250 MHz grade: lock, design and bench, then its flow through placement, which takes
+# its pins from release 1.0's routed layout, and the early sign-off and own checks on it
+step grade-src make grade-src BUILD_DIR="$build"
+step grade-function signoff run signoff/prm_1250.toml --only lock,design,bench \
+    --out "$build/signoff/ci-grade-function" -j "$cores"
+step grade-reference make "$build/flow/6_final.def" BUILD_DIR="$build" NUM_CORES="$cores"
+step grade-place make place-1250 BUILD_DIR="$build" NUM_CORES="$cores"
+step grade-constraints-match constraints_match "$build/grade_1250/flow/logs"
+step grade-equivalence make equiv-1250 BUILD_DIR="$build" NUM_CORES="$cores"
+step grade-signoff-early signoff run signoff/prm_1250.toml -D build="$build" \
+    --early "$build/grade_1250/flow/3_3_place.def" --out "$build/signoff/ci-grade-early" -j "$cores"
+step grade-floorplan make check-floorplan-1250 BUILD_DIR="$build"
+step grade-constraints make check-constraints-1250 BUILD_DIR="$build"
+step grade-constraints-bad make check-constraints-bad-1250 BUILD_DIR="$build"
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
