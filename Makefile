@@ -535,7 +535,8 @@ signoff-grade: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(LAYOUT_PICT
 	rm -f $(GRADE_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(GRADE_DIR)/signoff.failed
 	for check in $(GRADE_CHECKS); do \
-		$(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS_DIR)/6_final.def || touch $(GRADE_DIR)/signoff.failed; \
+		$(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS_DIR)/6_final.def EQUIV_NETLIST=$(RESULTS_DIR)/6_final.v \
+			|| touch $(GRADE_DIR)/signoff.failed; \
 	done
 	test ! -e $(GRADE_DIR)/signoff.failed
 

@@ -725,6 +725,134 @@ writes release 1.1's views to ``build/handoff`` and ``make handoff-1.0`` release
 ``build/handoff-1.0``.
 
 
+Release 1.2: the 1,250 MHz grade
+=================================
+
+Release 1.2 adds a second speed grade of the block, with the core clock at 1.25 GHz (0.800 ns) for a
+channel of 9.1 Gpixel/s at 7.3 pixels a cycle. The grade has release 1.1's function bit for bit, with the
+same ports, registers, ``ID`` (0x5052_4D02) and results. It also has the same outline of 190.404 by 126.900
+um, the same pins at the same places and in the same order, and the same M8 and M9 mesh and bump map. A
+chip top can therefore place either grade in one slot and feed it from one clock tree. Releases 1.0 and
+1.1 stay as they are.
+
+.. table:: Targets of the two grades
+
+   ======================================== ============================ =================================
+   target                                   1.1 GHz grade                1,250 MHz grade
+   ======================================== ============================ =================================
+   ``clk`` period                           0.909 ns                     0.800 ns
+   setup corner                             SS, 0.63 V, 100 C            the same
+   derates                                  5% on cells and nets, 10%    the same
+                                            on the macros
+   hold corners                             SS and FF                    the same
+   uncertainty                              27 ps setup, 8 ps hold       the same
+   port budgets                             pixels and ``out_ready``     the same, in nanoseconds
+                                            410 ps, trace 500 ps,
+                                            outputs 365 ps, ring 5 ns,
+                                            every port 5 ns in shift
+   ``rst_n`` and crossing bounds            909 ps                       800 ps, from the clock's period
+   ``ring_rst_n`` bound                     10 ns                        the same
+   mean clock arrival at core registers     the reference                within 5 ps at SS and at FF
+   starting utilization                     51 to 52% of the core        at most 52% of the same core
+   IR drop, per rail                        3%, with 2.0 mW a bank       3%, with 2.28 mW a bank macro
+                                            macro and 3.0 mW a map macro and 3.41 mW a map macro
+   ======================================== ============================ =================================
+
+The other targets are the 1.1 GHz grade's. SLVT stays at most 35% of the cells, idle standard-cell power
+at most 15% of full load, and at least 90% of the flops gated. Pixel-to-bank latency is at most 14
+cycles, and the workload runs at 7.3 pixels a cycle or more, 91% of one pixel a lane. The stall and
+broadcast nets have no timing exception, signals stay on M1 to M7, and there are 16 scan chains and the
+same spare cells, with ``LANES`` = 8. The port budgets stay in nanoseconds, since the neighbours of the
+block do not get faster with its clock, so the logic next to the ports keeps 390 ps, 300 ps and 435 ps
+less the clock's arrival, as in the 1.1 GHz grade.
+
+Sources and constraints
+-----------------------
+
+The grade's RTL is release 1.1's patched copy, copied again into ``build/grade_1250/src`` so that a patch of
+the grade's own (``grade_1250/*.patch``) could be applied there. None was needed, and the grade's RTL is
+release 1.1's. ``grade_1250/design.json`` names that copy and release 1.1's patched bench, which runs at
+0.800 ns.
+
+The functional constraints of the grade (``constraints/prm_1250_func.sdc``) are release 1.1's with the
+clock at 800 ps. Every figure that stands for one core period is taken from the clock as defined
+(``get_property [get_clocks clk] period``), namely the bound on ``rst_n`` to the synchronizers and the
+bounds of the ring crossing in both directions (review G1). The ``ring_rst_n`` bound is one ring period in
+the same way. Scan shift runs at 10 ns in both grades, and the grade keeps the shift constraints of the
+1.1 GHz grade, which hold no core period.
+
+The project's constraints check reads the functional SDC as the timer reads it. It fails unless every
+reset and crossing bound equals the period of its clock, and, for the grade, unless the core period
+appears only where ``clk`` is created. The grade's sign-off configuration plants a bound typed as 909 ps
+as a fault, which the sign-off's own timing cannot see because it only loosens a path, and the check
+catches it.
+
+Closing the clock
+-----------------
+
+The plan's means, cheapest first, were threshold voltage and sizing on the failing cones, then the late
+launch clock of the broadcast registers, and the RTL last. Release 1.1's layout timed at 0.800 ns misses
+by 63 ps on register paths, 33 ps into the bank macros and 7 ps at ``pix_valid`` (run start-1250). The
+worst paths were already half LVT and half SLVT, so a Vt swap alone could not close them.
+
+Synthesis closes most of it. At the release's medium effort and 800 ps it builds faster adders in
+12,151.7 um2 of cells and macros, 52.27% of the core, over the starting utilization (review G3). At high
+effort it builds 44,757 cells in 12,028.3 um2, less than release 1.1's synthesis, and meets 800 ps by its
+own estimate. The grade is synthesized so, and its cells and macros fill 51.75% of the core at the start.
+The repair steps of the layout then close the clock with threshold voltage and sizing. SLVT rises from
+6.0% of the synthesized cells to the share that the timing record of the grade gives. The broadcast
+registers and the RTL were not touched, and no stage boundary, stall or broadcast moved, so no part of
+the design needed a new review.
+
+.. table:: Layout settings of the grade (``flow/config_1250.mk``)
+
+   ========================= ================================================================================
+   setting                   reason
+   ========================= ================================================================================
+   outline given             190.404 x 126.900 um, the 1.1 GHz grade's, in place of a core sized from the cells
+   pins of the 1.1 GHz grade every signal pin taken from release 1.0's final DEF, since the pin placer also
+                             weighs the netlist and moved 275 of them
+   skew bound 40 ps          5% of 800 ps, the window that sign-off gives port registers around the mean
+   ``BUFx24`` clock root     the mean clock arrival within 5 ps of the 1.1 GHz grade's (review G2)
+   spare groups follow       every group moves after global placement to the densest spot of the
+   placement                 registers that it serves
+   ========================= ================================================================================
+
+The clock root of the 1.1 GHz grade, a ``BUFx16f``, took 37.6 ps in the grade's tree against 32.5 ps in
+release 1.1's at SS, because it drives a heavier first level, and left the mean arrival 6.2 ps late. With a
+``BUFx24`` root the mean lies within 5 ps at both corners, and the register that the port budgets take as
+the mean arrival is within 1 ps of it. The project's clock arrival check measures both grades from their
+final layouts with parasitics of the same kind. It also shows that the check fails on a copy of the grade
+whose root is a leaf buffer.
+
+The placer puts most of bank 3's registers east of its macro, among the retire unit, and those of banks 5
+and 7 away from theirs, so a bank's spare group at its pin edge could stand with only one register of
+its bank near it. In the grade the groups follow the placement, and each stands among at least 31 of the
+registers that it serves. Spare cells and groups are the 1.1 GHz grade's (section Spare cells).
+
+The closure runs are recorded in closure-1250, and what limits the grade's clock and hold margin in
+timing-1250.
+
+The bench at 0.800 ns
+---------------------
+
+The testbench of releases 1.0 and 1.1 is locked and runs unchanged on the grade. Eleven of its twelve
+runs pass at 0.800 ns. The ``reset_ring`` run fails, because the bench misses a ring reset that falls in
+the last 30 ns of a map word's 110 ns attempt, and at 0.800 ns its reset falls there. The design handles
+the reset as section Resets says, and no acknowledged write is lost (run bench-1250). The run fails on
+the same RTL at 0.780 to 0.824 ns and passes at 0.909 ns. It stands in ``tb/pending`` as a miss of the
+grade, and with it the checks that need every run to pass (coverage, mutants and the gate-level runs).
+
+Building the grade
+------------------
+
+``make final-1250`` builds the grade's layout in ``build/grade_1250`` (synthesis, layout and GDS), and
+every stage and check of the flow is reached as ``make NAME-1250``. ``make signoff-1250`` builds release
+1.0's and release 1.1's layouts first, since the frozen check starts from release 1.0's final DEF and the
+clock arrival check compares with release 1.1's, then signs the grade off with ``signoff/prm_1250.toml``
+and runs the project's own checks on it. ``make handoff-1250`` writes the grade's views to
+``build/handoff-1250``, and ``make top-check-1250`` reads them as a chip top does.
+
 Sizes and margins
 =================
 

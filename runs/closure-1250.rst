@@ -111,3 +111,34 @@ Not run
 No RTL change was needed, so none was reviewed or built. Stronger scan flops on the lane products and a
 useful skew for the broadcast registers, which timing-01 proposed, were not tried, since the grade met
 its clock without them. Pictures of grade-01 to grade-03 were not kept.
+
+Sign-off of grade-04
+--------------------
+
+``signoff run signoff/prm_1250.toml -j 8 --record`` on grade-04 took 25 minutes 51 seconds and ended
+OPEN, with 26 checks passed and four open, all on the locked bench's ``reset_ring`` run (bench-1250)::
+
+    SIGNOFF OPEN prm_1250 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: antenna, rebuilt, levels, record
+    PASS  slack        39 of 39 items passed, 416 s
+    PASS  frozen       7 of 7 items passed, 521 s
+    PASS  faults       1 of 1 items passed
+
+.. table:: Main figures of grade-04, from the sign-off command
+
+   =========================================  ===================================================
+   figure                                     value
+   =========================================  ===================================================
+   setup, SS, functional and shift            +34.9 ps, +3,921.1 ps
+   hold, functional, SS and FF                +24.0 ps, +3.3 ps (FF, both modes)
+   mean clock arrival at the registers        222.44 ps at SS, 133.45 ps at FF
+   skew, at port registers                    36.4 ps, 12.8 ps
+   power on the workload, TT                  38.97 mW, 25.35 mW of it in the macros
+   IR drop, worse rail                        1.18% (8.23 mV)
+   placed cells, utilization                  53,426, 58.93%
+   DRC beyond the stock classes, router       0, 0
+   =========================================  ===================================================
+
+The record check wrote the run's figures to ``runs/signoff.csv``. The frozen check found the outline, the
+pins, their order and the M8, V8 and M9 layers equal to release 1.0's. The one fault of the grade, a reset
+bound typed as 909 ps, was caught by the constraints check.

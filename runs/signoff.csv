@@ -20,6 +20,27 @@ prm,setup_slack_ns,0.046246
 prm,synth_cells,45614
 prm,timed_endpoints,47590
 prm,wire_length_um,390841
+prm_1250,bench_cycles,26492
+prm_1250,bench_idle_end_ns,15430.8
+prm_1250,bench_idle_start_ns,12930.8
+prm_1250,bench_load_end_ns,11294.8
+prm_1250,bench_load_start_ns,8825.2
+prm_1250,bench_status_refresh_ring_cycles,13
+prm_1250,bench_sustained_lane_pct,99.81
+prm_1250,bench_sustained_pixels_per_cycle,7.984
+prm_1250,cell_area_um2,8379.16
+prm_1250,core_area_um2,23481.6
+prm_1250,die_area_um2,24162.3
+prm_1250,excepted_endpoints,720
+prm_1250,exceptions,16
+prm_1250,hold_slack_ns,0.003295
+prm_1250,max_delays_ns,10.8
+prm_1250,period_ns,0.8
+prm_1250,power_mw,38.9702
+prm_1250,setup_slack_ns,0.034868
+prm_1250,synth_cells,44747
+prm_1250,timed_endpoints,47590
+prm_1250,wire_length_um,394861
 prm_eco1,bench_cycles,24910
 prm_eco1,bench_idle_end_ns,16157.9
 prm_eco1,bench_idle_start_ns,13657.3
