@@ -170,7 +170,7 @@ HANDOFF_SUFFIXES = .gds .v .lef _func.sdc _shift.sdc _SS.lib _FF.lib _SS.spef _F
 
 # $(call handoff_rules,RESULTS,HANDOFF)
 define handoff_rules
-$(2)/$$(DESIGN_NAME)_%.lib $(2)/$$(DESIGN_NAME)_%.spef: $(1)/6_final.odb flow/handoff.tcl $$(LAYOUT_COMMON)
+$(2)/$$(DESIGN_NAME)_%.lib $(2)/$$(DESIGN_NAME)_%.spef: $(1)/6_final.odb flow/handoff.tcl $$(MODEL_HOOKS) $$(LAYOUT_COMMON)
 	mkdir -p $(2)
 	RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports HANDOFF_CORNER=$$* HANDOFF_DIR=$(2) \
 		$$(call run_layout,flow/handoff.tcl,$(1)/logs/7_handoff_$$*.log)

@@ -56,6 +56,43 @@ Every path through the SRAM macros rests on the kit's typical-only macro views, 
 10%. The macros' timing, power and the IR drop are therefore estimates.
 
 
+
+Either grade in one slot
+========================
+
+Release 1.2 adds the 1,250 MHz grade, which runs the core clock at 0.800 ns with release 1.1's function
+(the specification, section Release 1.2). A top can place either grade in the same slot. ``make
+handoff-1250`` writes the grade's views into ``build/handoff-1250``, with the same files as the table
+above.
+
+.. table:: The two grades at the top (grade's figures from the sign-off of grade-04, run closure-1250)
+
+   ================================= =============================== ===============================
+   item                              1.1 GHz grade (release 1.1)     1,250 MHz grade
+   ================================= =============================== ===============================
+   outline                           190.404 x 126.900 um            the same
+   pins                              330 signal pins                 the same places, layers, order
+   M8 and M9 mesh, bumps             as in section Power             the same
+   function, registers, ``ID``       0x5052_4D02                     the same
+   ``clk`` period                    0.909 ns                        0.800 ns
+   mean clock arrival, SS            222.45 ps                       222.44 ps
+   mean clock arrival, FF            131.22 ps                       133.45 ps
+   timing models                     ``prm_SS.lib``, ``prm_FF.lib``  the grade's own, with other arcs
+   power on the workload, TT         34.5 mW at 1.1 GHz              39.0 mW at 1.25 GHz
+   macros' power in that figure      22.3 mW                         25.4 mW
+   static IR drop, worse rail        1.03%                           1.18%
+   ================================= =============================== ===============================
+
+The abstracts of the two grades have the same pins, shapes and layers (``make lef-pins``), and the
+sign-off's frozen check holds the grade's outline, pins, pin order and M8, V8 and M9 to release 1.0's
+layout. The mean clock arrival at the core registers, from which the port budgets count, lies within 5 ps
+of the 1.1 GHz grade's at SS and FF, so the top's clock tree can serve either grade with the same balance
+and the same port budgets in nanoseconds. The top must still time the slot with the timing models of the
+grade it places, since the arcs differ, and it must run ``clk`` at 0.800 ns for the faster grade. The
+grade draws 4.5 mW more than release 1.1 on the workload, most of it in the macros, whose power the
+specification scales with the clock (2.28 mW a bank and 3.41 mW a map). The drop stays well inside the 3%
+of a block fed at its bumps.
+
 Clocks and resets
 =================
 

@@ -73,6 +73,12 @@ foreach side {early late} {
 source $::env(MODEL_HOOKS)
 scale_model_delays $model [dict get $derate early cell] [dict get $derate late cell]
 
+# Paths from one output of a cell to another
+# The model writer does not follow the full adder's arc from its carry output to its sum
+# output, so a port whose worst path takes it gets too kind an arc (trace_valid by 2.6 ps at
+# SS). Such a port's arcs move by the distance to the worst path that the writer follows.
+shift_model_arcs $model [skipped_arc_shifts]
+
 # Constraints of both modes
 # The SDC files ask the sign-off command's SDC procedures for the mean clock arrival. The copies written here
 # hold its answers for this layout, so they can be read without it.

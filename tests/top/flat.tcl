@@ -18,6 +18,11 @@ report_worst_slack -min
 
 set result [dict create corner $corner]
 
+# Clock periods as the block's SDC defines them, for the top to take over
+foreach clock {clk ring_clk} {
+    dict set result periods $clock [get_property [get_clocks $clock] period]
+}
+
 # Reference registers
 # Each budget counts from one register's clock pin, at its late arrival for an input's setup
 # and an output's hold and at its early arrival for the other two.

@@ -33,8 +33,11 @@ if {[llength $model] != 1} { error "[llength $model] timing models of $block are
 puts "model [get_full_name $model] at $corner"
 
 # Clocks
-create_clock -name clk -period 909 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The top runs the block's clocks at the periods that its SDC gives them.
+set core_period [dict get $flat periods clk]
+set ring_period [dict get $flat periods ring_clk]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -78,9 +81,9 @@ foreach bit [port_bits $ports] {
 
 # Resets
 # Both resets keep the block's bounds to the synchronizers and have no hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Timing
