@@ -102,7 +102,7 @@ grade every group now moves after global placement to the densest spot of the re
 (``flow/spares_follow.tcl``). Each group then has at least 31 of its registers within 1.14 um, and 40 to
 46 for the bank groups. The releases keep their groups where they were.
 
-grade-04 is the grade's layout: 53,626 placed cells, 58.93% of the core, no overflow, no router violation,
+grade-04 is the grade's layout: 53,426 placed cells, 58.93% of the core, no overflow, no router violation,
 +25.5 ps of setup and +4.6 ps of hold by the flow's extraction. Its picture is ``runs/layout_1250.png``.
 
 Not run
