@@ -800,7 +800,8 @@ Synthesis closes most of it. At the release's medium effort and 800 ps it builds
 effort it builds 44,757 cells in 12,028.3 um2, less than release 1.1's synthesis, and meets 800 ps by its
 own estimate. The grade is synthesized so, and its cells and macros fill 51.75% of the core at the start.
 The repair steps of the layout then close the clock with threshold voltage and sizing. SLVT rises from
-6.0% of the synthesized cells to the share that the timing record of the grade gives. The broadcast
+6.0% of the synthesized cells to 9.9% of the routed ones, and the cell area by 0.3% over release 1.1's
+(run timing-1250). The broadcast
 registers and the RTL were not touched, and no stage boundary, stall or broadcast moved, so no part of
 the design needed a new review.
 
