@@ -313,6 +313,23 @@ sim:
 	@test -f tools/run_bench.sh || { echo "tools/run_bench.sh is missing, so the bench cannot run"; exit 1; }
 	bash tools/run_bench.sh
 
+# Every run of the bench, in both simulators, at each core period from 0.70 to 1.00 ns on the
+# 1,250 MHz grade's RTL, and at 0.909 ns on the RTL of releases 1.0 and 1.1 (runs/bench-1250.rst)
+SWEEP_DIR = $(BUILD_DIR)/bench-sweep
+SWEEP_PERIODS = $(shell seq -f %.2f 0.70 0.01 1.00)
+
+.PHONY: bench-sweep
+bench-sweep: $(ECO_SRC)/patched $(GRADE_SRC)/patched
+	@test -f tools/run_bench.sh || { echo "tools/run_bench.sh is missing, so the bench cannot run"; exit 1; }
+	rm -rf $(SWEEP_DIR)
+	status=0; \
+	BENCH_DIR=$(SWEEP_DIR)/release_1.0 BENCH_JOBS=$(NUM_CORES) bash tools/run_bench.sh || status=1; \
+	DESIGN_JSON=eco/design.json BENCH_DIR=$(SWEEP_DIR)/release_1.1 BENCH_JOBS=$(NUM_CORES) \
+		bash tools/run_bench.sh || status=1; \
+	DESIGN_JSON=grade_1250/design.json BENCH_DIR=$(SWEEP_DIR)/grade_1250 BENCH_JOBS=$(NUM_CORES) \
+		BENCH_PERIODS="$(SWEEP_PERIODS)" bash tools/run_bench.sh || status=1; \
+	exit $$status
+
 # Unit benches
 # UNIT_BENCHES names some of them, such as latency and probe, which run on the grade's RTL.
 UNIT_BENCHES ?=

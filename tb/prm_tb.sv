@@ -1035,7 +1035,8 @@ module prm_tb;
   endtask
 
   // Writes the given parts of one word, again until every one is acknowledged.
-  // Returns without success when a ring reset or an abort intervenes.
+  // Returns without success when an abort intervenes, or when the count of ring resets
+  // differs from ring_resets before an attempt or after one.
   bit pass_abort = 1'b0;
 
   int word_map = 0;
@@ -1043,17 +1044,26 @@ module prm_tb;
   logic [7:0] word_parts = '0;
   int word_image = 0;
   bit word_poison = 1'b0;
+  int word_ring_resets = 0;
   bit word_ok = 1'b0;
   int word_request = 0;
   int word_served = 0;
 
   task automatic write_word(input int map, input int word, input logic [7:0] parts,
                             input int image, input bit poison, output bit ok);
+    write_load_word(map, word, parts, image, poison, ring_reset_events, ok);
+  endtask
+
+  // A word of a map load, which counts the ring resets from the start of the load
+  task automatic write_load_word(input int map, input int word, input logic [7:0] parts,
+                                 input int image, input bit poison, input int ring_resets,
+                                 output bit ok);
     word_map = map;
     word_index = word;
     word_parts = parts;
     word_image = image;
     word_poison = poison;
+    word_ring_resets = ring_resets;
     word_request++;
     wait (word_served == word_request);
     ok = word_ok;
@@ -1062,19 +1072,18 @@ module prm_tb;
   initial forever begin
     bit ok;
     wait (word_served != word_request);
-    send_word(word_map, word_index, word_parts, word_image, word_poison, ok);
+    send_word(word_map, word_index, word_parts, word_image, word_poison, word_ring_resets, ok);
     word_ok = ok;
     word_served = word_request;
   end
 
   task automatic send_word(input int map, input int word, input logic [7:0] parts,
-                           input int image, input bit poison, output bit ok);
+                           input int image, input bit poison, input int ring_resets,
+                           output bit ok);
     logic [7:0] missing;
     int part_of [16];
     int count;
-    int ring_resets;
     missing = parts;
-    ring_resets = ring_reset_events;
     ok = 1'b0;
     for (int attempt = 0; attempt < RING_RETRIES; attempt++) begin
       if (pass_abort || ring_reset_events != ring_resets)
@@ -1094,6 +1103,11 @@ module prm_tb;
         end
       end
       ring_burst(count);
+
+      // A ring reset after the word's last frame has left the node still drops the
+      // gathered parts, although every one of them was acknowledged.
+      if (pass_abort || ring_reset_events != ring_resets)
+        return;
       for (int index = 0; index < count; index++)
         if (part_of[index] >= 0 && response_ack[index])
           missing[part_of[index]] = 1'b0;
@@ -1106,11 +1120,16 @@ module prm_tb;
     fail($sformatf("map %0d word %0d: parts %b never acknowledged", map, word, missing));
   endtask
 
+  // A load stops at the first ring reset after its start, wherever it falls.
   task automatic load_image(input int image, input int map, output bit ok);
+    int ring_resets;
+    ring_resets = ring_reset_events;
     for (int word = 0; word < 64; word++) begin
-      write_word(map, word, 8'hff, image, 1'b0, ok);
-      if (!ok)
+      write_load_word(map, word, 8'hff, image, 1'b0, ring_resets, ok);
+      if (!ok || ring_reset_events != ring_resets) begin
+        ok = 1'b0;
         return;
+      end
     end
   endtask
 
@@ -1128,6 +1147,8 @@ module prm_tb;
       if (pass_abort || ring_reset_events != ring_resets)
         return;
       ring_write(REG_SWAP, 32'd1, ack);
+      if (pass_abort || ring_reset_events != ring_resets)
+        return;
       if (ack) begin
         ok = 1'b1;
         return;
@@ -1936,6 +1957,47 @@ module prm_tb;
     run_pass("small");
   endtask
 
+  // Ring reset placed from the frames of a map load
+  // Frames are driven just after a ring_clk edge and registered by the node at the next one.
+  // Within a word, the reset falls half a ring cycle after the node has registered part 3.
+  // Between words, it falls half a ring cycle after the node has passed on part 7, with no
+  // frame on ring_in and the next word's first frame still to come.
+  string reset_placement_name [2] = '{"within a word", "between two words"};
+
+  task automatic ring_reset_in_load(input int map, input int word, input bit between_words,
+                                    input real width_ns);
+    logic [15:0] addr;
+    bit [7:0] tag;
+    addr = node_addr(map_offset(map, word, between_words ? 7 : 3));
+    forever begin
+      do begin
+        @(posedge ring_clk);
+        tag = ring_in_tag;
+      end while (!(ring_in_valid === 1'b1 && ring_in_write === 1'b1 && ring_in_addr === addr));
+      if (!between_words)
+        break;
+
+      // a refused part 7 is sent again, and the reset waits for the attempt that completes the word
+      @(posedge ring_clk);
+      #(RING_HALF_NS);
+      if (result_done[tag] && result_ack[tag])
+        break;
+    end
+    if (between_words) begin
+      if (ring_in_valid !== 1'b0)
+        fail("ring reset between words placed with a frame on ring_in");
+    end else begin
+      #(RING_HALF_NS);
+      if (ring_in_valid !== 1'b1 || ring_in_addr[15:3] !== addr[15:3])
+        fail("ring reset within a word placed without the word's frames on ring_in");
+    end
+    $display("ring reset %s: map %0d word %0d, falls at %0.1f ns with %0d of %0d output beats taken",
+             reset_placement_name[between_words], map, word, $realtime, out_index, n_outs);
+    ring_reset_assert();
+    #(width_ns);
+    ring_reset_release();
+  endtask
+
   task automatic test_reset_ring();
     bit ok;
     bit valid;
@@ -1948,46 +2010,45 @@ module prm_tb;
     real pulse_phase [5] = '{0.05, 0.2, 0.45, 0.7, 0.85};
 
     // ring reset in mid-traffic, with map writes in flight
+    // The reset is placed from the load's own frames, once while a word's frames are on the
+    // ring and once in the gap between two words, so it does not move with the core period.
     opt_gaps = 1'b1;
     opt_out_mode = 3;
     load_case("small");
-    begin_pass();
-    fork
-      pass_traffic();
-      begin
-        wait (image_live[0]);
-        read_status(status);
-        serving = status[0];
-        spare = 1 - serving;
-        // The reset outlasts the burst in flight, so the ring is free at its end.
-        fork
-          load_image(0, spare, ok);
-          begin
-            wait (out_index >= 100);
-            @(posedge clk);
-            #(period_ns * 0.3);
-            ring_reset_assert();
-            #(150.0);
-            ring_reset_release();
-          end
-        join
-        if (ok)
-          fail("map load went on through a ring reset");
-        if (out_index >= n_outs)
-          fail("case ended before the ring reset was over");
-        repeat (3) @(posedge ring_clk);
-        set_frame(0, 1'b0, node_addr(REG_ID), 32'h0);
-        for (int index = 1; index < REFRESH_FRAMES; index++)
-          set_frame(index, 1'b0, node_addr(REG_MAP_STATUS), 32'h0);
-        ring_burst(REFRESH_FRAMES);
-        if (!response_valid[0] || !response_ack[0] || response_data[0] !== ID_VALUE)
-          fail("ID read in the first ring cycle after the ring reset failed");
-        note_refresh(1, REFRESH_FRAMES, "a ring reset in mid-traffic");
-        expect_status({4'b1000, serving[0]}, 5'b11111, "serving map kept through the ring reset");
-      end
-    join
-    finish_pass();
-    check_counters();
+    for (int placement = 0; placement < 2; placement++) begin
+      begin_pass();
+      fork
+        pass_traffic();
+        begin
+          wait (image_live[0]);
+          read_status(status);
+          serving = status[0];
+          spare = 1 - serving;
+          // The reset outlasts the burst in flight, so the ring is free at its end.
+          fork
+            load_image(0, spare, ok);
+            ring_reset_in_load(spare, placement == 0 ? 4 : 5, placement == 1, 150.0);
+          join
+          if (ok)
+            fail($sformatf("map load went on through a ring reset %s", reset_placement_name[placement]));
+          if (out_index >= n_outs)
+            fail("case ended before the ring reset was over");
+          repeat (3) @(posedge ring_clk);
+          set_frame(0, 1'b0, node_addr(REG_ID), 32'h0);
+          for (int index = 1; index < REFRESH_FRAMES; index++)
+            set_frame(index, 1'b0, node_addr(REG_MAP_STATUS), 32'h0);
+          ring_burst(REFRESH_FRAMES);
+          if (!response_valid[0] || !response_ack[0] || response_data[0] !== ID_VALUE)
+            fail($sformatf("ID read in the first ring cycle after the ring reset %s failed",
+                           reset_placement_name[placement]));
+          note_refresh(1, REFRESH_FRAMES, {"a ring reset ", reset_placement_name[placement]});
+          expect_status({4'b1000, serving[0]}, 5'b11111,
+                        {"serving map kept through the ring reset ", reset_placement_name[placement]});
+        end
+      join
+      finish_pass();
+      check_counters();
+    end
 
     // a swap pending in the open stripe is kept through a ring reset
     clear_options();

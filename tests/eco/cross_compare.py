@@ -76,7 +76,8 @@ def prepare(release_path, eco_path, work):
         expected = {
             "marks": [f"counter MARK_ERRORS is {rtl_marks}, expected {bench_marks}"],
             "ring": [f"ID reads {rtl_id}", "back-to-back ID read wrong"],
-            "reset_ring": ["ID read in the first ring cycle after the ring reset failed"],
+            "reset_ring": ["ID read in the first ring cycle after the ring reset within a word failed",
+                           "ID read in the first ring cycle after the ring reset between two words failed"],
         }
         if eco_bench:
             expected["marks"].append(f"ID reads {rtl_id}")
