@@ -106,3 +106,16 @@ patch = "tests/faults/core_period_typed.patch"
 command = "env DESIGN_JSON=grade_1250/design.json CHECK_DERIVED_BOUNDS=1 CHECK_NETLIST=build/grade_1250/synth/prm.v bash tests/checks/constraints_check.sh"
 says = "FAIL bounds: from rst_n: 909.000 ps"
 needs = ["build/grade_1250/synth/prm.v"]
+
+# From edge 3 after the ring reset falls to edge 4 after it rises, the node passes on no frame
+# and so acknowledges none. The bench checks every frame for that, whatever the map load does.
+[[fault]]
+patch = "tests/faults/ring_ack_in_reset.patch"
+build = "make grade-src"
+fails = "bench"
+
+# A ring reset drops a partly gathered word on both sides of the crossing.
+[[fault]]
+patch = "tests/faults/gather_kept_ring_reset.patch"
+build = "make grade-src"
+fails = "bench"
