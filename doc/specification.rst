@@ -837,12 +837,12 @@ timing-1250.
 The bench at 0.800 ns
 ---------------------
 
-The testbench of releases 1.0 and 1.1 is locked and runs unchanged on the grade. Eleven of its twelve
-runs pass at 0.800 ns. The ``reset_ring`` run fails, because the bench misses a ring reset that falls in
-the last 30 ns of a map word's 110 ns attempt, and at 0.800 ns its reset falls there. The design handles
-the reset as section Resets says, and no acknowledged write is lost (run bench-1250). The run fails on
-the same RTL at 0.780 to 0.824 ns and passes at 0.909 ns. It stands in ``tb/pending`` as a miss of the
-grade, and with it the checks that need every run to pass (coverage, mutants and the gate-level runs).
+The grade runs release 1.1's testbench. At 0.800 ns its ``reset_ring`` run first failed, although the
+design did nothing wrong (run bench-1250). The bench took the count of ring resets when each map word
+started and compared it only at the start of an attempt, so a reset in the last 30 ns of a word's
+110 ns attempt went unseen. Whether the run failed depended on where the core period put the reset.
+The bench was then corrected for all three configurations, as section Verification describes, and its
+twelve runs pass on the grade's RTL at every 0.01 ns from 0.70 to 1.00 ns.
 
 Building the grade
 ------------------
@@ -1002,6 +1002,33 @@ full-load phases for power. Unit benches under ``tests/unit/`` check the front e
 the ring and map loader, and the pixel-to-bank latency. The design review table names the test that covers
 each finding.
 
+A map load takes the count of ring resets once, when it starts, and stops without success if the count
+changes before or after any attempt of any word. A swap request follows the same rule. The ``reset_ring``
+run places its mid-traffic resets from the load's own frames, not from the pixel traffic, so the place
+of each reset in the load does not move with the core period. Frames are driven just after a
+``ring_clk`` edge, and the node registers each at the next edge.
+
+.. table:: Ring resets of the ``reset_ring`` run
+
+   ================= ================================================================== ============
+   placement         ``ring_rst_n`` falls                                               low for
+   ================= ================================================================== ============
+   within a word     5 ns after the node registers part 3 of word 4                     150 ns
+   between two words 5 ns after the node passes on part 7 of word 5, acknowledged, with 150 ns
+                     ``ring_in_valid`` low and word 6 not started
+   swap pending      0.4 core periods after a ``clk`` edge, no frame in flight          25 ns
+   quiet             0.6 core periods after a ``clk`` edge, then a mirror read          42 ns
+   short pulses      at five phases of ``clk``, each after a partly gathered word       0.3 to 12 ns
+   ================= ================================================================== ============
+
+After each of the first two the load must have stopped, the serving map must be kept with no swap
+pending and no word partly gathered, and an ``ID`` read in the first ring cycle after the reset ends must
+be acknowledged. The bench checks each placement when it makes it, and fails if the frames are not where
+the table says. Apart from the load's outcome, the ring monitor checks every frame at every ``ring_clk``
+edge. At every edge from 3 after the fall to 5 after the rise it must find ``ring_out_valid`` low, so no
+frame is passed on or acknowledged beyond the edges that the interface specification allows (section
+Resets at the ports).
+
 Sign-off plants six faults of this design in a copy of the project, and each must make a check fail that
 passes without it.
 
@@ -1020,3 +1047,11 @@ passes without it.
 
 Release 1.1's configuration plants two faults of its own, each of which leaves one of its changes out of
 the RTL patch (``eco1_no_id`` and ``eco1_no_mark_rule``). The ``marks`` run of its bench catches both.
+
+The 1,250 MHz grade's configuration plants three. ``core_period_typed`` types a reset bound as one period
+of the 1.1 GHz clock, and the constraints check catches it. ``ring_ack_in_reset`` lets the node's frame
+stage run on through a ring reset, so it passes frames and acknowledges those it serves while in reset.
+The ring monitor fails it in every run. ``gather_kept_ring_reset`` keeps the core side's partly gathered
+parts through a ring reset. Only the short pulses of ``reset_ring`` catch it, because a word written
+again in order overwrites the stale parts before it completes. After a pulse the word is completed with
+its other four parts alone, so the stale, inverted parts are written with it and the last pass differs.

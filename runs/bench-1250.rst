@@ -169,3 +169,166 @@ Not run
 
 The changed bench was not run for mutants, coverage or on netlists, and only ``reset_ring`` was swept
 over the periods. The other releases' benches were not swept.
+
+
+The corrected bench
+===================
+
+The bench was then corrected in the project. ``reset_ring`` now passes on the grade's RTL at every core
+period from 0.70 to 1.00 ns, and so do the other eleven runs. Two planted faults of the ring reset make
+it fail.
+
+What changed
+------------
+
+A map load (``load_image``) takes the count of ring resets once, when it starts, and hands it to every
+word through a new task, ``write_load_word``. ``send_word`` compares the count with the load's before
+each attempt, as before, and now also right after each attempt's burst, before it looks at the
+acknowledges. ``load_image`` compares it again after each word, so a reset after the last word's burst
+also stops the load. A word written alone (``write_word``) takes the count when it is called, as
+before. ``request_swap`` had the same gap and got the same check after each attempt. ``install`` already
+compared the count of both resets after each step, so it was left as it was.
+
+The mid-traffic ring reset of ``reset_ring`` was timed from output beat 100. It is now placed by the
+new task ``ring_reset_in_load`` from the load's own frames, in two passes of case ``small``. In the first
+it falls 5 ns after the node registers part 3 of word 4, so parts 4 and 5 are still served and parts 6
+and 7 arrive in the reset. In the second it falls 5 ns after the node has passed on part 7 of word 5,
+acknowledged, with ``ring_in_valid`` low and word 6 not started. That is 105 ns into the word's 110 ns
+attempt, inside the window that the old bench did not see. The task fails the run if the frames are not
+where it expects them, and prints where each reset fell. In a scratch copy that keyed the first reset to
+part 7 and the second to part 5, both of these checks failed at 0.800 ns (Verilator, with its error
+limit raised so that the run went on after the first)::
+
+    reset_ring: ring reset within a word placed without the word's frames on ring_in (at 8168000 ps, cycle 10210)
+    reset_ring: ring reset between words placed with a frame on ring_in (at 9838000 ps, cycle 12298)
+
+After each reset the run checks, as before, that the load stopped, that an ``ID`` read in the first ring
+cycle after the reset ends is acknowledged, that the status refreshes within 16 ring cycles, and that
+the serving map is kept with no swap pending and no word partly gathered. The rest of the run is
+unchanged.
+
+The check that the node passes on and acknowledges no frame in the reset was already in the bench. The
+ring monitor (the ``always @(posedge ring_clk)`` block after ``core_register``) fails a run with "ring
+frame given while the ring is in reset" when ``ring_out_valid`` is high at any edge from 3 after the fall
+to 5 after the rise, and with "ring_out_valid not low while the ring is in reset" in the power-up reset.
+It looks at every frame, whatever the load does.
+
+``eco/tb.patch`` still applies to the corrected bench, with line offsets only, and was not changed.
+``tools/run_bench.sh`` now takes the core period from the design file (it had 0.909 ns typed), a list of
+periods and a number of runs at once, and ``make bench-sweep`` runs the sweep below.
+
+Old and new bench
+-----------------
+
+===================  ==========================================================  ===========================
+RTL and period       old bench, ``reset_ring``                                   corrected bench
+===================  ==========================================================  ===========================
+grade, 0.800 ns      fail: "map load went on through a ring reset (at            pass, 47,967 cycles
+                     14953000 ps, cycle 18692)"
+grade, 0.909 ns      pass, the reset 56.7 ns into word 5's attempt               pass, 42,820 cycles
+===================  ==========================================================  ===========================
+
+To see that the second placement reaches the old bench's blind window, a scratch copy outside the
+project kept the new placements and put back the old rule, a count taken when each word starts and
+compared only at the start of an attempt. Its ``reset_ring`` failed in Verilator at each of the 31 periods
+from 0.70 to 1.00 ns and at 0.909 ns, each time with "map load went on through a ring reset between two
+words" (at 16,453 ns at 0.70 ns, 16,493 ns at 0.80 ns, 16,663 ns at 0.909 ns).
+
+The sweep
+---------
+
+``make bench-sweep NUM_CORES=12`` ran all twelve runs of the corrected bench on the grade's RTL at the
+31 periods, and on the RTL of releases 1.0 and 1.1 at 0.909 ns, in Verilator and in the four-state
+simulator, at commit 6507947 on the 15-core machine. It took 6 minutes 7 seconds. All 792 runs passed: 24 of 24 on release 1.0, 24 of 24 on
+release 1.1, and 744 of 744 on the grade. The table gives the Verilator runs. The first reset falls at
+the same time at every period, because the load is timed by ``ring_clk`` alone. The second comes later
+at longer periods only because the first pass takes longer, and it falls at the same place in the load.
+At every period both fall while the case's output is still running. The four-state runs drive
+``out_ready`` from another random sequence, so their output counts differ a little, and their resets
+fall at the same places in the load.
+
+=======  ===========  =======================  ==========  =======================  ==========
+period   runs passed  within a word, falls at  beats out   between words, falls at  beats out
+=======  ===========  =======================  ==========  =======================  ==========
+0.70 ns  12 of 12     8,128.2 ns               128 of 384  9,788.2 ns               192 of 384
+0.71 ns  12 of 12     8,128.2 ns               119 of 384  9,798.2 ns               192 of 384
+0.72 ns  12 of 12     8,128.2 ns               109 of 384  9,798.2 ns               192 of 384
+0.73 ns  12 of 12     8,128.2 ns               103 of 384  9,798.2 ns               192 of 384
+0.74 ns  12 of 12     8,128.2 ns               116 of 384  9,808.2 ns               190 of 384
+0.75 ns  12 of 12     8,128.2 ns               97 of 384   9,808.2 ns               181 of 384
+0.76 ns  12 of 12     8,128.2 ns               91 of 384   9,808.2 ns               169 of 384
+0.77 ns  12 of 12     8,128.2 ns               83 of 384   9,818.2 ns               165 of 384
+0.78 ns  12 of 12     8,128.2 ns               78 of 384   9,818.2 ns               149 of 384
+0.79 ns  12 of 12     8,128.2 ns               68 of 384   9,818.2 ns               147 of 384
+0.80 ns  12 of 12     8,128.2 ns               64 of 384   9,828.2 ns               146 of 384
+0.81 ns  12 of 12     8,128.2 ns               64 of 384   9,838.2 ns               132 of 384
+0.82 ns  12 of 12     8,128.2 ns               64 of 384   9,858.2 ns               128 of 384
+0.83 ns  12 of 12     8,128.2 ns               64 of 384   9,868.2 ns               128 of 384
+0.84 ns  12 of 12     8,128.2 ns               64 of 384   9,888.2 ns               128 of 384
+0.85 ns  12 of 12     8,128.2 ns               64 of 384   9,908.2 ns               128 of 384
+0.86 ns  12 of 12     8,128.2 ns               64 of 384   9,918.2 ns               128 of 384
+0.87 ns  12 of 12     8,128.2 ns               64 of 384   9,938.2 ns               128 of 384
+0.88 ns  12 of 12     8,128.2 ns               64 of 384   9,948.2 ns               128 of 384
+0.89 ns  12 of 12     8,128.2 ns               64 of 384   9,958.2 ns               128 of 384
+0.90 ns  12 of 12     8,128.2 ns               64 of 384   9,978.2 ns               128 of 384
+0.91 ns  12 of 12     8,128.2 ns               64 of 384   9,998.2 ns               128 of 384
+0.92 ns  12 of 12     8,128.2 ns               60 of 384   10,008.2 ns              128 of 384
+0.93 ns  12 of 12     8,128.2 ns               57 of 384   10,028.2 ns              111 of 384
+0.94 ns  12 of 12     8,128.2 ns               55 of 384   10,068.2 ns              109 of 384
+0.95 ns  12 of 12     8,128.2 ns               55 of 384   10,068.2 ns              110 of 384
+0.96 ns  12 of 12     8,128.2 ns               48 of 384   10,088.2 ns              103 of 384
+0.97 ns  12 of 12     8,128.2 ns               46 of 384   10,098.2 ns              103 of 384
+0.98 ns  12 of 12     8,128.2 ns               39 of 384   10,128.2 ns              93 of 384
+0.99 ns  12 of 12     8,128.2 ns               32 of 384   10,138.2 ns              83 of 384
+1.00 ns  12 of 12     8,128.2 ns               31 of 384   10,158.2 ns              82 of 384
+=======  ===========  =======================  ==========  =======================  ==========
+
+Planted faults
+--------------
+
+Both faults are in ``tests/faults/`` and in the grade's sign-off configuration. Each was applied to a
+scratch copy of commit 6507947, and the corrected bench ran all twelve runs in both simulators on the
+grade's RTL at 0.800 ns.
+
+============================ ================================================ ==========================================
+fault                        change                                           caught
+============================ ================================================ ==========================================
+``ring_ack_in_reset``        the node's frame stage gives ``ring_in_valid``   every run in both simulators, by the ring
+                             priority over the ring reset, so it passes       monitor: "ring_out_valid not low while the
+                             frames and acknowledges those it serves in       ring is in reset" at 73 ns, the first frame
+                             reset                                            after power-up
+``gather_kept_ring_reset``   the core side keeps its partly gathered parts    Verilator: ``reset_ring`` alone, the last
+                             through a ring reset                             pass differs from output beat 8 on
+                                                                              (37,244 ns). Four-state: every run, after
+                                                                              the core reset (7,601 to 12,081 ns)
+============================ ================================================ ==========================================
+
+The bench stops at its first error, so the first fault shows only at power-up. Run again with
+Verilator's error limit raised, the same binary also reported "ring frame given while the ring is in
+reset" at 8,153, 8,163 and 8,173 ns, edges 3 to 5 after the reset within a word, which passed on parts
+5 to 7 of word 4, and again after the later ring resets that found frames on the ring (from 17,993,
+34,253 and 34,773 ns on). The load's own check did not fire, because the map writes were refused in
+the reset.
+
+In Verilator the second fault shows only after the short pulses. Each pulse follows a word of which
+only parts 0 to 3 were written, inverted. A word sent again in order, as in a load, overwrites the stale
+parts before it completes, so the two mid-load resets cannot show it. After a pulse the run writes parts
+4 to 7, which then complete the word on the core side with the stale inverted parts, and the last pass,
+served from that map, differs at the five words so written. In the four-state simulator every run fails
+earlier, for another reason: the ring reset is the only reset of the gathered part mask, so without it
+the mask stays unknown from power-up, and the bench's check of the control outputs after reset finds
+``pix_ready`` unknown ("control output unknown after reset"). The short pulses are still the only
+check that sees the kept parts themselves.
+
+Sign-off with the corrected bench
+---------------------------------
+
+The sign-off command's own runs of the corrected bench, its coverage, mutants, gate-level runs and
+faults, for all three configurations, are those of the release run signoff-09.
+
+Not run
+-------
+
+The gate-level runs, coverage and mutants ran only at each configuration's own period, and the faults
+only on the grade's RTL at 0.800 ns. The old rule was tried with the new placements in Verilator
+only.
