@@ -24,3 +24,4 @@ grade-03,final,0.0169,0.0,0.0042,1,0,-
 grade-04,final,0.0255,0.0,0.0046,0,0,13838
 timing-1250,final,0.0349,0.0,0.0033,0,0,13838
 signoff-08,signoff,0.0349,0.0,0.0033,0,0,13838
+signoff-09,signoff,0.0349,0.0,0.0033,0,0,13838
