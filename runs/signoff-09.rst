@@ -103,6 +103,15 @@ of the flat block (model against block less its common clock credit, setup at SS
 check caught its 8 altered views, and the abstracts of both grades have the same 332 pins and 368
 shapes.
 
+CI
+--
+
+``.ci/run`` then ran in another fresh clone, of 91a4ca7 (this record's first version and the README),
+with an empty ``HOME``, alone on the machine. It passed all 30 steps in 33 minutes 5 seconds; the grade's
+steps took 11 minutes 52 seconds of it::
+
+    30 passed, 0 failed
+
 Not run
 -------
 

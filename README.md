@@ -150,6 +150,10 @@ also says which tool runs each step.
 | `make sim`, `make unit`, `make unit-1250` | the main bench's twelve runs and the unit benches in both simulators; the latency and probe benches on the grade's RTL |
 | `make bench-sweep` | the main bench's twelve runs in both simulators at every 0.01 ns of core period from 0.70 to 1.00 ns on the grade's RTL, and at 0.909 ns on the RTL of releases 1.0 and 1.1 |
 
+`.ci/run`, which installs what it needs and calls `make ci`, passed on a fresh clone of 91a4ca7 with an
+empty `HOME` in 33 minutes 5 seconds (30 steps passed, 0 failed), alone on this machine's 15 cores
+(signoff-09). That is over the 20 minutes that CI aims at; the grade's steps take about 12 of them.
+
 Every stage saves its database under `build/flow` (`build/eco/flow` for the ECO, `build/grade_1250/flow` for
 the grade), and a stage runs again only when the content of its inputs changed. `build/` is never
 committed.
