@@ -11,3 +11,11 @@ proc keep_nets_on_layers {nets bottom top} {
 proc release_net_layers {nets} {
     set_net_routing -reset $nets
 }
+
+# Gives the slack of the routed design over the margins for smaller and slower cells, routes
+# the nets that changed and extracts them again, in one round that is undone if it fails.
+proc recover_routed_area {setup_margin hold_margin} {
+    if {[info exists ::env(POWER_TEST)]} { set_power_test {*}$::env(POWER_TEST) }
+    repair_routed_timing -recover -rounds 1 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+}

@@ -48,7 +48,9 @@ foreach cell [get_cells -hierarchical *] {
 }
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $results/stages
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} { set goal [list -goal $::env(SYNTH_GOAL)] }
+synthesize -effort $::env(SYNTH_EFFORT) {*}$goal -stages $results/stages
 
 write_netlist $results/prm.v
 
