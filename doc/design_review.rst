@@ -4,7 +4,9 @@ Berneray-PRM design review
 
 The plan was reviewed before any design work by reviewers who had no part in it, and again after the
 changes that followed. Each finding was shown with a failing case. R1 to R9 come from the first review,
-S1 to S6 from the second, and G1 to G3 from the review of the 1,250 MHz grade's plan. The specification carries every fix, and the last column names the main bench
+S1 to S6 from the second, G1 to G3 from the review of the 1,250 MHz grade's plan, L1 to L4 from the review of
+the low-power build's plan, and P1 to P8 from the review of that build's RTL change, which was reviewed
+from the requirements, the specification and the change alone. The specification carries every fix, and the last column names the main bench
 runs (``+test=NAME``) and the own tests that cover each finding.
 
 .. list-table::
@@ -162,3 +164,99 @@ runs (``+test=NAME``) and the own tests that cover each finding.
      - At most 52% of the same core at the start. Timing is closed by threshold voltage and sizing in
        the layout, and the grade is synthesized at a higher effort that meets the clock in less area.
      - the floorplan check on the grade's synthesized netlist and layout
+   * - L1
+     - The plan's means could not reach 10.38 mW. Most of a leaf buffer's power is the switching of the
+       flops' own clock pins, so fewer leaves save only 0.5 to 0.7 mW and smaller heads at most
+       0.35 mW, while the flops' 5.39 mW had no means. The breakdown also counted leakage twice and
+       said that every gated subtree had a head buffer.
+     - serious
+     - The budget is given by cell group and unit with internal and switching power apart, from the
+       sign-off power report. The flops get means of their own, which come first: lane stages 4 to 6
+       are not clocked for a pixel of zero dose, and the merge's share registers load only behind their
+       request bit.
+     - the power budget of each run (``tests/power/budget.py``, runs power-01 and power-02) and the
+       sign-off goal ``cell_power_mw``
+   * - L2
+     - The clock tree changes make the clock later, and a root can only add delay. Larger leaf clusters
+       and smaller heads move the mean arrival about 20 ps late at SS and 9 to 10 ps at FF, against a
+       5 ps limit, and moving the gated subtrees against the ungated flops and the macro clock pins
+       eats into the +9.4 ps of hold at FF across gates.
+     - serious
+     - The head buffers go where a gate can drive its leaves, which makes the clock earlier, and the
+       root is then sized to put the mean back. The clock tree stage measures the mean and stops if it
+       lies over 5 ps from the 1.1 GHz grade's figure at that stage.
+     - the clock tree stage's own measure, the clock arrival check on the final layout
+       (``make clock-arrival-lp``) with its bad input, and hold at FF at sign-off
+   * - L3
+     - The locked limits fixed the formula of the power goal but not the run, mode or corner, which
+       the project's configuration could set. The SS corner scales the figure by about 0.81, the shift
+       mode runs the workload at 10 ns, and a window over the turnaround passes trivially.
+     - serious
+     - The limits fix the run (``test=workload``, whole), the mode (``func``) and the corner (``TT``).
+     - the sign-off power check, which prints the run, mode and corner that it used
+   * - L4
+     - The plan called release 1.1's clusters the tool's default. The flow sets clusters of 32 within
+       20 um, and with gated nets of about 53 flops the diameter is what binds. The 60 ps limit is judged
+       at TT on extracted parasitics, while the flow times SS and FF.
+     - medium
+     - The cluster diameter and size are the settings, and the leaf slew is held at SS with margin for
+       the limit at TT after routing.
+     - clock-pin slew at TT after the clock tree stage and on the final layout (``flow/clock_slew.tcl``),
+       and the sign-off clock slew limit
+   * - P1
+     - For a pixel of zero dose the lane's ``l7_dxi`` and ``l7_dyi`` keep an earlier pixel's offsets, so
+       the lane alone is no longer equal to release 1.1's lane. The merge reads these offsets only
+       together with the lane's nonzero shares, or in stage 8 with a cleared request bit.
+     - minor
+     - Accepted. The specification says that the offsets of a pixel of zero dose are undefined, and no
+       bench compares them.
+     - every bench run on the build's RTL, and the equivalence of the final netlist with the build's RTL
+   * - P2
+     - The change adds logic that is neither a gate enable nor a valid bit feeding one. The lane's
+       stage-7 share zeroing and dropped-share count take the live bit, and stage 8 of the merge keeps a
+       request bit for each row group that masks its shares out of the sums. Without any of the three,
+       a pixel or share that was not loaded is taken stale.
+     - minor
+     - Kept, since the results need them. The specification names each of them. An enables-only variant
+       that clocks the doses of stages 4 and 5 for every pixel would save less.
+     - the faults ``lp_zero_dose_stage3`` and ``lp_share_neighbour_request`` of the build's sign-off, and
+       the mutants drawn on the build's RTL
+   * - P3
+     - The request mask lies on the merge's worst path, from ``s8_pass`` through the stage-8 routing to
+       the stage-9 sums.
+     - minor
+     - Left to the layout's repair, which closes it.
+     - sign-off setup timing of the build
+   * - P4
+     - The change adds 48 flops and 40 clock gates to a core that the 1.1 GHz grade fills to 51.81%,
+       about 45 um2 below the 52% limit.
+     - medium
+     - The build is synthesized for area and held to 52% by the floorplan check.
+     - the floorplan check on the build's synthesized netlist (``make check-floorplan-lp``)
+   * - P5
+     - The 40 new gates are clocked in the stage turnaround too, while full-load power falls, so the idle
+       share rises on both counts.
+     - medium
+     - Measured again on the build.
+     - the idle power check on the build's final netlist (``make idle-power-lp``)
+   * - P6
+     - The stage-5 gate of a lane now clocks only the live bit and the clamp flags. The fault that ungates
+       lane stage 5 in release 1.0's sign-off would catch far less on this build.
+     - medium
+     - That fault belongs to release 1.0's configuration and does not run on this build, whose own
+       faults are the two above.
+     - the build's faults and mutants at sign-off
+   * - P7
+     - The live bits, the request bits and the share registers have no reset, and a lane's registers of
+       stages 4 to 6 stay X until its first pixel of nonzero dose. The gate enables stay known, because
+       the stage valid bits are low while a live bit is X.
+     - minor
+     - Accepted, as for every data register of the pipeline.
+     - the four-state reset run on the build's RTL and final netlist (``make xcheck-lp``) and every bench
+       run in the four-state simulator
+   * - P8
+     - The specification's rules for clock gating and valid bits no longer describe stages 4 to 6 and
+       stage 8, and register names of the merge change.
+     - minor
+     - The specification describes the build's gating in its own section.
+     - the constraints match of the build's layout logs, which fails on a constraint that names nothing
