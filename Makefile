@@ -63,6 +63,31 @@ UNIT_BENCHES = latency probe
 CONSTRAINTS_FLAGS = CHECK_DERIVED_BOUNDS=1
 endif
 
+# The low-power build of the 1.1 GHz grade
+# With GRADE=lp the same targets build release 1.1's function with the build's own clock gating
+# of lanes and merge (lp/rtl), in a folder of its own and with its own layout settings.
+LP_DIR = $(BUILD_DIR)/lp
+LP_SRC = $(LP_DIR)/src
+LP_RTL = $(wildcard lp/rtl/*.v)
+ifeq ($(GRADE),lp)
+include flow/config_lp.mk
+GRADE_CONFIG = flow/config_lp.mk
+export SYNTH_DIR = $(LP_DIR)/synth
+export RESULTS_DIR = $(LP_DIR)/flow
+export REPORTS_DIR = $(LP_DIR)/flow/reports
+LOG_DIR = $(LP_DIR)/flow/logs
+RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
+LAYOUT_PICTURE = runs/layout_lp.png
+export PIN_REFERENCE_DEF = $(RELEASE_RESULTS_DIR)/6_final.def
+PIN_REFERENCE = $(PIN_REFERENCE_DEF)
+CHECKS_DIR = $(LP_DIR)
+SIGNOFF_CONFIG = signoff/prm_lp.toml
+export DESIGN_JSON = lp/design.json
+CHECK_CONFIG = flow/config.mk flow/config_lp.mk
+UNIT_FLAGS = UNIT_DIR=$(LP_DIR)/unit UNIT_PLUSARGS=+block_id=50524D02
+UNIT_BENCHES = latency probe
+endif
+
 .PHONY: synth floorplan place cts route final signoff sim early check-floorplan check-netlist check-bad equiv clean
 .DELETE_ON_ERROR:
 
@@ -77,7 +102,7 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl design.json
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk design.json
 	mkdir -p $(SYNTH_DIR)
 	$(call unless_unchanged,$(call run_synthesis,$(SYNTH_DIR)/synth.log))
 
@@ -120,7 +145,7 @@ $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/place.tcl 
 # Clock tree stage
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_3_place.odb flow/cts.tcl flow/gate_leaves.tcl tools/cts_hooks.tcl $(LAYOUT_COMMON)
 	$(call unless_unchanged,$(call run_layout,flow/cts.tcl,$(LOG_DIR)/4_cts.log))
 
 # Routing stage
@@ -129,10 +154,17 @@ route: $(RESULTS_DIR)/5_route.odb
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
 	$(call unless_unchanged,$(call run_layout,flow/route.tcl,$(LOG_DIR)/5_route.log))
 
+# Power recovery stage, which the low-power build runs on its routed layout
+FINAL_FROM ?= 5_route
+export FINAL_FROM
+
+$(RESULTS_DIR)/5_1_power.odb: $(RESULTS_DIR)/5_route.odb flow/power.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
+	$(call unless_unchanged,$(call run_layout,flow/power.tcl,$(LOG_DIR)/5_1_power.log))
+
 # Final stage
 final: $(RESULTS_DIR)/6_final.gds $(LAYOUT_PICTURE)
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/$(FINAL_FROM).odb flow/final.tcl $(LAYOUT_COMMON)
 	$(call unless_unchanged,$(call run_layout,flow/final.tcl,$(LOG_DIR)/6_final.log))
 
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb ;
@@ -190,6 +222,10 @@ ifeq ($(GRADE),1250)
 HANDOFF_DIR = $(BUILD_DIR)/handoff-1250
 HANDOFF_SOURCE = $(RESULTS_DIR)
 TOP_DIR = $(BUILD_DIR)/top-1250
+else ifeq ($(GRADE),lp)
+HANDOFF_DIR = $(BUILD_DIR)/handoff-lp
+HANDOFF_SOURCE = $(RESULTS_DIR)
+TOP_DIR = $(BUILD_DIR)/top-lp
 else
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_SOURCE = $(ECO_RESULTS)
@@ -368,7 +404,7 @@ idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 
 SIGNOFF_CHECKS += idle-power
 
-# Releases 1.0 and 1.1 and the 1,250 MHz grade together
+# Releases 1.0 and 1.1, the 1,250 MHz grade and the low-power build together
 # Each sign-off runs whatever the ones before gave, and the target fails if any failed.
 .PHONY: signoff release
 signoff:
@@ -376,13 +412,15 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0 || touch $(BUILD_DIR)/signoff-all.failed
 	$(MAKE) --no-print-directory signoff-eco1 || touch $(BUILD_DIR)/signoff-all.failed
 	$(MAKE) --no-print-directory signoff-1250 || touch $(BUILD_DIR)/signoff-all.failed
+	$(MAKE) --no-print-directory signoff-lp || touch $(BUILD_DIR)/signoff-all.failed
 	test ! -e $(BUILD_DIR)/signoff-all.failed
 
-# Release: the three sign-offs under the release bars, then the hand-off views of release 1.1
-# and the grade, read as a top reads them, and the path reports. The views are written
+# Release: the four sign-offs under the release bars, then the hand-off views of release 1.1,
+# the grade and the low-power build, read as a top reads them, and the path reports. The views are written
 # whatever the sign-offs gave, and the target fails if anything failed.
 RELEASE_VIEWS = handoff top-check top-check-bad paths eco-endpoints handoff-1.0 \
-	handoff-1250 top-check-1250 top-check-bad-1250 paths-1250 lef-pins lef-pins-bad
+	handoff-1250 top-check-1250 top-check-bad-1250 paths-1250 lef-pins lef-pins-bad \
+	handoff-lp top-check-lp top-check-bad-lp paths-lp lef-pins-lp
 
 release:
 	rm -f $(BUILD_DIR)/release.failed
@@ -546,16 +584,20 @@ clock-arrival-bad: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(MACR
 # release 1.1's, so both are built first.
 GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power unit \
 	check-constraints check-constraints-bad clock-arrival clock-arrival-bad scan-bad
+ifeq ($(GRADE),lp)
+GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power unit \
+	check-constraints clock-arrival clock-arrival-bad scan-bad clock-slew
+endif
 
 .PHONY: signoff-grade signoff-1250
 signoff-grade: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(LAYOUT_PICTURE) $(SYNTH_NETLIST) $(MACRO_LIBS)
-	rm -f $(GRADE_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(GRADE_DIR)/signoff.failed
+	rm -f $(CHECKS_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(CHECKS_DIR)/signoff.failed
 	for check in $(GRADE_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS_DIR)/6_final.def EQUIV_NETLIST=$(RESULTS_DIR)/6_final.v \
-			|| touch $(GRADE_DIR)/signoff.failed; \
+			|| touch $(CHECKS_DIR)/signoff.failed; \
 	done
-	test ! -e $(GRADE_DIR)/signoff.failed
+	test ! -e $(CHECKS_DIR)/signoff.failed
 
 signoff-1250: $(RELEASE_RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
 	$(GRADE_MAKE) signoff-grade
@@ -568,3 +610,42 @@ lef-pins: $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(BUILD_DIR)/handoff-1250/$(DE
 
 lef-pins-bad: $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(BUILD_DIR)/handoff-1250/$(DESIGN_NAME).lef
 	LEF_BAD_DIR=$(BUILD_DIR)/checks/bad_lef bash tests/checks/lef_pins_bad.sh $^
+
+# Release 1.3: the low-power build of the 1.1 GHz grade
+# Its sources are release 1.1's patched RTL with the lane and merge modules of lp/rtl in place of
+# their own. The build's targets run make with GRADE=lp, which moves synthesis and layout into
+# its folder and takes its settings.
+LP_MAKE = $(MAKE) --no-print-directory GRADE=lp
+
+$(LP_SRC)/patched: $(ECO_SRC)/patched $(LP_RTL)
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(LP_SRC)/
+	cp $(LP_RTL) $(LP_SRC)/rtl/
+	touch $@
+
+$(LP_SRC)/rtl/%.v: $(LP_SRC)/patched ;
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/patched
+
+# The stage and check targets of the build, such as place-lp or check-floorplan-lp
+%-lp:
+	$(LP_MAKE) $*
+
+.PHONY: signoff-lp
+signoff-lp: $(RELEASE_RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
+	$(LP_MAKE) signoff-grade
+
+# Register clock-pin slew at TT after the clock tree stage, by the placement estimate, and on
+# the final layout with its extracted parasitics (review L4)
+.PHONY: clock-slew
+clock-slew: $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef flow/clock_slew.tcl
+	SLEW_STAGE=4_cts $(call run_layout,flow/clock_slew.tcl,$(LOG_DIR)/9_clock_slew_cts.log)
+	SLEW_STAGE=6_final $(call run_layout,flow/clock_slew.tcl,$(LOG_DIR)/9_clock_slew_final.log)
+	cat $(REPORTS_DIR)/clock_slew_4_cts.txt $(REPORTS_DIR)/clock_slew_6_final.txt
+
+# Pins of the build's abstract against those of release 1.1's
+.PHONY: lef-pins-lp
+lef-pins-lp: $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(BUILD_DIR)/handoff-lp/$(DESIGN_NAME).lef
+	python3 tests/checks/lef_pins.py $^

@@ -9,11 +9,34 @@ load_stage 3_3_place
 # takes 25 fF, fifty flop clock pins, so the builder gives them leaf buffers of their own.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
+    source flow/gate_leaves.tcl
+    center_gates_on_flops
+    detailed_placement
+}
 set_cts_config -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 clock_tree_synthesis {*}$::env(CTS_SKEW_ARGS)
 report_cts
+
+# Gates without head buffers, and the root
+# Only the settings of the low-power build name CTS_GATE_MAX_LEAVES. The mean arrival is then
+# held to CTS_ARRIVAL_TARGET, the 1.1 GHz grade's mean at this stage by the same estimate.
+if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
+    source $::env(CTS_HOOKS)
+    set clock_tree_built 1
+    read_constraints
+    remove_gate_heads $::env(CTS_GATE_MAX_LEAVES) $::env(CTS_GATE_MAX_FLOPS)
+    detailed_placement
+    estimate_parasitics -placement
+    even_out_clock_trees
+    set off [size_clock_root $::env(CTS_ARRIVAL_TARGET) $::env(CTS_ROOT_CELLS) $::env(CTS_ARRIVAL_LIMIT)]
+    if {$off > $::env(CTS_ARRIVAL_LIMIT)} {
+        error [format "the mean clock arrival lies %.2f ps from its target, over the limit of %s ps" $off $::env(CTS_ARRIVAL_LIMIT)]
+    }
+    report_cts
+}
 
 # Constraints with the tree
 # The port budgets count from the tree's mean arrival, so the SDC is read again now that
@@ -66,6 +89,9 @@ foreach scene [concat $corners [lmap corner $corners { string cat $corner _shift
     report_checks -path_delay min_max -scenes $scene -format slack_only
 }
 report_design_area
+if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
+    foreach corner $corners { puts [format "mean clock arrival at %s: %.2f ps" $corner [mean_clock_arrival clk $corner]] }
+}
 report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_setup_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_setup_paths.txt

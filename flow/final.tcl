@@ -3,7 +3,8 @@
 set corners {SS FF}
 set clock_tree_built 1
 source flow/common.tcl
-load_stage 5_route
+# The low-power build reads the layout of its power recovery stage, the others the routed one.
+load_stage $::env(FINAL_FROM)
 
 # Layout views
 # The DEF and the database are written ahead of extraction, which drops the router's patches.

@@ -1,0 +1,169 @@
+# Clock gates that drive their leaf buffers without a head buffer, and the root that puts the
+# mean clock arrival back where the chip top expects it
+
+# Head buffers
+# The tree builder gives many gates one buffer in front of their leaves, or a single leaf
+# buffer in front of their flops. Where a gate has few enough leaves, or few enough flops
+# behind its single leaf, they move onto the gate's own output, the buffer goes, and the gate
+# takes the size that its new load needs.
+proc remove_gate_heads {max_leaves max_flops} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
+            lappend gates $inst
+        }
+    }
+    set removed 0
+    set sizes [dict create]
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term getInst] ne $gate} { lappend loads $term }
+        }
+        if {[llength $loads] != 1} continue
+        set head [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$head getMaster] getName]]} continue
+        set head_net [[$head findITerm Y] getNet]
+        set leaves {}
+        foreach term [$head_net getITerms] {
+            if {[$term getInst] ne $head} { lappend leaves $term }
+        }
+        set buffers 0
+        foreach term $leaves {
+            if {[string match BUF* [[[$term getInst] getMaster] getName]]} { incr buffers }
+        }
+        set count [llength $leaves]
+        if {$buffers == $count && $count <= $max_leaves} {
+            set size [expr {$count <= 2 ? "ICGx2" : $count <= 4 ? "ICGx3" : $count <= 6 ? "ICGx4" : "ICGx5"}]
+        } elseif {$buffers == 0 && $count <= $max_flops} {
+            set size [expr {$count <= 4 ? "ICGx2" : $count <= 12 ? "ICGx3" : $count <= 16 ? "ICGx4" : "ICGx5"}]
+        } else {
+            continue
+        }
+
+        [lindex $loads 0] disconnect
+        [$head findITerm Y] disconnect
+        foreach term $leaves {
+            $term disconnect
+            $term connect $net
+        }
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $head_net
+
+        set flavour [lindex [regexp -inline {_ASAP7_75t_\w+$} [[$gate getMaster] getName]] 0]
+        if {$size ne "ICGx2"} { replace_cell [$gate getName] ${size}${flavour} }
+        dict incr sizes $size
+        incr removed
+    }
+    puts "removed $removed head buffers; gates resized: $sizes"
+}
+
+# Root buffer
+# The buffer that the clk port drives is sized so that the mean arrival at the core registers
+# comes nearest to its target at both corners. A cell adds more delay at SS than at FF, so
+# where no size comes within a quarter of the limit, one more buffer goes in front of the
+# root and both are sized together.
+proc mean_arrival_offset {targets} {
+    estimate_parasitics -placement
+    set worst 0.0
+    set means {}
+    dict for {corner target} $targets {
+        set mean [mean_clock_arrival clk $corner]
+        lappend means $corner [format %.2f $mean]
+        set worst [expr {max($worst, abs($mean - $target))}]
+    }
+    return [list $worst $means]
+}
+
+proc size_clock_root {targets cells limit} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm clk] getNet]
+    set roots {}
+    foreach term [$port_net getITerms] { lappend roots [$term getInst] }
+    if {[llength $roots] != 1} { error "the clk port drives [llength $roots] cells, not one root buffer" }
+    set root [lindex $roots 0]
+
+    set best {}
+    foreach cell $cells {
+        replace_cell [$root getName] $cell
+        lassign [mean_arrival_offset $targets] worst means
+        puts "root $cell: mean arrival $means"
+        if {$best eq "" || $worst < [lindex $best 0]} { set best [list $worst $cell] }
+    }
+
+    if {[lindex $best 0] > $limit / 4.0} {
+        set stage_net [odb::dbNet_create $block clk_root_stage]
+        $stage_net setSigType CLOCK
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] clk_root_stage]
+        lassign [$root getLocation] x y
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        foreach term [$root getITerms] {
+            if {[$term getNet] eq $port_net} { set input $term }
+        }
+        $input disconnect
+        $input connect $stage_net
+        foreach term [$stage getITerms] {
+            if {[$term isInputSignal]} { $term connect $port_net }
+            if {[$term isOutputSignal]} { $term connect $stage_net }
+        }
+        detailed_placement
+        set staged {}
+        foreach stage_cell $cells {
+            replace_cell [$stage getName] $stage_cell
+            foreach cell $cells {
+                replace_cell [$root getName] $cell
+                lassign [mean_arrival_offset $targets] worst means
+                puts "stage $stage_cell, root $cell: mean arrival $means"
+                if {$staged eq "" || $worst < [lindex $staged 0]} { set staged [list $worst $cell $stage_cell] }
+            }
+        }
+        if {[lindex $staged 0] < [lindex $best 0]} {
+            set best $staged
+            replace_cell [$stage getName] [lindex $staged 2]
+        } else {
+            foreach term [$stage getITerms] { $term disconnect }
+            odb::dbInst_destroy $stage
+            $input disconnect
+            $input connect $port_net
+            odb::dbNet_destroy $stage_net
+        }
+    }
+    replace_cell [$root getName] [lindex $best 1]
+    estimate_parasitics -placement
+    puts [format "root %s%s, %.2f ps from the target at the worse corner" [lindex $best 1] \
+        [expr {[llength $best] > 2 ? " behind [lindex $best 2]" : ""}] [lindex $best 0]]
+    return [lindex $best 0]
+}
+
+# Gates at their flops
+# Before the tree is built, every clock gate moves to the centre of the clock pins that it
+# drives, so that its leaves hang close around it.
+proc center_gates_on_flops {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]] || [string match spare* [$gate getName]]} continue
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            if {[$term getInst] eq $gate} continue
+            set box [[$term getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        if {![llength $xs]} continue
+        set width [[$gate getMaster] getWidth]
+        set height [[$gate getMaster] getHeight]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2}]
+        $gate setLocation [expr {int($x)}] [expr {int($y)}]
+        incr moved
+    }
+    puts "moved $moved clock gates to the centre of their flops"
+}
