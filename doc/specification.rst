@@ -854,6 +854,172 @@ clock arrival check compares with release 1.1's, then signs the grade off with `
 and runs the project's own checks on it. ``make handoff-1250`` writes the grade's views to
 ``build/handoff-1250``, and ``make top-check-1250`` reads them as a chip top does.
 
+Release 1.3: the low-power build
+================================
+
+Release 1.3 is a low-power build of the 1.1 GHz grade, for a chip whose sixteen channels run close to
+their thermal budget. It has release 1.1's function bit for bit, with the same ports, registers,
+counters, ``ID`` (0x5052_4D02) and results, and it fits the same slot: the outline of 190.404 by 126.900
+um, the pins at the same places and in the same order, the same M8 and M9 mesh and bump map, and the
+same clock insertion delay within 5 ps. Releases 1.0, 1.1 and 1.2 stay as they are.
+
+.. table:: Targets of the low-power build
+
+   ============================================= =====================================================
+   target                                        limit
+   ============================================= =====================================================
+   standard-cell power (``power_mw`` less        10.38 mW, 85% of release 1.1's 12.21 mW, on the whole
+   ``macro_power_mw``)                           ``test=workload`` run in ``func`` at TT with extracted
+                                                 parasitics
+   mean clock arrival at the core registers      within 5 ps of release 1.1's at SS and FF (222.45 and
+                                                 131.22 ps), after the clock tree stage and at sign-off
+   clock slew at the register clock pins         60 ps at TT
+   starting utilization                          at most 52% of the same core
+   every other target                            the 1.1 GHz grade's
+   ============================================= =====================================================
+
+The power figure is sign-off's. The limits file fixes its run, mode and corner, since the SS corner alone
+would scale it by about 0.81 (review L3).
+
+Power budget of release 1.1
+---------------------------
+
+The budget below comes from the sign-off command's report of every instance on release 1.1's layout,
+grouped by ``tests/power/budget.py`` (run power-01). The clock network is traced from the clock ports
+through buffers and gates, and a net's switching power is booked to the cell that drives it. Leakage,
+0.05 mW in all, is left out of the two columns but counted in the totals.
+
+.. table:: Release 1.1 by cell group, mW
+
+   ============================== ======= ======== ========= =======
+   cells                          count   internal switching total
+   ============================== ======= ======== ========= =======
+   scan flops                     11,153  4.81     0.57      5.39
+   leaf clock buffers             1,025   0.94     1.28      2.23
+   upper clock buffers            233     0.71     0.81      1.53
+   clock gates                    188     0.15     0.07      0.23
+   repair buffers and inverters   2,429   0.07     0.38      0.45
+   hold buffers                   3,813   0.04     0.07      0.11
+   other logic                    34,618  0.94     1.31      2.29
+   all standard cells                     7.66     4.50      12.21
+   ============================== ======= ======== ========= =======
+
+The clock network (leaf and upper buffers and gates) takes 3.98 mW and the flops 5.39 mW. A leaf buffer
+drives 10.9 flops on average, 120 buffers head gated subtrees, and six of the 188 gates drive their
+flops directly. By unit, the lanes' 2,080 flops take 1.91 mW, the merge's 1,767 flops 1.31 mW and the
+banks' 4,256 flops 1.27 mW. Most of a leaf's switching power is the flops' own clock pins, about 0.49 fF
+each, which no tree removes, so the flops need means of their own (review L1).
+
+Means
+-----
+
+The RTL changes come first, because they change the flops and so the tree. Each mean is listed with the
+plan's estimate and the saving measured in the runs of this release (power-02).
+
+.. table:: Means, with the plan's estimates and the groups that they moved, release 1.1 to lp-4, mW
+
+   ======================================= ========== ================================================
+   mean                                    estimate   measured
+   ======================================= ========== ================================================
+   lanes: stages 4 to 6 not clocked for a  0.6 to 0.9 lane flops 1.91 to 1.53, lane logic 1.06 to 0.84
+   pixel of zero dose
+   merge: share registers behind their     0.2 to 0.4 merge flops 1.31 to 1.17
+   request bit
+   clock tree: no head buffers, larger     0.8 to 1.1 clock network 3.98 to 2.71, of which 0.23 to
+   clusters, smallest buffers, gates at               0.46 in the gates, which now drive leaves and
+   their flops                                        flops
+   sizing and threshold voltage after      0.1 to 0.3 one round of 7 um2, not measured apart
+   routing, synthesis for area                        (recovery); other logic 2.29 to 2.02 (mostly
+                                                      synthesis at high effort)
+   ======================================= ========== ================================================
+
+Lanes. A pixel of zero dose makes no share. In the build each lane carries a live bit, set at stage 3
+from the dose of stage 2, and the data registers of stages 4 to 6 have gates of their own whose enables
+also take the live bit (``v3 & live3 & ~held`` and so on). The live bit and the clamp flags stay on the
+stage gates, which open for every accepted pixel, because ``CLAMP_X`` and ``CLAMP_Y`` count every pixel
+whatever its dose. For a pixel of zero dose the share registers of stage 6 still hold an earlier
+pixel's shares, so stage 7 zeroes its shares and counts none of them as dropped when its live bit is
+low. Its ``l7_dxi`` and ``l7_dyi`` then keep an earlier pixel's offsets, which the merge reads only
+together with nonzero shares. In the workload 47% of the pixels have zero dose, which is what this
+saving rests on.
+
+Merge. Stage 8 takes each lane's shares in two row groups of two shares. A group makes a request when
+one of its shares is nonzero, and its share registers load only then, behind a gate of their own. A
+request bit for each group loads with the rest of stage 8, and a group without a request takes part in
+no pass, so shares that were not loaded never reach the sums.
+
+Both changes touch only gate enables, the valid bits that feed them, and the two places where those
+bits keep a register that was not loaded out of the results. The stall and the broadcast stay registered
+at their source, so no combinational path joins detection to an enable, and pixel-to-bank latency stays
+13 cycles. The sources are release 1.1's with the lane and merge modules of ``lp/rtl`` in place of their
+own (``make lp-src``), so releases 1.0 to 1.2 are unaffected. The change was reviewed like the plan
+before it was built (review P1 to P8). The review also proved the build's lanes and merge equal to
+release 1.1's at their outputs under the pipeline's valid rule, with formal proofs that are not kept in
+the project.
+
+Clock tree
+----------
+
+The build keeps the 1.1 GHz grade's tree builder and skew bound of 45 ps, and changes what the tree is
+made of (``flow/config_lp.mk``, ``flow/gate_leaves.tcl``).
+
+.. table:: Clock tree of the build
+
+   ================================ ===================================================================
+   setting                          reason
+   ================================ ===================================================================
+   gates at the centre of their     before the tree is built, each clock gate moves to the centre of the
+   flops                            clock pins that it drives, so its leaves hang close around it
+   clusters of up to 48 flops       the diameter, not the count, bounded release 1.1's clusters of 32
+   within 60 um                     (review L4); a leaf now drives 22 flops on average, twice as many
+   leaf slew of 70 ps at SS         48 ps at TT after routing on lp-2, against the limit of 60 ps
+   ``BUFx4``, ``BUFx8``,            the smallest buffers that hold that slew; ``BUFx16f`` heads are gone
+   ``BUFx12f``
+   no head buffers                  a gate with up to 16 leaves drives them itself, and a gate with a
+                                    single leaf of up to 24 flops drives the flops, sized by load up to
+                                    ``ICGx5``; the trees are then evened out again
+   root sized, with a stage if      the mean arrival at the core registers is put back to the 1.1 GHz
+   needed                           grade's (review L2)
+   ================================ ===================================================================
+
+A gate drives a weaker edge than a leaf buffer of its size. An ``ICGx5`` driving 32 flops gave 62.8 ps
+at TT on lp-2, so a gate takes at most 24 flops: up to 4 as an ``ICGx2``, 12 as an ``ICGx3``, 16 as an
+``ICGx4`` and 24 as an ``ICGx5``. The clock tree stage measures the mean arrival with its own estimate
+and stops if it lies over 5 ps from the 1.1 GHz grade's figure by the same estimate, 229.42 ps at SS and
+135.37 ps at FF (222.45 and 131.22 ps at sign-off). Taking the heads off makes the tree earlier, and the
+root then adds the delay back. A cell adds about twice as much delay at SS as at FF, so where no root
+size comes within 1.25 ps at both corners, the stage puts one more buffer in front of the root and sizes
+both. The project's clock arrival check compares the final layout with release 1.1's, and
+``make clock-slew-lp`` reads the largest register clock slew at TT after the clock tree stage and on
+the final layout, and stops over 55 ps.
+
+Power recovery and synthesis
+----------------------------
+
+The build is synthesized at high effort for area at 0.909 ns, which gives 43,406 cells in 11,907.7 um2
+of cells and macros, 3.7% fewer cells than at medium effort. A power recovery stage (``flow/power.tcl``)
+runs on the routed layout before the final stage. It keeps the repeaters of the hold flops and the
+broadcast registers at their sizes, then lets one round of the router's repair give the slack over the
+flow's 10 ps setup and hold margins to smaller cells, routes and extracts the nets that changed, and
+stops if any scene falls under 5 ps of setup or 3 ps of hold. A change of threshold voltage in place was
+tried and gave up setup slack that a single pin's slack did not foretell (run power-02).
+
+The build allows one gcell edge over the reserve for detailed routing in its final global route. It is
+the edge on M6 over the west edge of bank 3 that release 1.0 and the 1,250 MHz grade also crowd, where
+the macro's read data crosses the macro to its capture registers, one track over with free tracks left.
+The detailed router clears it, and the sign-off routing and DRC checks judge the result.
+
+Building the build
+------------------
+
+``make final-lp`` builds the layout in ``build/lp``, and every stage and check is reached as
+``make NAME-lp``. ``make signoff-lp`` builds release 1.0's and release 1.1's layouts first, since the frozen
+check starts from release 1.0's final DEF and the clock arrival check compares with release 1.1's, then
+signs the build off with ``signoff/prm_lp.toml`` and runs the project's own checks on it.
+``make handoff-lp`` writes its views to ``build/handoff-lp``, ``make top-check-lp`` reads them as a chip
+top does, and ``make lef-pins-lp`` compares the abstract's pins with release 1.1's. The runs are recorded
+in power-01 (release 1.1's budget), power-02 (the build's layouts) and signoff-10 (the release).
+
 Sizes and margins
 =================
 

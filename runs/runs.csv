@@ -25,3 +25,7 @@ grade-04,final,0.0255,0.0,0.0046,0,0,13838
 timing-1250,final,0.0349,0.0,0.0033,0,0,13838
 signoff-08,signoff,0.0349,0.0,0.0033,0,0,13838
 signoff-09,signoff,0.0349,0.0,0.0033,0,0,13838
+lp-1,final,0.0290,0.0,0.0061,1,0,-
+lp-2,final,0.0364,0.0,0.0100,0,0,13684
+lp-3,final,0.0276,0.0,0.0099,1,0,13672
+lp-4,final,0.0169,0.0,0.0099,0,0,13578
