@@ -95,9 +95,10 @@ proc size_clock_root {targets cells limit} {
     }
 
     if {[lindex $best 0] > $limit / 4.0} {
-        set stage_net [odb::dbNet_create $block clk_root_stage]
+        # The cell and its net take names of their own, since a netlist cannot give both one name.
+        set stage_net [odb::dbNet_create $block clknet_root_stage]
         $stage_net setSigType CLOCK
-        set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] clk_root_stage]
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] clkbuf_root_stage]
         lassign [$root getLocation] x y
         $stage setLocation $x $y
         $stage setPlacementStatus PLACED
