@@ -62,3 +62,25 @@ prm_eco1,setup_slack_ns,0.046246
 prm_eco1,synth_cells,45661
 prm_eco1,timed_endpoints,47590
 prm_eco1,wire_length_um,390890
+prm_lp,bench_cycles,24910
+prm_lp,bench_idle_end_ns,16157.9
+prm_lp,bench_idle_start_ns,13657.3
+prm_lp,bench_load_end_ns,11798.4
+prm_lp,bench_load_start_ns,8992.28
+prm_lp,bench_status_refresh_ring_cycles,13
+prm_lp,bench_sustained_lane_pct,99.81
+prm_lp,bench_sustained_pixels_per_cycle,7.984
+prm_lp,cell_area_um2,8093.26
+prm_lp,cell_power_mw,10.1975
+prm_lp,core_area_um2,23481.6
+prm_lp,die_area_um2,24162.3
+prm_lp,excepted_endpoints,720
+prm_lp,exceptions,16
+prm_lp,hold_slack_ns,0.00867
+prm_lp,max_delays_ns,10.909
+prm_lp,period_ns,0.909
+prm_lp,power_mw,32.4769
+prm_lp,setup_slack_ns,0.021052
+prm_lp,synth_cells,43396
+prm_lp,timed_endpoints,47862
+prm_lp,wire_length_um,388741
