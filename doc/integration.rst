@@ -93,6 +93,35 @@ grade draws 4.5 mW more than release 1.1 on the workload, most of it in the macr
 specification scales with the clock (2.28 mW a bank and 3.41 mW a map). The drop stays well inside the 3%
 of a block fed at its bumps.
 
+The low-power build in the same slot
+====================================
+
+Release 1.3 is a low-power build of the 1.1 GHz grade with release 1.1's function, and a drop-in for
+it (the specification, section Release 1.3). It has the same outline, pins, pin order, M8 and M9 mesh
+and bumps, which the sign-off's frozen check holds to release 1.0's layout, and the same abstract pins
+(``make lef-pins-lp``). ``make handoff-lp`` writes its views into ``build/handoff-lp``, with the same
+files as the table above.
+
+.. table:: Release 1.1 and the low-power build at the top (build's figures from the release run signoff-10)
+
+   ================================= =============================== ===============================
+   item                              release 1.1                     low-power build (release 1.3)
+   ================================= =============================== ===============================
+   function, registers, ``ID``       0x5052_4D02                     the same
+   ``clk`` period                    0.909 ns                        the same
+   mean clock arrival, SS            222.45 ps                       222.85 ps
+   mean clock arrival, FF            131.22 ps                       131.49 ps
+   power on the workload, TT         34.5 mW                         32.5 mW
+   standard cells in that figure     12.21 mW                        10.20 mW
+   static IR drop, worse rail        1.03%                           1.02%
+   ================================= =============================== ===============================
+
+The insertion delay, the mean clock arrival at the core registers from which the port budgets count,
+lies within 5 ps of release 1.1's at SS and FF (+0.40 and +0.27 ps by the sign-off figures, +2.32 and
++1.24 ps by the project's clock arrival check), so the top's clock tree and port budgets serve either
+build. The build's tree is shaped differently below the root, so the top must time the slot with the
+build's own timing models, whose arcs differ from release 1.1's.
+
 Clocks and resets
 =================
 

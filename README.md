@@ -7,16 +7,20 @@ around its landing place, sums the shares in SRAM accumulators with a read-modif
 finished rows as eight 10-bit doses a cycle to the blanker serializer. It is one flat block on ASAP7 with
 about 54,000 placed cells, eight 128x64 register-file macros for the accumulators and two 64x256 macros
 for the ping-pong beam calibration maps. It comes in two speed grades that fit one slot: 1.1 GHz
-(releases 1.0 and 1.1) and 1.25 GHz (release 1.2).
+(releases 1.0 and 1.1) and 1.25 GHz (release 1.2), and the 1.1 GHz grade also as a low-power build
+(release 1.3).
 
-| 1.1 GHz grade (release 1.1) | 1,250 MHz grade (release 1.2) |
-|---|---|
-| ![Routed layout, 1.1 GHz](runs/layout.png) | ![Routed layout, 1,250 MHz](runs/layout_1250.png) |
+| 1.1 GHz grade (release 1.1) | 1,250 MHz grade (release 1.2) | low-power build (release 1.3) |
+|---|---|---|
+| ![Routed layout, 1.1 GHz](runs/layout.png) | ![Routed layout, 1,250 MHz](runs/layout_1250.png) | ![Routed layout, low-power build](runs/layout_lp.png) |
 
 Release 1.1 is a metal-only ECO on release 1.0's layout: the nets that it touched, and the two spare
 cells that it put to use at the ring interface, are drawn in [runs/eco1_nets.png](runs/eco1_nets.png) and
 [runs/eco1_ring.png](runs/eco1_ring.png). Release 1.2 adds the 1,250 MHz grade with release 1.1's function,
-outline, pins, supply mesh and clock insertion delay.
+outline, pins, supply mesh and clock insertion delay. Release 1.3 is a drop-in for the 1.1 GHz grade with
+release 1.1's function and less standard-cell power: lane stages that are not clocked for pixels of zero
+dose, merge registers that load only on a request, and a clock tree with fewer, larger leaves and no
+head buffers under its gates.
 
 ## Targets and results
 
@@ -26,33 +30,36 @@ netlist (45,614 cells, 6.6% SLVT). The 1,250 MHz column quotes the sign-off of t
 ([runs/closure-1250.rst](runs/closure-1250.rst)), which the clean rebuilds signoff-08 and signoff-09
 reproduced, and the project's own checks on it. The bench, coverage, mutant and fault rows of both
 columns come from signoff-09 ([runs/signoff-09.rst](runs/signoff-09.rst)), which ran the corrected
-bench. The grade's targets are the 1.1 GHz grade's unless the limit column names both.
+bench. The low-power column quotes the release sign-off of the build at commit 75281b8 and the project's
+own checks on its layout (signoff-10, [runs/signoff-10.rst](runs/signoff-10.rst)). The grade's and the
+build's targets are the 1.1 GHz grade's unless the limit column names them.
 
-| target | limit | 1.1 GHz grade, release 1.1 | 1,250 MHz grade, release 1.2 |
-|---|---|---|---|
-| clock | 0.909 ns; 0.800 ns | 0.909 ns | 0.800 ns |
-| setup, SS 0.63 V 100 C, 5% OCV, 10% on macros, 27 ps uncertainty, both modes | >= 0 | +46.2 ps (func), +3,914.7 ps (shift) | +34.9 ps (func), +3,921.1 ps (shift) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +30.7 ps SS, +9.4 ps FF | +24.0 ps SS, +3.3 ps FF |
-| port budgets (pixels 410 ps, trace 500 ps, outputs 365 ps, ring 5 ns) | as specified, in ns for both | met, no exception on the stall or broadcast nets | met, no exception on the stall or broadcast nets |
-| reset and crossing bounds | one core period | 909 ps | 800 ps, derived from the clock (constraints check, review G1) |
-| mean clock arrival at the core registers | grade within 5 ps of the 1.1 GHz grade at SS and FF | 222.45 ps SS, 131.22 ps FF | 222.44 ps SS, 133.45 ps FF (sign-off); +0.85 and +2.71 ps by the clock arrival check |
-| sustained rate on the workload | >= 7.3 pixels a cycle, >= 91% | 7.984, 99.81% | 7.984, 99.81% |
-| pixel-to-bank latency without contention | <= 14 cycles | 13 | 13 (latency bench at 0.800 ns) |
-| SLVT share of cells | <= 35% | 7.1% routed, 7.2% synthesized | 9.9% routed (5,241 of 52,904), 6.0% synthesized |
-| idle standard-cell power in the stage turnaround | <= 15% of full load | 7.0% (1.759 of 25.207 mW) | 7.4% (2.169 of 29.489 mW) at 1.25 GHz |
-| flops behind a clock gate | >= 90% | 98.4% | 98.4% |
-| outline | 1.5:1; the same outline for the grade | 1.5004:1, 24,162.3 um2 | the same (frozen check) |
-| starting utilization | 52%; at most 52% of the same core | 51.82% synthesized, 58.82% routed | 51.75% synthesized, 58.93% routed (review G3) |
-| pins | pixels west, output east, trace north, ring and test south; the same places and order | as specified | the same as release 1.0's (frozen check, abstract pin check) |
-| M8, V8, M9 mesh and bumps | the same for the grade | as specified | the same (frozen check) |
-| routing layers | signals M1 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | <= 3% per rail | 1.03% | 1.18% (macros at 2.28 and 3.41 mW) |
-| size | about 50,000 cells | 45,661 synthesized, 53,979 placed | 44,747 synthesized, 53,426 placed |
-| DRC, LVS, router | clean | clean | clean |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20; every run also passes at 0.70 to 1.00 ns (runs/bench-1250.rst) |
-| faults | each caught | 2 of 2 of the ECO, 6 of 6 of release 1.0 | 3 of 3 (a reset bound typed as 909 ps, a ring node that serves frames in reset, a gathered word kept through a ring reset) |
-| scan | 16 chains | 15 core chains of 706 and 707 flops, 1 ring chain of 553, shift clean | the same chains, shift clean |
-| hand-off views at a top | no port kinder than the block | within -1.7 to +0.9 ps, 8 of 8 altered views caught | within -1.9 to +1.1 ps, 8 of 8 altered views caught |
+| target | limit | 1.1 GHz grade, release 1.1 | 1,250 MHz grade, release 1.2 | low-power build, release 1.3 |
+|---|---|---|---|---|
+| clock | 0.909 ns; 0.800 ns | 0.909 ns | 0.800 ns | 0.909 ns |
+| setup, SS 0.63 V 100 C, 5% OCV, 10% on macros, 27 ps uncertainty, both modes | >= 0 | +46.2 ps (func), +3,914.7 ps (shift) | +34.9 ps (func), +3,921.1 ps (shift) | +21.1 ps (func), +3,930.6 ps (shift) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +30.7 ps SS, +9.4 ps FF | +24.0 ps SS, +3.3 ps FF | +29.9 ps SS, +8.7 ps FF |
+| port budgets (pixels 410 ps, trace 500 ps, outputs 365 ps, ring 5 ns) | as specified, in ns for both | met, no exception on the stall or broadcast nets | met, no exception on the stall or broadcast nets | met, no exception on the stall or broadcast nets |
+| reset and crossing bounds | one core period | 909 ps | 800 ps, derived from the clock (constraints check, review G1) | 909 ps |
+| mean clock arrival at the core registers | grade within 5 ps of the 1.1 GHz grade at SS and FF | 222.45 ps SS, 131.22 ps FF | 222.44 ps SS, 133.45 ps FF (sign-off); +0.85 and +2.71 ps by the clock arrival check | 222.85 ps SS, 131.49 ps FF (sign-off); +2.32 and +1.24 ps by the clock arrival check |
+| sustained rate on the workload | >= 7.3 pixels a cycle, >= 91% | 7.984, 99.81% | 7.984, 99.81% | 7.984, 99.81% |
+| pixel-to-bank latency without contention | <= 14 cycles | 13 | 13 (latency bench at 0.800 ns) | 13 (latency bench) |
+| SLVT share of cells | <= 35% | 7.1% routed, 7.2% synthesized | 9.9% routed (5,241 of 52,904), 6.0% synthesized | 6.3% placed, 5.3% synthesized |
+| idle standard-cell power in the stage turnaround | <= 15% of full load | 7.0% (1.759 of 25.207 mW) | 7.4% (2.169 of 29.489 mW) at 1.25 GHz | 6.8% (1.479 of 21.733 mW) |
+| flops behind a clock gate | >= 90% | 98.4% | 98.4% | 98.4% |
+| outline | 1.5:1; the same outline for the grade | 1.5004:1, 24,162.3 um2 | the same (frozen check) | the same (frozen check) |
+| starting utilization | 52%; at most 52% of the same core | 51.82% synthesized, 58.82% routed | 51.75% synthesized, 58.93% routed (review G3) | 51.23% synthesized, 57.71% routed |
+| pins | pixels west, output east, trace north, ring and test south; the same places and order | as specified | the same as release 1.0's (frozen check, abstract pin check) | the same as release 1.0's (frozen check, abstract pin check) |
+| M8, V8, M9 mesh and bumps | the same for the grade | as specified | the same (frozen check) | the same (frozen check) |
+| routing layers | signals M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | <= 3% per rail | 1.03% | 1.18% (macros at 2.28 and 3.41 mW) | 1.02% |
+| size | about 50,000 cells | 45,661 synthesized, 53,979 placed | 44,747 synthesized, 53,426 placed | 43,396 synthesized, 51,487 placed |
+| DRC, LVS, router | clean | clean | clean | clean |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20; every run also passes at 0.70 to 1.00 ns (runs/bench-1250.rst) | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20 |
+| faults | each caught | 2 of 2 of the ECO, 6 of 6 of release 1.0 | 3 of 3 (a reset bound typed as 909 ps, a ring node that serves frames in reset, a gathered word kept through a ring reset) | 2 of 2 (zero-dose gate also stopping stage 3, a share register behind its neighbour's request) |
+| scan | 16 chains | 15 core chains of 706 and 707 flops, 1 ring chain of 553, shift clean | the same chains, shift clean | 15 core chains of 709 and 710 flops, 1 ring chain of 553, shift clean |
+| hand-off views at a top | no port kinder than the block | within -1.7 to +0.9 ps, 8 of 8 altered views caught | within -1.9 to +1.1 ps, 8 of 8 altered views caught | 8 of 8 altered views caught |
+| standard-cell power on the workload, TT, whole run in func | at most 10.38 mW for release 1.3 | 12.21 mW | not a target | 10.20 mW (from 12.21; 47% of the workload's pixels have zero dose) |
 
 Paths through the SRAM macros, their power and so the IR drop rest on the kit's typical-only macro views,
 which the sign-off command derates by 10%. These figures are estimates. The workload is a synthetic stage
@@ -62,21 +69,23 @@ and the hold margin is in [runs/timing-01.rst](runs/timing-01.rst) for the 1.1 G
 
 ## Status
 
-This is release 1.2. It adds the 1,250 MHz grade, built from release 1.1's RTL with no change of its own
-and closed at 0.800 ns by high-effort synthesis and the layout's threshold-voltage and sizing repair, with
-the 1.1 GHz grade's pins, a stronger clock root and spare groups that follow the placement
-(doc/specification.rst, section Release 1.2; runs [start-1250](runs/start-1250.rst),
-[closure-1250](runs/closure-1250.rst) and [timing-1250](runs/timing-1250.rst)).
+This is release 1.3. It adds a low-power build of the 1.1 GHz grade with release 1.1's function, in the
+same slot and with the same clock insertion delay within 5 ps (doc/specification.rst, section Release
+1.3; runs [power-01](runs/power-01.rst), [power-02](runs/power-02.rst) and
+[signoff-10](runs/signoff-10.rst)). Its standard cells take 10.20 mW on the workload at TT, against 12.21 mW
+in release 1.1 and the limit of 10.38 mW: 0.50 mW less in the flops, because lane stages 4 to 6 are not
+clocked for the 47% of the workload's pixels that have zero dose and the merge's share registers load
+only on a request, 1.26 mW less in the clock network, with fewer and larger leaves and no head buffers
+under the gates, and 0.25 mW less in the logic, mostly from synthesis at high effort for area.
 
-**Release 1.2 is signed off.** A clean rebuild of commit 49ebbff from a fresh clone, `make release`,
-gave **SIGNOFF PASS** under the release bars, with nothing pending, for release 1.0 (`signoff/prm.toml`,
-30 checks passed), release 1.1 (`signoff/prm_eco1.toml`, 31) and the 1,250 MHz grade
-(`signoff/prm_1250.toml`, 31), and every one of the project's own checks passed on each layout (run
-signoff-09, [runs/signoff-09.rst](runs/signoff-09.rst)). The final DEFs of releases 1.0 and 1.1 are the
-same files as in signoff-07 and signoff-08, and the grade's is the same file as grade-04's. The release
-run took 116 minutes 20 seconds. A sign-off of the grade with `--record` in the same build then passed
-(30 checks, the record check not applicable) and wrote the grade's rows of `runs/signoff.csv` again,
-equal to the committed ones. The commits after 49ebbff change only documents and run records.
+**Release 1.3 is signed off.** `signoff/prm_lp.toml` gave **SIGNOFF PASS** under the release bars, with
+nothing pending (31 checks passed), and every one of the project's own checks passed on its layout. The
+release run at commit 47be44f, from a fresh clone with an empty build folder and `HOME`, signed off
+release 1.0 (30 checks), release 1.1 (31) and the 1,250 MHz grade (31) with the final DEFs of signoff-09,
+and failed the build on a name that its clock tree stage gave both a cell and a net. Commit 75281b8 fixed
+that, and the build was then rebuilt, recorded (`--record`) and signed off in the same build folder
+(signoff-10). A whole `make release` from a fresh clone at 75281b8 has not been run. The commits after
+75281b8 change only documents and run records.
 
 The testbench was corrected after releases 1.0 and 1.1 had been released. Its `reset_ring` run failed on
 the grade at 0.800 ns, although the design did nothing wrong. The bench took the count of ring resets
@@ -97,6 +106,20 @@ and what the chip top must give the block, with either grade in one slot, is in
 
 ## Open items
 
+- A whole `make release` from a fresh clone at 75281b8 has not been run. The release run at 47be44f signed
+  off releases 1.0 to 1.2, and the low-power build was finished in its build folder after the fix
+  (signoff-10). CI has not been timed alone on the machine at this commit.
+- The low-power build's layout stage lets one gcell edge over the reserve for detailed routing pass, on
+  M6 over the west edge of bank 3, where the other layouts are crowded too. The detailed router clears it.
+- The build's clock skew is 61.7 ps against release 1.1's 34.5 ps, and its register clock slew 47.1 ps at
+  TT against 60, mostly at gates that drive their flops directly.
+- The build's RTL change is more than gate enables. The live bit also zeroes a stage-7 share and masks
+  the dropped-share count, and a request bit keeps an unloaded share group out of the merge's sums
+  (review P2). The review's formal proofs of the changed lanes and merge against release 1.1 are not kept
+  in the project.
+- The build's power recovery stage kept one round of 7 um2. Threshold voltage was not recovered, as a
+  swap in place gave up setup slack that a single pin's slack did not foretell (power-02).
+- The lane saving scales with the share of zero doses, 47% in the project's own synthetic workload.
 - The grade's hold margin at FF is +3.3 ps, on map 0's write data, against +9.4 ps in the 1.1 GHz grade,
   and rests on the SRAM's typical-only view (timing-1250).
 - The grade's mean clock arrival lies 2.2 ps after the 1.1 GHz grade's at FF by the sign-off figures, and
@@ -139,8 +162,9 @@ also says which tool runs each step.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, unit benches, the sign-off command's lock, design, bench, mutant and coverage checks, release 1.1's patched copy with its lock, design and bench checks and the benches of both releases on each other's RTL, the flow through placement, equivalence of the placed netlist, the early sign-off on the placed layout, and the floorplan, scan and netlist checks with their bad inputs; then the 1,250 MHz grade's lock, design and bench checks, its flow through placement (after release 1.0's route, whose pins it takes), equivalence, the early sign-off and its floorplan and constraints checks |
-| `make signoff` | builds and signs off release 1.0 (`signoff/prm.toml`), release 1.1 (patched copy, resynthesis, cone comparison, ECO stage, final stage; `signoff/prm_eco1.toml`) and the 1,250 MHz grade (`signoff/prm_1250.toml`), each followed by the project's own checks (floorplan and spares, netlist, equivalence, scan shift, four-state reset, idle power, and for the grade also its latency and probe benches, the constraints check and the clock arrival check with their bad inputs) |
-| `make signoff-1.0`, `make signoff-eco1`, `make signoff-1250` | one release's part of `make signoff` |
+| `make signoff` | builds and signs off release 1.0 (`signoff/prm.toml`), release 1.1 (patched copy, resynthesis, cone comparison, ECO stage, final stage; `signoff/prm_eco1.toml`) the 1,250 MHz grade (`signoff/prm_1250.toml`) and the low-power build (`signoff/prm_lp.toml`), each followed by the project's own checks (floorplan and spares, netlist, equivalence, scan shift, four-state reset, idle power, and for the grade and the build also their latency and probe benches, the constraints check and the clock arrival check with their bad inputs, and for the build the clock slew at TT) |
+| `make signoff-1.0`, `make signoff-eco1`, `make signoff-1250`, `make signoff-lp` | one release's part of `make signoff` |
+| `make final-lp`, `make NAME-lp` | the low-power build's layout in `build/lp`; any stage or check of the flow on the build, such as `make clock-slew-lp` |
 | `make final-1250`, `make NAME-1250` | the grade's layout in `build/grade_1250`; any stage or check of the flow on the grade |
 | `make handoff`, `make handoff-1.0`, `make handoff-1250` | release 1.1's, release 1.0's and the grade's GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes, into `build/handoff`, `build/handoff-1.0` and `build/handoff-1250` |
 | `make top-check`, `make top-check-bad` (and `-1.0`, `-1250`) | reads a release's views as a chip top does and compares them with the flat block, then shows each part failing on an altered view |
@@ -152,7 +176,10 @@ also says which tool runs each step.
 
 `.ci/run`, which installs what it needs and calls `make ci`, passed on a fresh clone of 91a4ca7 with an
 empty `HOME` in 33 minutes 5 seconds (30 steps passed, 0 failed), alone on this machine's 15 cores
-(signoff-09). That is over the 20 minutes that CI aims at; the grade's steps take about 12 of them.
+(signoff-09). That is over the 20 minutes that CI aims at; the grade's steps took about 12 of them. Since
+release 1.3 the steps run in chains side by side, release 1.0's layout first, since both grades take
+their pins from it, and the low-power build's lock, design, bench, placement, equivalence, early sign-off
+and floorplan and constraints checks are among them. This CI has not yet been timed alone on the machine.
 
 Every stage saves its database under `build/flow` (`build/eco/flow` for the ECO, `build/grade_1250/flow` for
 the grade), and a stage runs again only when the content of its inputs changed. `build/` is never
@@ -168,6 +195,7 @@ committed.
 | `flow/` | the layout stages, in OpenROAD commands |
 | `eco/` | release 1.1: the RTL, model and bench patches, its design file and the ECO stage |
 | `grade_1250/` | the 1,250 MHz grade's design file (its RTL is release 1.1's patched copy) |
-| `signoff/` | the sign-off configurations of the three releases and the locked limits of both grades |
+| `lp/` | the low-power build's design file and its lane and merge modules |
+| `signoff/` | the sign-off configurations of the four releases and the locked limits of each |
 | `tools/` | everything that names the project's synthesis, layout, simulation and equivalence tools |
 | `runs/` | the run table, a record of each run that decided something, and the sign-off figures |
