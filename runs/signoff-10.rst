@@ -119,4 +119,12 @@ A whole ``make release`` at 75281b8 from a fresh clone was not run, for lack of 
 The release run at 47be44f covers releases 1.0 to 1.2, whose inputs changed since only by
 ``flow/gate_leaves.tcl``, which their settings never source. The 1,250 MHz grade's layout was not
 rebuilt at 75281b8. The path reports and the views of releases 1.0 and 1.2 were not written in this run,
-and ``eco-endpoints`` did not run. CI was not run alone on the machine at this commit.
+and ``eco-endpoints`` did not run.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of cccbec6, with an empty ``HOME`` and alone on the machine, passed 39 steps
+with none failed in 13 minutes 51 seconds (825 seconds in the steps). The chains took 643 s (release 1.0's
+function checks, on 3 cores), 111 s (release 1.1, 4), 259 s (release 1.0's layout, 8), 561 s (its checks,
+4), 474 s (the 1,250 MHz grade, 4) and 469 s (the low-power build, 4).

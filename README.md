@@ -108,7 +108,7 @@ and what the chip top must give the block, with either grade in one slot, is in
 
 - A whole `make release` from a fresh clone at 75281b8 has not been run. The release run at 47be44f signed
   off releases 1.0 to 1.2, and the low-power build was finished in its build folder after the fix
-  (signoff-10). CI has not been timed alone on the machine at this commit.
+  (signoff-10).
 - The low-power build's layout stage lets one gcell edge over the reserve for detailed routing pass, on
   M6 over the west edge of bank 3, where the other layouts are crowded too. The detailed router clears it.
 - The build's clock skew is 61.7 ps against release 1.1's 34.5 ps, and its register clock slew 47.1 ps at
@@ -179,7 +179,10 @@ empty `HOME` in 33 minutes 5 seconds (30 steps passed, 0 failed), alone on this 
 (signoff-09). That is over the 20 minutes that CI aims at; the grade's steps took about 12 of them. Since
 release 1.3 the steps run in chains side by side, release 1.0's layout first, since both grades take
 their pins from it, and the low-power build's lock, design, bench, placement, equivalence, early sign-off
-and floorplan and constraints checks are among them. This CI has not yet been timed alone on the machine.
+and floorplan and constraints checks are among them. `.ci/run` on a fresh clone of cccbec6 with an empty
+`HOME`, alone on the machine, passed 39 steps with none failed in 13 minutes 51 seconds, within the 20
+minutes that CI aims at. Release 1.0's first chain, with the unit benches and its mutant and coverage
+checks, is the longest, at 643 seconds.
 
 Every stage saves its database under `build/flow` (`build/eco/flow` for the ECO, `build/grade_1250/flow` for
 the grade), and a stage runs again only when the content of its inputs changed. `build/` is never
