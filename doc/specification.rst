@@ -1004,10 +1004,11 @@ flow's 10 ps setup and hold margins to smaller cells, routes and extracts the ne
 stops if any scene falls under 5 ps of setup or 3 ps of hold. A change of threshold voltage in place was
 tried and gave up setup slack that a single pin's slack did not foretell (run power-02).
 
-The build allows one gcell edge over the reserve for detailed routing in its final global route. It is
-the edge on M6 over the west edge of bank 3 that release 1.0 and the 1,250 MHz grade also crowd, where
-the macro's read data crosses the macro to its capture registers, one track over with free tracks left.
-The detailed router clears it, and the sign-off routing and DRC checks judge the result.
+The build allows one gcell edge over the reserve for detailed routing in its final global route. In the
+signed-off layout it is an edge on M4 at the west edge of bank 3, one track over the reserve, where the
+macro's read data leaves its pins for the capture registers. Release 1.0 and the 1,250 MHz grade are
+tightest there too, within one gcell. The detailed router clears it, and the sign-off routing and DRC
+checks judge the result.
 
 Building the build
 ------------------

@@ -39,8 +39,9 @@ export POWER_SETUP_FLOOR = 5
 export POWER_HOLD_FLOOR = 3
 
 # Routing
-# One gcell edge over the reserve for detailed routing may pass. It lies on M6 over the west
-# edge of bank 3, where the macro's read data crosses the macro to the capture registers east
-# of it, one track over the reserve with free tracks left. The detailed router clears it, and
-# the sign-off DRC and routing checks judge the result.
+# One gcell edge over the reserve for detailed routing may pass. In the signed-off layout it lies
+# on M4 at the west edge of bank 3, (161.9, 67.3) to (164.2, 69.5) um, where the macro's read data
+# leaves its pins for the capture registers, one track over the reserve. Release 1.0 and the 1,250 MHz
+# grade are tightest there too, within one gcell. The detailed router clears it, and the
+# sign-off DRC and routing checks judge the result.
 export ROUTE_OVERFLOW_EDGES = 1

@@ -110,7 +110,7 @@ and what the chip top must give the block, with either grade in one slot, is in
   off releases 1.0 to 1.2, and the low-power build was finished in its build folder after the fix
   (signoff-10).
 - The low-power build's layout stage lets one gcell edge over the reserve for detailed routing pass, on
-  M6 over the west edge of bank 3, where the other layouts are crowded too. The detailed router clears it.
+  M4 at the west edge of bank 3, where the other layouts are crowded too. The detailed router clears it.
 - The build's clock skew is 61.7 ps against release 1.1's 34.5 ps, and its register clock slew 47.1 ps at
   TT against 60, mostly at gates that drive their flops directly.
 - The build's RTL change is more than gate enables. The live bit also zeroes a stage-7 share and masks
