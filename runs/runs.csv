@@ -29,3 +29,5 @@ lp-1,final,0.0290,0.0,0.0061,1,0,-
 lp-2,final,0.0364,0.0,0.0100,0,0,13684
 lp-3,final,0.0276,0.0,0.0099,1,0,13672
 lp-4,final,0.0169,0.0,0.0099,0,0,13578
+signoff-10,signoff,0.0211,0.0,0.0087,1,0,13552
+signoff-11,signoff,0.0211,0.0,0.0087,1,0,13552

@@ -30,8 +30,9 @@ netlist (45,614 cells, 6.6% SLVT). The 1,250 MHz column quotes the sign-off of t
 ([runs/closure-1250.rst](runs/closure-1250.rst)), which the clean rebuilds signoff-08 and signoff-09
 reproduced, and the project's own checks on it. The bench, coverage, mutant and fault rows of both
 columns come from signoff-09 ([runs/signoff-09.rst](runs/signoff-09.rst)), which ran the corrected
-bench. The low-power column quotes the release sign-off of the build at commit 75281b8 and the project's
-own checks on its layout (signoff-10, [runs/signoff-10.rst](runs/signoff-10.rst)). The grade's and the
+bench. The low-power column quotes the release sign-off of the build and the project's own checks on its
+layout (signoff-10, [runs/signoff-10.rst](runs/signoff-10.rst)), which the release run signoff-11 at commit
+6ab1653 reproduced to the last digit ([runs/signoff-11.rst](runs/signoff-11.rst)). The grade's and the
 build's targets are the 1.1 GHz grade's unless the limit column names them.
 
 | target | limit | 1.1 GHz grade, release 1.1 | 1,250 MHz grade, release 1.2 | low-power build, release 1.3 |
@@ -78,14 +79,13 @@ clocked for the 47% of the workload's pixels that have zero dose and the merge's
 only on a request, 1.26 mW less in the clock network, with fewer and larger leaves and no head buffers
 under the gates, and 0.25 mW less in the logic, mostly from synthesis at high effort for area.
 
-**Release 1.3 is signed off.** `signoff/prm_lp.toml` gave **SIGNOFF PASS** under the release bars, with
-nothing pending (31 checks passed), and every one of the project's own checks passed on its layout. The
-release run at commit 47be44f, from a fresh clone with an empty build folder and `HOME`, signed off
-release 1.0 (30 checks), release 1.1 (31) and the 1,250 MHz grade (31) with the final DEFs of signoff-09,
-and failed the build on a name that its clock tree stage gave both a cell and a net. Commit 75281b8 fixed
-that, and the build was then rebuilt, recorded (`--record`) and signed off in the same build folder
-(signoff-10). A whole `make release` from a fresh clone at 75281b8 has not been run. The commits after
-75281b8 change only documents and run records.
+**Release 1.3 is signed off.** `make release` from a fresh clone of commit 6ab1653, with an empty build
+folder and `HOME`, gave **SIGNOFF PASS** under the release bars for all four configurations, with nothing
+pending: release 1.0 (30 checks), release 1.1 (31), the 1,250 MHz grade (31) and the low-power build
+(31). Every one of the project's own checks passed, and the final DEFs of releases 1.0 to 1.2 are
+unchanged (signoff-11, [runs/signoff-11.rst](runs/signoff-11.rst)). The build's DEF equals that of
+signoff-10, where it was first signed off after commit 75281b8 fixed a name that its clock tree stage
+gave both a cell and a net.
 
 The testbench was corrected after releases 1.0 and 1.1 had been released. Its `reset_ring` run failed on
 the grade at 0.800 ns, although the design did nothing wrong. The bench took the count of ring resets
@@ -106,9 +106,6 @@ and what the chip top must give the block, with either grade in one slot, is in
 
 ## Open items
 
-- A whole `make release` from a fresh clone at 75281b8 has not been run. The release run at 47be44f signed
-  off releases 1.0 to 1.2, and the low-power build was finished in its build folder after the fix
-  (signoff-10).
 - The low-power build's layout stage lets one gcell edge over the reserve for detailed routing pass, on
   M4 at the west edge of bank 3, where the other layouts are crowded too. The detailed router clears it.
 - The build's clock skew is 61.7 ps against release 1.1's 34.5 ps, and its register clock slew 47.1 ps at
