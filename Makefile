@@ -629,6 +629,23 @@ $(LP_SRC)/rtl/%.v: $(LP_SRC)/patched ;
 .PHONY: lp-src
 lp-src: $(LP_SRC)/patched
 
+# Formal proof of the build's RTL against release 1.1's
+# The input stage, lanes, merge and stall controller of both are compared in every cycle after a
+# core reset, at the outputs and at the pins of the units that the build leaves alone, which are
+# boxes. Four solver jobs run at a time, each part of the proof for at most LP_PROOF_PART_S.
+# lp-proof-bad runs it on the build with each fault of tests/faults/lp_*.patch and passes only
+# if every one is shown not equivalent.
+LP_PROOF_JOBS = 4
+LP_PROOF_PART_S = 600
+LP_PROOF_FLAGS = PROOF_JOBS=$(LP_PROOF_JOBS) PROOF_WALL_S=$(LP_PROOF_PART_S)
+
+.PHONY: lp-proof lp-proof-bad
+lp-proof: $(LP_SRC)/patched tests/formal/lp_proof.sh tests/formal/unit.py
+	$(LP_PROOF_FLAGS) bash tests/formal/lp_proof.sh $(ECO_SRC)/rtl $(LP_SRC)/rtl $(LP_DIR)/proof
+
+lp-proof-bad: $(LP_SRC)/patched tests/formal/lp_proof.sh tests/formal/lp_proof_bad.sh tests/formal/unit.py
+	$(LP_PROOF_FLAGS) bash tests/formal/lp_proof_bad.sh $(ECO_SRC)/rtl $(LP_SRC)/rtl $(LP_DIR)/proof-bad
+
 # The stage and check targets of the build, such as place-lp or check-floorplan-lp
 %-lp:
 	$(LP_MAKE) $*

@@ -126,8 +126,9 @@ release_checks() {
     step reset-bad make xcheck-bad BUILD_DIR="$build"
 }
 
-# Release 1.1: the ECO configuration's lock, design and bench on the patched copy, and each
-# release's bench on the other's RTL
+# Release 1.1: the ECO configuration's lock, design and bench on the patched copy, each
+# release's bench on the other's RTL, and the formal proof of the low-power build's RTL against
+# release 1.1's, with the build's faults that it must show not equivalent
 eco_checks() {
     step eco-model python3 "$build/eco/src/model/test_model.py"
     step eco-model-cases sh -c "python3 $build/eco/src/model/prm_model.py $build/eco/src/tests/cases/*"
@@ -135,6 +136,8 @@ eco_checks() {
         --out "$build/signoff/ci-eco-function" -j "$cores"
     step eco-cross bash tests/eco/cross_check.sh
     step eco-cross-bad bash tests/eco/cross_bad.sh
+    step lp-proof make lp-proof BUILD_DIR="$build"
+    step lp-proof-bad make lp-proof-bad BUILD_DIR="$build"
 }
 
 # Release 1.0's layout
@@ -182,7 +185,6 @@ grade_checks() {
 
 # The low-power build, release 1.3: the same steps as the grade's
 low_power_checks() {
-    step lp-src make lp-src BUILD_DIR="$build"
     step lp-function signoff run signoff/prm_lp.toml --only lock,design,bench \
         --out "$build/signoff/ci-lp-function" -j "$cores"
     step lp-place make place-lp BUILD_DIR="$build" NUM_CORES="$cores"
@@ -195,10 +197,12 @@ low_power_checks() {
 }
 
 # Shared prerequisites
-# Release 1.1's patched copy feeds the ECO checks and the sources of both builds, and the
-# timing-only macro views feed every placement. They are made first, one at a time, so that
-# no two chains make them at once.
+# Release 1.1's patched copy feeds the ECO checks and the sources of both builds, the
+# low-power build's sources feed its proof and its own chain, and the timing-only macro views
+# feed every placement. They are made first, one at a time, so that no two chains make them
+# at once.
 step eco-src make eco-src BUILD_DIR="$build"
+step lp-src make lp-src BUILD_DIR="$build"
 step macro-views make "$build/macros/fakeregfile_128x64.lib" "$build/macros/fakeram7_64x256.lib" BUILD_DIR="$build"
 shared_seconds=$SECONDS
 
@@ -208,14 +212,14 @@ shared_seconds=$SECONDS
 # benches, equivalence and the bad inputs take four threads of their own whatever the chain
 # has. The counts are fixed, so that every run builds alike.
 start_chain release-1.0 3 release_checks
-start_chain release-1.1 4 eco_checks eco-src
+start_chain release-1.1 4 eco_checks eco-src lp-src
 start_chain layout-1.0 8 release_layout macro-views
 finish_chain layout-1.0
 
 # Chains on release 1.0's layout
 start_chain layout-checks-1.0 4 release_layout_checks
 start_chain grade-1250 4 grade_checks eco-src macro-views
-start_chain low-power 4 low_power_checks eco-src macro-views
+start_chain low-power 4 low_power_checks eco-src lp-src macro-views
 
 # Every chain's end
 for name in "${chains[@]}"; do
