@@ -953,9 +953,11 @@ bits keep a register that was not loaded out of the results. The stall and the b
 at their source, so no combinational path joins detection to an enable, and pixel-to-bank latency stays
 13 cycles. The sources are release 1.1's with the lane and merge modules of ``lp/rtl`` in place of their
 own (``make lp-src``), so releases 1.0 to 1.2 are unaffected. The change was reviewed like the plan
-before it was built (review P1 to P8). The review also proved the build's lanes and merge equal to
-release 1.1's at their outputs under the pipeline's valid rule, with formal proofs that are not kept in
-the project.
+before it was built (review P1 to P8). ``make lp-proof`` proves the build's RTL equal to release 1.1's
+in every cycle after a core reset, at the outputs and at the pins of the units that the build leaves
+alone. Its induction relates the registers that the build loads less often to release 1.1's through
+the valid, live and request bits above, so the stale offsets of a pixel of zero dose (review P1) need
+not match. ``make lp-proof-bad`` shows both faults of the build not equivalent.
 
 Clock tree
 ----------

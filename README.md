@@ -112,8 +112,9 @@ and what the chip top must give the block, with either grade in one slot, is in
   TT against 60, mostly at gates that drive their flops directly.
 - The build's RTL change is more than gate enables. The live bit also zeroes a stage-7 share and masks
   the dropped-share count, and a request bit keeps an unloaded share group out of the merge's sums
-  (review P2). The review's formal proofs of the changed lanes and merge against release 1.1 are not kept
-  in the project.
+  (review P2). `make lp-proof` proves the build's input stage, lanes, merge and stall controller equal
+  to release 1.1's at every output and at the pins of the unchanged units, in every cycle after a core
+  reset, with scan shift and the clock domain crossings outside the proof (tools/README.rst).
 - The build's power recovery stage kept one round of 7 um2. Threshold voltage was not recovered, as a
   swap in place gave up setup slack that a single pin's slack did not foretell (power-02).
 - The lane saving scales with the share of zero doses, 47% in the project's own synthetic workload.
@@ -158,7 +159,7 @@ also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit benches, the sign-off command's lock, design, bench, mutant and coverage checks, release 1.1's patched copy with its lock, design and bench checks and the benches of both releases on each other's RTL, the flow through placement, equivalence of the placed netlist, the early sign-off on the placed layout, and the floorplan, scan and netlist checks with their bad inputs; then the 1,250 MHz grade's lock, design and bench checks, its flow through placement (after release 1.0's route, whose pins it takes), equivalence, the early sign-off and its floorplan and constraints checks |
+| `make ci` | the test command: model self-test, unit benches, the sign-off command's lock, design, bench, mutant and coverage checks, release 1.1's patched copy with its lock, design and bench checks and the benches of both releases on each other's RTL, the formal proof of the low-power build against release 1.1 with its bad copies, the flow through placement, equivalence of the placed netlist, the early sign-off on the placed layout, and the floorplan, scan and netlist checks with their bad inputs; then the 1,250 MHz grade's lock, design and bench checks, its flow through placement (after release 1.0's route, whose pins it takes), equivalence, the early sign-off and its floorplan and constraints checks |
 | `make signoff` | builds and signs off release 1.0 (`signoff/prm.toml`), release 1.1 (patched copy, resynthesis, cone comparison, ECO stage, final stage; `signoff/prm_eco1.toml`) the 1,250 MHz grade (`signoff/prm_1250.toml`) and the low-power build (`signoff/prm_lp.toml`), each followed by the project's own checks (floorplan and spares, netlist, equivalence, scan shift, four-state reset, idle power, and for the grade and the build also their latency and probe benches, the constraints check and the clock arrival check with their bad inputs, and for the build the clock slew at TT) |
 | `make signoff-1.0`, `make signoff-eco1`, `make signoff-1250`, `make signoff-lp` | one release's part of `make signoff` |
 | `make final-lp`, `make NAME-lp` | the low-power build's layout in `build/lp`; any stage or check of the flow on the build, such as `make clock-slew-lp` |
@@ -169,6 +170,7 @@ also says which tool runs each step.
 | `make paths`, `make paths-1250`, `make eco-endpoints` | the worst setup and hold paths by path group of release 1.0's and the grade's layouts, and the slack at the registers that release 1.1 changes, at SS and FF |
 | `make release` | `make signoff` under the release bars, then the views of the releases, the top-level checks, the abstract pin check and the path reports |
 | `make sim`, `make unit`, `make unit-1250` | the main bench's twelve runs and the unit benches in both simulators; the latency and probe benches on the grade's RTL |
+| `make lp-proof`, `make lp-proof-bad` | the formal proof of the low-power build's RTL against release 1.1's, and the same proof on the build with each of its faults, which must be shown not equivalent |
 | `make bench-sweep` | the main bench's twelve runs in both simulators at every 0.01 ns of core period from 0.70 to 1.00 ns on the grade's RTL, and at 0.909 ns on the RTL of releases 1.0 and 1.1 |
 
 `.ci/run`, which installs what it needs and calls `make ci`, passed on a fresh clone of 91a4ca7 with an
