@@ -69,4 +69,17 @@ Not run
 -------
 
 The run does not measure its own repeatability beyond the DEFs. The views were not compared with those
-of signoff-10 byte by byte.
+of signoff-10 byte by byte. No release run was made at the commits after 6ab1653, which add the formal
+proof of the build (run only by CI and ``make lp-proof``) and documents, and change no input of the
+release target's stages.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 312d612 (this record's commit) with an empty ``HOME`` passed 39 steps
+with none failed in 14 minutes 30 seconds, beside the formal proof's last runs. On a fresh clone of
+4c586ab, which adds the build's formal proof against release 1.1 and its bad copies to the release 1.1
+chain, alone on the machine, it passed 41 steps with none failed in 15 minutes 54 seconds. The chains
+took 763 s (release 1.1, 4 cores, of which the proof 181 s and its bad copies 478 s), 760 s (release
+1.0's function checks, 3), 287 s (release 1.0's layout, 8), 658 s (its checks, 4), 567 s (the
+1,250 MHz grade, 4) and 571 s (the low-power build, 4).

@@ -85,7 +85,8 @@ pending: release 1.0 (30 checks), release 1.1 (31), the 1,250 MHz grade (31) and
 (31). Every one of the project's own checks passed, and the final DEFs of releases 1.0 to 1.2 are
 unchanged (signoff-11, [runs/signoff-11.rst](runs/signoff-11.rst)). The build's DEF equals that of
 signoff-10, where it was first signed off after commit 75281b8 fixed a name that its clock tree stage
-gave both a cell and a net.
+gave both a cell and a net. The commits after 6ab1653 add the build's formal proof against release 1.1
+(`make lp-proof`, which `make release` does not run) and documents.
 
 The testbench was corrected after releases 1.0 and 1.1 had been released. Its `reset_ring` run failed on
 the grade at 0.800 ns, although the design did nothing wrong. The bench took the count of ring resets
@@ -178,10 +179,11 @@ empty `HOME` in 33 minutes 5 seconds (30 steps passed, 0 failed), alone on this 
 (signoff-09). That is over the 20 minutes that CI aims at; the grade's steps took about 12 of them. Since
 release 1.3 the steps run in chains side by side, release 1.0's layout first, since both grades take
 their pins from it, and the low-power build's lock, design, bench, placement, equivalence, early sign-off
-and floorplan and constraints checks are among them. `.ci/run` on a fresh clone of cccbec6 with an empty
-`HOME`, alone on the machine, passed 39 steps with none failed in 13 minutes 51 seconds, within the 20
-minutes that CI aims at. Release 1.0's first chain, with the unit benches and its mutant and coverage
-checks, is the longest, at 643 seconds.
+and floorplan and constraints checks are among them. `.ci/run` on a fresh clone of 4c586ab with an empty
+`HOME`, alone on the machine, passed 41 steps with none failed in 15 minutes 54 seconds, within the 20
+minutes that CI aims at (signoff-11). The release 1.1 chain, which now holds the low-power build's
+formal proof (181 seconds) and its bad copies (478 seconds), is the longest, at 763 seconds, just ahead
+of release 1.0's first chain with the unit benches and its mutant and coverage checks (760 seconds).
 
 Every stage saves its database under `build/flow` (`build/eco/flow` for the ECO, `build/grade_1250/flow` for
 the grade), and a stage runs again only when the content of its inputs changed. `build/` is never
