@@ -8,13 +8,13 @@ ifeq ($(GRADE),1250)
 SYNTH_EFFORT = high
 endif
 # The low-power build is synthesized for area at high effort, which gives 3.7% fewer cells
-# than at medium effort.
-ifeq ($(GRADE),lp)
+# than at medium effort. Its portrait derivative takes the same netlist.
+ifneq ($(filter lp portrait,$(GRADE)),)
 SYNTH_EFFORT = high
 endif
 export SYNTH_EFFORT
 SYNTH_GOAL ?=
-ifeq ($(GRADE),lp)
+ifneq ($(filter lp portrait,$(GRADE)),)
 SYNTH_GOAL = area
 endif
 export SYNTH_GOAL
