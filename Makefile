@@ -88,6 +88,28 @@ UNIT_FLAGS = UNIT_DIR=$(LP_DIR)/unit UNIT_PLUSARGS=+block_id=50524D02
 UNIT_BENCHES = latency probe
 endif
 
+# The portrait derivative of the low-power build
+# With GRADE=portrait the same targets build the low-power build's sources in an outline of its
+# own, taller than wide, with the settings of flow/config_portrait.mk over those of the build.
+PORTRAIT_DIR = $(BUILD_DIR)/portrait
+ifeq ($(GRADE),portrait)
+include flow/config_lp.mk
+include flow/config_portrait.mk
+GRADE_CONFIG = flow/config_lp.mk flow/config_portrait.mk $(BUMP_MAP)
+export SYNTH_DIR = $(PORTRAIT_DIR)/synth
+export RESULTS_DIR = $(PORTRAIT_DIR)/flow
+export REPORTS_DIR = $(PORTRAIT_DIR)/flow/reports
+LOG_DIR = $(PORTRAIT_DIR)/flow/logs
+RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
+LAYOUT_PICTURE = runs/layout_portrait.png
+CHECKS_DIR = $(PORTRAIT_DIR)
+SIGNOFF_CONFIG = signoff/prm_portrait.toml
+export DESIGN_JSON = lp/design.json
+CHECK_CONFIG = flow/config.mk flow/config_lp.mk flow/config_portrait.mk
+UNIT_FLAGS = UNIT_DIR=$(PORTRAIT_DIR)/unit UNIT_PLUSARGS=+block_id=50524D02
+UNIT_BENCHES = latency probe
+endif
+
 .PHONY: synth floorplan place cts route final signoff sim early check-floorplan check-netlist check-bad equiv clean
 .DELETE_ON_ERROR:
 
@@ -226,6 +248,10 @@ else ifeq ($(GRADE),lp)
 HANDOFF_DIR = $(BUILD_DIR)/handoff-lp
 HANDOFF_SOURCE = $(RESULTS_DIR)
 TOP_DIR = $(BUILD_DIR)/top-lp
+else ifeq ($(GRADE),portrait)
+HANDOFF_DIR = $(BUILD_DIR)/handoff-portrait
+HANDOFF_SOURCE = $(RESULTS_DIR)
+TOP_DIR = $(BUILD_DIR)/top-portrait
 else
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_SOURCE = $(ECO_RESULTS)
@@ -271,6 +297,17 @@ $(LAYOUT_PICTURE): $(RESULTS_DIR)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 \
 		openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
+
+# Congestion map of the placed layout, by the placement's estimate
+CONGESTION_PICTURE = $(patsubst runs/layout%,runs/congestion%,$(LAYOUT_PICTURE))
+
+$(CONGESTION_PICTURE): $(RESULTS_DIR)/3_3_place.def flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 \
+		openroad -no_splash -exit flow/congestion.tcl > $(LOG_DIR)/3_5_congestion.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/3_5_congestion.log; exit 1; }
+
+.PHONY: congestion
+congestion: $(CONGESTION_PICTURE)
 
 # Placed netlist
 PLACED_NETLIST = $(RESULTS_DIR)/3_3_place.v
@@ -404,23 +441,50 @@ idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 
 SIGNOFF_CHECKS += idle-power
 
-# Releases 1.0 and 1.1, the 1,250 MHz grade and the low-power build together
-# Each sign-off runs whatever the ones before gave, and the target fails if any failed.
-.PHONY: signoff release
+# All five releases
+# The layouts come first, in waves of two eight-thread runs: release 1.0 beside the portrait
+# derivative, then release 1.1 beside the 1,250 MHz grade, which both start from release 1.0's
+# layout, and then the low-power build. The sign-offs then run side by side on SIGNOFF_JOBS
+# cores each, with their output in logs of their own, which are printed when all have ended.
+# Each runs whatever the layouts gave, and the target fails if any failed.
+SIGNOFF_TARGETS = signoff-1.0 signoff-eco1 signoff-1250 signoff-lp signoff-portrait
+SIGNOFF_JOBS = 3
+SIGNOFF_LOGS = $(BUILD_DIR)/signoff-logs
+
+.PHONY: signoff release layouts
+layouts: $(MACRO_LIBS)
+	$(MAKE) --no-print-directory eco-src lp-src grade-src
+	status=0; \
+	$(MAKE) --no-print-directory final & first=$$!; \
+	$(MAKE) --no-print-directory final-portrait & portrait=$$!; \
+	wait $$first || status=1; \
+	wait $$portrait || status=1; \
+	$(MAKE) --no-print-directory eco & eco=$$!; \
+	$(MAKE) --no-print-directory final-1250 & grade=$$!; \
+	wait $$eco || status=1; \
+	wait $$grade || status=1; \
+	$(MAKE) --no-print-directory final-lp || status=1; \
+	exit $$status
+
 signoff:
-	rm -f $(BUILD_DIR)/signoff-all.failed
-	$(MAKE) --no-print-directory signoff-1.0 || touch $(BUILD_DIR)/signoff-all.failed
-	$(MAKE) --no-print-directory signoff-eco1 || touch $(BUILD_DIR)/signoff-all.failed
-	$(MAKE) --no-print-directory signoff-1250 || touch $(BUILD_DIR)/signoff-all.failed
-	$(MAKE) --no-print-directory signoff-lp || touch $(BUILD_DIR)/signoff-all.failed
+	rm -rf $(BUILD_DIR)/signoff-all.failed $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory layouts || touch $(BUILD_DIR)/signoff-all.failed
+	for target in $(SIGNOFF_TARGETS); do \
+		{ $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)" \
+			> $(SIGNOFF_LOGS)/$$target.log 2>&1 || touch $(BUILD_DIR)/signoff-all.failed; } & \
+	done; \
+	wait
+	for target in $(SIGNOFF_TARGETS); do echo "== $$target"; cat $(SIGNOFF_LOGS)/$$target.log; done
 	test ! -e $(BUILD_DIR)/signoff-all.failed
 
-# Release: the four sign-offs under the release bars, then the hand-off views of release 1.1,
-# the grade and the low-power build, read as a top reads them, and the path reports. The views are written
-# whatever the sign-offs gave, and the target fails if anything failed.
+# Release: the five sign-offs under the release bars, then the hand-off views of releases 1.1
+# to 1.4, read as a top reads them, and the path reports. The views are written whatever the
+# sign-offs gave, and the target fails if anything failed.
 RELEASE_VIEWS = handoff top-check top-check-bad paths eco-endpoints handoff-1.0 \
 	handoff-1250 top-check-1250 top-check-bad-1250 paths-1250 lef-pins lef-pins-bad \
-	handoff-lp top-check-lp top-check-bad-lp paths-lp lef-pins-lp
+	handoff-lp top-check-lp top-check-bad-lp paths-lp lef-pins-lp \
+	handoff-portrait paths-portrait
 
 release:
 	rm -f $(BUILD_DIR)/release.failed
@@ -588,6 +652,10 @@ ifeq ($(GRADE),lp)
 GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power unit \
 	check-constraints clock-arrival clock-arrival-bad scan-bad clock-slew
 endif
+ifeq ($(GRADE),portrait)
+GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power unit \
+	check-constraints scan-bad clock-slew
+endif
 
 .PHONY: signoff-grade signoff-1250
 signoff-grade: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(LAYOUT_PICTURE) $(SYNTH_NETLIST) $(MACRO_LIBS)
@@ -666,3 +734,16 @@ clock-slew: $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6
 .PHONY: lef-pins-lp
 lef-pins-lp: $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(BUILD_DIR)/handoff-lp/$(DESIGN_NAME).lef
 	python3 tests/checks/lef_pins.py $^
+
+# Release 1.4: the portrait derivative of the low-power build
+# It builds the low-power build's sources in an outline of its own, so it needs no other
+# release's layout. The targets run make with GRADE=portrait.
+PORTRAIT_MAKE = $(MAKE) --no-print-directory GRADE=portrait
+
+# The stage and check targets of the derivative, such as place-portrait or check-floorplan-portrait
+%-portrait:
+	$(PORTRAIT_MAKE) $*
+
+.PHONY: signoff-portrait
+signoff-portrait:
+	$(PORTRAIT_MAKE) signoff-grade

@@ -21,8 +21,9 @@ clock_tree_synthesis {*}$::env(CTS_SKEW_ARGS)
 report_cts
 
 # Gates without head buffers, and the root
-# Only the settings of the low-power build name CTS_GATE_MAX_LEAVES. The mean arrival is then
-# held to CTS_ARRIVAL_TARGET, the 1.1 GHz grade's mean at this stage by the same estimate.
+# Only the settings of the low-power build name CTS_GATE_MAX_LEAVES. Where they also give
+# CTS_ARRIVAL_TARGET, the 1.1 GHz grade's mean at this stage by the same estimate, the mean
+# arrival is held to it.
 if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
     source $::env(CTS_HOOKS)
     set clock_tree_built 1
@@ -31,9 +32,11 @@ if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
     detailed_placement
     estimate_parasitics -placement
     even_out_clock_trees
-    set off [size_clock_root $::env(CTS_ARRIVAL_TARGET) $::env(CTS_ROOT_CELLS) $::env(CTS_ARRIVAL_LIMIT)]
-    if {$off > $::env(CTS_ARRIVAL_LIMIT)} {
-        error [format "the mean clock arrival lies %.2f ps from its target, over the limit of %s ps" $off $::env(CTS_ARRIVAL_LIMIT)]
+    if {[info exists ::env(CTS_ARRIVAL_TARGET)]} {
+        set off [size_clock_root $::env(CTS_ARRIVAL_TARGET) $::env(CTS_ROOT_CELLS) $::env(CTS_ARRIVAL_LIMIT)]
+        if {$off > $::env(CTS_ARRIVAL_LIMIT)} {
+            error [format "the mean clock arrival lies %.2f ps from its target, over the limit of %s ps" $off $::env(CTS_ARRIVAL_LIMIT)]
+        }
     }
     report_cts
 }

@@ -39,9 +39,25 @@ dict for {name inst} $select {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
-set left [expr {$pin_edge + round($::env(MACRO_PIN_HALO) * $dbu)}]
-set bottom [expr {$south_top + round($::env(MACRO_HALO) * $dbu)}]
-set width [expr {round(2.0 * $area / ($pins_top - $bottom))}]
+# In a portrait outline the maps face each other across the north centre, and the region
+# spans the gap between their pin strips, from the top of their read pins down.
+if {[info exists ::env(FLOORPLAN_FLOW)] && $::env(FLOORPLAN_FLOW) eq "south"} {
+    set west_maps {}
+    set east_maps {}
+    foreach map [$block getInsts] {
+        if {[[$map getMaster] getName] ne "fakeram7_64x256"} continue
+        lappend west_maps [[$map getBBox] xMax]
+        lappend east_maps [[$map getBBox] xMin]
+    }
+    set east_edge [tcl::mathfunc::max {*}$east_maps]
+    set left [expr {[tcl::mathfunc::min {*}$west_maps] + round($::env(MACRO_PIN_HALO) * $dbu)}]
+    set width [expr {$east_edge - round($::env(MACRO_PIN_HALO) * $dbu) - $left}]
+    set bottom [expr {$pins_top - round(2.0 * $area / $width)}]
+} else {
+    set left [expr {$pin_edge + round($::env(MACRO_PIN_HALO) * $dbu)}]
+    set bottom [expr {$south_top + round($::env(MACRO_HALO) * $dbu)}]
+    set width [expr {round(2.0 * $area / ($pins_top - $bottom))}]
+}
 set region [odb::dbRegion_create $block map_select]
 odb::dbBox_create $region $left $bottom [expr {$left + $width}] $pins_top
 set group [odb::dbGroup_create $region map_select]

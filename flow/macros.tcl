@@ -43,16 +43,36 @@ if {[dict size $banks] != 8 || [dict size $maps] != 2} {
 }
 
 # Map macros
-# Map 0 takes the north-west corner and map 1 the south-west one, both mirrored so that
-# their pins face east towards the input stage and the lanes.
+# In the 1.1 GHz grade's outline, map 0 takes the north-west corner and map 1 the south-west
+# one, both mirrored so that their pins face east towards the input stage and the lanes. In a
+# portrait outline they take the two north corners, with their pins facing each other across
+# the input stage.
+set flow [expr {[info exists ::env(FLOORPLAN_FLOW)] ? $::env(FLOORPLAN_FLOW) : "east"}]
 lassign [size_of [dict get $maps 0]] map_width map_height
-place_macro -macro_name [[dict get $maps 0] getName] -orientation MY \
-    -location [list $core_left [on_row [expr {$core_top - $map_height}]]]
-place_macro -macro_name [[dict get $maps 1] getName] -orientation MY \
-    -location [list $core_left $core_bottom]
 set pin_sides [dict create]
-foreach index {0 1} {
-    dict set pin_sides [[dict get $maps $index] getName] east
+if {$flow eq "east"} {
+    place_macro -macro_name [[dict get $maps 0] getName] -orientation MY \
+        -location [list $core_left [on_row [expr {$core_top - $map_height}]]]
+    place_macro -macro_name [[dict get $maps 1] getName] -orientation MY \
+        -location [list $core_left $core_bottom]
+    foreach index {0 1} {
+        dict set pin_sides [[dict get $maps $index] getName] east
+    }
+} else {
+    # The north-east map stands off the core's east edge by less than an M5 pitch, so that
+    # the first M5 track inside its pin edge lies as far in as at the north-west map.
+    set map_bottom [on_row [expr {$core_top - $map_height}]]
+    place_macro -macro_name [[dict get $maps 0] getName] -orientation MY -location [list $core_left $map_bottom]
+    set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    lassign [$tracks getGridPatternX 0] track_origin track_count track_pitch
+    set west_inside [expr {([[[dict get $maps 0] getBBox] xMax] - $track_origin) % $track_pitch}]
+    set east_left [expr {[$core xMax] - round($map_width * $dbu)}]
+    set east_inside [expr {($track_origin - $east_left) % $track_pitch}]
+    set east_left [expr {$east_left - ($west_inside - $east_inside) % $track_pitch}]
+    place_macro -macro_name [[dict get $maps 1] getName] -orientation R0 \
+        -location [list [expr {double($east_left) / $dbu}] $map_bottom]
+    dict set pin_sides [[dict get $maps 0] getName] east
+    dict set pin_sides [[dict get $maps 1] getName] west
 }
 
 # Bank logic beside each bank
@@ -94,11 +114,18 @@ foreach first {0 2} {
 set channel [expr {ceil($channel / $site_width) * $site_width}]
 set array_width [expr {4 * $bank_width + 2 * $channel}]
 set core_width [expr {$core_right - $core_left}]
-set array_left [on_site [expr {$core_right - $::env(BANK_EAST_SHARE) * $core_width - $array_width}]]
-if {$array_left < $core_left + $core_width / 2} {
-    puts "Warning: the bank array starts [format %.1f [expr {$core_left + $core_width / 2 - $array_left}]] um west of the core centre"
+if {$flow eq "east"} {
+    set array_left [on_site [expr {$core_right - $::env(BANK_EAST_SHARE) * $core_width - $array_width}]]
+    if {$array_left < $core_left + $core_width / 2} {
+        puts "Warning: the bank array starts [format %.1f [expr {$core_left + $core_width / 2 - $array_left}]] um west of the core centre"
+    }
+    set middle [on_row [expr {($core_bottom + $core_top) / 2}]]
+} else {
+    # In a portrait outline the array stands across the middle of the core's width, with its
+    # north row's top at BANK_ARRAY_TOP of the core's height.
+    set array_left [on_site [expr {$core_left + ($core_width - $array_width) / 2}]]
+    set middle [on_row [expr {$core_bottom + $::env(BANK_ARRAY_TOP) * ($core_top - $core_bottom) - $bank_height}]]
 }
-set middle [on_row [expr {($core_bottom + $core_top) / 2}]]
 puts [format "bank channel %.2f um, array %.2f um from x %.2f" $channel $array_width $array_left]
 
 # Pin access

@@ -39,6 +39,29 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -off
 # whole current along a 1.6 um M9 strap first, which gave half of the drop.
 set bump_pitch 50.0
 set bumps {VDD {6.28 13.0} VSS {33.08 38.0}}
+set bump_points {}
+
+# A bump map of its own lists every bump, for the grid and for sign-off alike. Its first bump
+# of each rail then places the straps, and each bump is checked below.
+if {[info exists ::env(BUMP_MAP)]} {
+    set file [open $::env(BUMP_MAP)]
+    set text [read $file]
+    close $file
+    set bumps [dict create]
+    foreach net {VDD VSS} {
+        if {![regexp "sources\\.$net\\s*=\\s*\\\[(\[^\n\]*)\\\]\\s*\n" $text -> list]} { error "$::env(BUMP_MAP) has no bumps for $net" }
+        foreach {whole layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $list] {
+            if {$layer ne "M9"} { error "the $net bump at ($x, $y) is on $layer, not on M9" }
+            if {![dict exists $bumps $net]} { dict set bumps $net [list $x $y] }
+            lassign [dict get $bumps $net] first_x first_y
+            if {fmod(abs($x - $first_x), $bump_pitch) > 1e-6 || fmod(abs($y - $first_y), $bump_pitch) > 1e-6} {
+                error "the $net bump at ($x, $y) is off the $bump_pitch um grid of its rail"
+            }
+            lappend bump_points [list $net $x $y]
+        }
+        if {![dict exists $bumps $net]} { error "$::env(BUMP_MAP) lists no $net bump" }
+    }
+}
 set mesh_pitch 10.0
 set mesh_width 1.6
 if {fmod($bump_pitch, $mesh_pitch) != 0} { error "the bump pitch is no multiple of the mesh pitch" }
@@ -63,7 +86,10 @@ proc mesh_straps {axis} {
     list -starts_with $first -offset $offset -spacing $spacing
 }
 
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch {*}[mesh_straps 1]
+# In a row of abutted channels the M8 straps run to the die's east and west edges, where they
+# meet those of the neighbouring channels net to net.
+set seam [expr {[info exists ::env(FLOORPLAN_FLOW)] && $::env(FLOORPLAN_FLOW) eq "south" ? "-extend_to_boundary" : ""}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch {*}[mesh_straps 1] {*}$seam
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch {*}[mesh_straps 0]
 
 # Vias
@@ -101,19 +127,27 @@ dict for {net bump} $bumps {
             if {[[$via getBottomLayer] getName] eq "M8"} { lappend arrays [$box getBox] }
         }
     }
+    set points {}
     for {set x [lindex $bump 0]} {$x * $units < [$core xMax]} {set x [expr {$x + $bump_pitch}]} {
         for {set y [lindex $bump 1]} {$y * $units < [$core yMax]} {set y [expr {$y + $bump_pitch}]} {
-            set point [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
-            set landed 0
-            foreach array $arrays {
-                if {[$array xMin] <= [lindex $point 0] && [lindex $point 0] <= [$array xMax] &&
-                    [$array yMin] <= [lindex $point 1] && [lindex $point 1] <= [$array yMax]} {
-                    set landed 1
-                    break
-                }
-            }
-            if {!$landed} { error "the $net bump at ($x, $y) stands on no M8 to M9 via of its net" }
+            lappend points [list $x $y]
         }
+    }
+    if {[llength $bump_points]} {
+        set points [lmap item $bump_points { if {[lindex $item 0] ne $net} continue; lrange $item 1 2 }]
+    }
+    foreach place $points {
+        lassign $place x y
+        set point [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
+        set landed 0
+        foreach array $arrays {
+            if {[$array xMin] <= [lindex $point 0] && [lindex $point 0] <= [$array xMax] &&
+                [$array yMin] <= [lindex $point 1] && [lindex $point 1] <= [$array yMax]} {
+                set landed 1
+                break
+            }
+        }
+        if {!$landed} { error "the $net bump at ($x, $y) stands on no M8 to M9 via of its net" }
     }
     puts "$net: every bump over the core stands on an M8 to M9 via array"
 }

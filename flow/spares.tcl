@@ -19,6 +19,7 @@ set pin_halo $::env(MACRO_PIN_HALO)
 # Macros by master
 set banks [dict create]
 set map_edge 0.0
+set map_bottom $core_top
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
         fakeregfile_128x64 {
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
         }
         fakeram7_64x256 {
             set map_edge [expr {max($map_edge, [micron [[$inst getBBox] xMax]])}]
+            set map_bottom [expr {min($map_bottom, [micron [[$inst getBBox] yMin]])}]
         }
     }
 }
@@ -78,10 +80,32 @@ proc pin_centre {pattern axis} {
 # map's pin strip, and fills the south-east corner with the retire unit's output entries.
 # The bank groups stand at the pin edges of their macros, among the bank pipelines.
 set anchors [dict create]
+set flow [expr {[info exists ::env(FLOORPLAN_FLOW)] ? $::env(FLOORPLAN_FLOW) : "east"}]
 foreach {unit prefix count} $::env(SPARE_UNITS) {
     for {set i 0} {$i < $count} {incr i} {
         set group [expr {$count == 1 ? $unit : "$unit$i"}]
         set share [expr {$count == 1 ? 0.5 : double($i) / ($count - 1)}]
+        if {$flow eq "south"} {
+            # A portrait outline stacks the units from the pixel pins at the north to the
+            # output pins at the south, with the lanes in a row under the maps.
+            switch $unit {
+                input { set centre [list [pin_centre pix_* x] [expr {$core_top - 3.0}]] }
+                trace { set centre [list [pin_centre trace_* x] [expr {$core_top - 9.0}]] }
+                lanes {
+                    set x [expr {$core_left + (0.15 + 0.7 * $share) * ($core_right - $core_left)}]
+                    set centre [list $x [expr {$map_bottom - $pin_halo - 8.0}]]
+                }
+                merge {
+                    set x [expr {$array_west + (0.25 + 0.5 * $share) * ($array_east - $array_west)}]
+                    set centre [list $x [expr {$array_top + 6.0}]]
+                }
+                retire { set centre [list [expr {($array_west + $array_east) / 2}] [expr {($core_bottom + $array_bottom) / 2}]] }
+                ring { set centre [list [expr {$core_left + 8.0}] [expr {$core_bottom + 7.0}]] }
+                default { error "no place for the spares of unit $unit" }
+            }
+            dict set anchors $group $centre
+            continue
+        }
         switch $unit {
             input { set centre [list [expr {$core_left + 3.0}] [pin_centre pix_* y]] }
             trace { set centre [list [expr {$map_edge + $pin_halo + 10.0}] [expr {$core_top - 9.0}]] }

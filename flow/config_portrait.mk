@@ -1,0 +1,30 @@
+# Layout settings of the portrait derivative, over those of flow/config.mk and flow/config_lp.mk
+
+# Floorplan
+# The derivative has an outline of its own, taller than wide, with pixels in on the north,
+# doses out on the south and the register ring across from west to east. The die is
+# sized from the cells at 52% as in the 1.1 GHz grade, with its height 1.5 times its width
+# and its width a multiple of 1.728 um, so that every channel of a row keeps its tracks
+# on the chip's grid.
+undefine DIE_WIDTH
+undefine DIE_HEIGHT
+export FLOORPLAN_FLOW = south
+export DIE_WIDTH_STEP = 1.728
+# The ring's frame pins start this far up the east and west edges, beside the ring node.
+export RING_PIN_BOTTOM = 3.0
+
+# Macros
+# The bank array's north row ends at the core's middle, so the lanes and merge have the
+# band between the maps and the banks.
+export BANK_ARRAY_TOP = 0.5
+
+# Bump map, read by the grid stage and included by the sign-off configuration
+export BUMP_MAP = signoff/prm_portrait.bumps.toml
+
+# Clock tree
+# The derivative is no drop-in for the other releases, so its root is not sized to their
+# mean arrival, and its insertion delay goes to the chip top in the integration notes.
+undefine CTS_ARRIVAL_TARGET
+
+# Routing
+export ROUTE_OVERFLOW_EDGES = 0
