@@ -57,7 +57,8 @@ Own checks on the grade
 -----------------------
 
 Every own check passed on the grade's layout, with the same figures as on grade-04. Those with a bad
-input showed it failing as well::
+input showed it failing as well. In the lines below, the unit benches' first column, which names the
+simulator that ran each bench, reads "simulator"::
 
     ok   utilization: core 23481.6 um2, synthesized 51.75% (at most 52% of the given outline), now 58.93% (limit 60%)
     ok   outline: die 190.404 x 126.900 um, 1.5004:1, as given by DIE_WIDTH and DIE_HEIGHT
@@ -68,8 +69,8 @@ input showed it failing as well::
     SCAN PASS
     XCHECK PASS
     ok   idle-power: 2.169 of 29.489 mW, 7.4% of full load, at most 15%
-    verilator  latency                  PASS     0.2 s
-    poppy      probe                    PASS     1.1 s
+    simulator  latency                  PASS     0.2 s
+    simulator  probe                    PASS     1.1 s
     ok   bounds: 4 bounds, each equal to the period of its clock as defined
     ok   core_period_typed: FAIL bounds: from rst_n: 909.000 ps (-ignore_clock_latency) against one core period of 800.000 ps, not equal
     ok   mean: SS mean 222.03 ps against 221.18 ps, +0.85 ps apart, at most 5

@@ -76,7 +76,7 @@ The project's own checks on the build's layout all passed (``make signoff-lp``, 
 
 - floorplan: 51.23% of the core synthesized, 57.71% routed, 16 chains of 709 to 710 and 553 flops;
 - netlist: SLVT 5.3% synthesized and 6.3% placed, 11,034 of 11,209 flops (98.4%) behind a gate;
-- equivalence of the final netlist with the build's RTL (eqcheck, exit 0);
+- equivalence of the final netlist with the build's RTL (the equivalence check, exit 0);
 - scan shift, the four-state reset run on RTL and netlist, the latency and probe benches;
 - idle power: 1.479 of 21.733 mW, 6.8% of full load;
 - constraints: four bounds, each one period of its clock;
