@@ -25,6 +25,9 @@ run_synthesis = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; 
 # $(call run_layout,SCRIPT,LOG)
 run_layout = laypnr -threads $(NUM_CORES) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# The layout tool's command line, for scripts that take it as their arguments
+LAYOUT_COMMAND = laypnr -threads $(NUM_CORES) -no_splash -exit
+
 # $(call run_equivalence,NETLIST,WORK_DIR)
 run_equivalence = bash tools/equiv.sh $(1) $(2)
 
