@@ -28,7 +28,8 @@ if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
     source $::env(CTS_HOOKS)
     set clock_tree_built 1
     read_constraints
-    remove_gate_heads $::env(CTS_GATE_MAX_LEAVES) $::env(CTS_GATE_MAX_FLOPS)
+    set max_span [expr {[info exists ::env(CTS_GATE_MAX_SPAN)] ? $::env(CTS_GATE_MAX_SPAN) : ""}]
+    remove_gate_heads $::env(CTS_GATE_MAX_LEAVES) $::env(CTS_GATE_MAX_FLOPS) $max_span
     detailed_placement
     estimate_parasitics -placement
     even_out_clock_trees

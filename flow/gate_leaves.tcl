@@ -1,12 +1,26 @@
 # Clock gates that drive their leaf buffers without a head buffer, and the root that puts the
 # mean clock arrival back where the chip top expects it
 
+# Half the perimeter of the box around the cells of some pins, in um
+proc load_span {terms} {
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        set box [[$term getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}
+}
+
 # Head buffers
 # The tree builder gives many gates one buffer in front of their leaves, or a single leaf
 # buffer in front of their flops. Where a gate has few enough leaves, or few enough flops
 # behind its single leaf, they move onto the gate's own output, the buffer goes, and the gate
-# takes the size that its new load needs.
-proc remove_gate_heads {max_leaves max_flops} {
+# takes the size that its new load needs. Where max_span is given, flops that spread wider
+# than it keep their buffer.
+proc remove_gate_heads {max_leaves max_flops {max_span ""}} {
     set block [ord::get_db_block]
     set gates {}
     foreach inst [$block getInsts] {
@@ -38,7 +52,7 @@ proc remove_gate_heads {max_leaves max_flops} {
         set count [llength $leaves]
         if {$buffers == $count && $count <= $max_leaves} {
             set size [expr {$count <= 2 ? "ICGx2" : $count <= 4 ? "ICGx3" : $count <= 6 ? "ICGx4" : "ICGx5"}]
-        } elseif {$buffers == 0 && $count <= $max_flops} {
+        } elseif {$buffers == 0 && $count <= $max_flops && ($max_span eq "" || [load_span $leaves] <= $max_span)} {
             set size [expr {$count <= 4 ? "ICGx2" : $count <= 12 ? "ICGx3" : $count <= 16 ? "ICGx4" : "ICGx5"}]
         } else {
             continue
