@@ -346,6 +346,12 @@ check-constraints: $(SDC_FILE)
 check-constraints-bad: $(SDC_FILE)
 	CHECK_NETLIST=$(SYNTH_NETLIST) BAD_DIR=$(CHECKS_DIR)/checks/bad_constraints bash tests/checks/constraints_bad.sh
 
+# The portrait derivative's floorplan check on bad copies of its placed layout
+.PHONY: floorplan-bad
+floorplan-bad: $(RESULTS_DIR)/3_3_place.def $(SYNTH_NETLIST)
+	CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_DEF=$(RESULTS_DIR)/3_3_place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
+		BAD_SET=portrait BAD_DIR=$(CHECKS_DIR)/checks/bad_floorplan bash tests/checks/run_bad.sh
+
 check-bad: $(RESULTS_DIR)/3_3_place.def $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) CHECK_PLACED_NETLIST=$(PLACED_NETLIST) \
 		BAD_DIR=$(CHECKS_DIR)/checks/bad bash tests/checks/run_bad.sh
@@ -484,7 +490,8 @@ signoff:
 RELEASE_VIEWS = handoff top-check top-check-bad paths eco-endpoints handoff-1.0 \
 	handoff-1250 top-check-1250 top-check-bad-1250 paths-1250 lef-pins lef-pins-bad \
 	handoff-lp top-check-lp top-check-bad-lp paths-lp lef-pins-lp \
-	handoff-portrait paths-portrait
+	handoff-portrait top-check-portrait top-check-bad-portrait paths-portrait \
+	lef-abutment-portrait lef-abutment-bad-portrait ir-offsets-portrait ir-offsets-bad-portrait
 
 release:
 	rm -f $(BUILD_DIR)/release.failed
@@ -653,7 +660,7 @@ GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power un
 	check-constraints clock-arrival clock-arrival-bad scan-bad clock-slew
 endif
 ifeq ($(GRADE),portrait)
-GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power unit \
+GRADE_CHECKS = check-floorplan floorplan-bad check-netlist equiv scan-sim xcheck idle-power unit \
 	check-constraints scan-bad clock-slew
 endif
 
@@ -735,6 +742,15 @@ clock-slew: $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6
 lef-pins-lp: $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(BUILD_DIR)/handoff-lp/$(DESIGN_NAME).lef
 	python3 tests/checks/lef_pins.py $^
 
+# Abutment of the derivative's abstract: every pin on its east edge meets a partner on its west
+# edge, and no other pin stands on either. lef-abutment-bad shows the check failing on bad copies.
+.PHONY: lef-abutment lef-abutment-bad
+lef-abutment: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	python3 tests/checks/lef_abutment.py $<
+
+lef-abutment-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	LEF_BAD_DIR=$(CHECKS_DIR)/checks/bad_abutment bash tests/checks/lef_abutment_bad.sh $<
+
 # Release 1.4: the portrait derivative of the low-power build
 # It builds the low-power build's sources in an outline of its own, so it needs no other
 # release's layout. The targets run make with GRADE=portrait.
@@ -747,3 +763,19 @@ PORTRAIT_MAKE = $(MAKE) --no-print-directory GRADE=portrait
 .PHONY: signoff-portrait
 signoff-portrait:
 	$(PORTRAIT_MAKE) signoff-grade
+
+# Static IR drop of the derivative with the chip's bump grid at other offsets against the channel:
+# the four half-pitch offsets and those of the sixteen channels of a row. The estimate scales the
+# flow's own power to the sign-off total and is no sign-off figure. ir-offsets-bad shows it
+# refusing bad bump maps.
+IR_POWER = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	$(BUILD_DIR)/signoff/prm_portrait/report.json
+
+.PHONY: ir-offsets ir-offsets-bad
+ir-offsets: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef tests/power/ir_offsets.tcl tests/power/ir_offsets.py
+	IR_CHANNELS=16 IR_POWER_MW=$$($(IR_POWER)) $(call run_layout,tests/power/ir_offsets.tcl,$(LOG_DIR)/9_ir_offsets.log)
+	cat $(REPORTS_DIR)/ir_offsets.txt
+
+ir-offsets-bad: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
+	IR_POWER_MW=$$($(IR_POWER)) IR_BAD_DIR=$(CHECKS_DIR)/checks/bad_ir_offsets \
+		bash tests/power/ir_offsets_bad.sh $(LAYOUT_COMMAND)

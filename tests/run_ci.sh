@@ -201,6 +201,16 @@ low_power_checks() {
 # low-power build's sources feed its proof and its own chain, and the timing-only macro views
 # feed every placement. They are made first, one at a time, so that no two chains make them
 # at once.
+portrait_checks() {
+    step portrait-place make place-portrait BUILD_DIR="$build" NUM_CORES="$cores"
+    step portrait-constraints-match constraints_match "$build/portrait/flow/logs"
+    step portrait-equivalence make equiv-portrait BUILD_DIR="$build" NUM_CORES="$cores"
+    step portrait-signoff-early signoff run signoff/prm_portrait.toml -D build="$build" \
+        --early "$build/portrait/flow/3_3_place.def" --out "$build/signoff/ci-portrait-early" -j "$cores"
+    step portrait-floorplan make check-floorplan-portrait BUILD_DIR="$build"
+    step portrait-floorplan-bad make floorplan-bad-portrait BUILD_DIR="$build"
+}
+
 step eco-src make eco-src BUILD_DIR="$build"
 step lp-src make lp-src BUILD_DIR="$build"
 step macro-views make "$build/macros/fakeregfile_128x64.lib" "$build/macros/fakeram7_64x256.lib" BUILD_DIR="$build"
@@ -214,6 +224,7 @@ shared_seconds=$SECONDS
 start_chain release-1.0 3 release_checks
 start_chain release-1.1 4 eco_checks eco-src lp-src
 start_chain layout-1.0 8 release_layout macro-views
+start_chain portrait 4 portrait_checks eco-src lp-src macro-views
 finish_chain layout-1.0
 
 # Chains on release 1.0's layout

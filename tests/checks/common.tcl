@@ -6,6 +6,7 @@ package require json
 # Reads the export lines of make includes, given in the order in which make reads them, so
 # that a grade's file sets over the common one. $(NAME) is expanded from earlier lines or the
 # environment, and a setting given in the environment or an earlier file wins over a ?= default.
+# An undefine line drops the setting.
 proc read_settings {paths} {
     set settings [dict create]
     foreach path $paths {
@@ -17,6 +18,10 @@ proc read_settings {paths} {
 proc read_settings_file {path settings} {
     set file [open $path]
     foreach line [split [read $file] \n] {
+        if {[regexp {^\s*undefine\s+([A-Za-z_][A-Za-z0-9_]*)\s*$} $line -> name]} {
+            dict unset settings $name
+            continue
+        }
         if {![regexp {^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*?)\s*$} $line -> name operator value]} continue
         if {$operator eq "?=" && [dict exists $settings $name]} continue
         if {$operator eq "?=" && [info exists ::env($name)]} {

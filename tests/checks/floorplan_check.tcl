@@ -6,6 +6,29 @@ set settings [read_settings [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CH
 set layout [require_env CHECK_DEF]
 set synthesized [require_env CHECK_SYNTH_NETLIST]
 read_views [dict get $settings PLATFORM_DIR]
+
+# Data flow of the floorplan
+# The releases in the 1.1 GHz grade's slot run west to east. The portrait derivative runs
+# north to south, with the register ring across from west to east.
+set flow [expr {[dict exists $settings FLOORPLAN_FLOW] ? [dict get $settings FLOORPLAN_FLOW] : "east"}]
+if {$flow ni {east south}} { error "FLOORPLAN_FLOW is $flow, neither east nor south" }
+
+# The portrait outline is sized by the flow's own measure, the master areas of every instance
+# of the linked netlist. Linking makes a block of its own, so it is measured and dropped
+# before the layout is read.
+if {$flow eq "south"} {
+    suppress_message ORD 2011
+    read_verilog $synthesized
+    link_design [dict get $settings DESIGN_NAME]
+    set linked [ord::get_db_block]
+    set linked_area 0.0
+    foreach inst [$linked getInsts] {
+        set master [$inst getMaster]
+        set linked_area [expr {$linked_area + double([$master getWidth]) * [$master getHeight] / [$linked getDbUnitsPerMicron] ** 2}]
+    }
+    set linked_count [llength [$linked getInsts]]
+    odb::dbChip_destroy [[ord::get_db] getChip]
+}
 read_def $layout
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -33,7 +56,8 @@ proc overlaps {box left bottom right top} {
 # The core is sized for 52% and rounded up to whole rows and sites, so the synthesized
 # cells and macros fill between 51 and 52% of it. Where the settings give the outline, as
 # for a grade that takes another grade's slot, the core is not sized from the cells, and they
-# must fill at most 52% of it. The placed or routed design may fill 60%.
+# must fill at most 52% of it. The portrait core grows in steps of its width, a multiple of
+# 1.728 um, so there the cells fill 51.5 to 52%. The placed or routed design may fill 60%.
 set setting [dict get $settings CORE_UTILIZATION]
 if {$setting != 52} { violation utilization "CORE_UTILIZATION is $setting, the specification starts at 52" }
 set given_outline [expr {[dict exists $settings DIE_WIDTH] && [dict exists $settings DIE_HEIGHT]}]
@@ -41,21 +65,27 @@ if {!$given_outline && ([dict exists $settings DIE_WIDTH] || [dict exists $setti
     violation outline "the settings give only one of DIE_WIDTH and DIE_HEIGHT"
 }
 
-set synthesized_area 0.0
-set file [open $synthesized]
-while {[gets $file line] >= 0} {
-    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> cell]} continue
-    if {![info exists cell_area($cell)]} {
-        set master [$db findMaster $cell]
-        set cell_area($cell) [expr {$master eq "NULL" ? 0.0 : [area_of $master]}]
+if {$flow eq "south"} {
+    set synthesized_area $linked_area
+} else {
+    set synthesized_area 0.0
+    set file [open $synthesized]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> cell]} continue
+        if {![info exists cell_area($cell)]} {
+            set master [$db findMaster $cell]
+            set cell_area($cell) [expr {$master eq "NULL" ? 0.0 : [area_of $master]}]
+        }
+        set synthesized_area [expr {$synthesized_area + $cell_area($cell)}]
     }
-    set synthesized_area [expr {$synthesized_area + $cell_area($cell)}]
+    close $file
 }
-close $file
 set start [expr {100.0 * $synthesized_area / $core_area}]
 if {$given_outline && $start > 52.0} {
     violation utilization [format "synthesized cells and macros fill %.2f%% of the given core, over 52%%" $start]
-} elseif {!$given_outline && ($start > 52.0 || $start < 51.0)} {
+} elseif {!$given_outline && $flow eq "south" && ($start > 52.0 || $start < 51.5)} {
+    violation utilization [format "the %d instances of the linked netlist fill %.2f%% of the core, outside 51.5 to 52%%" $linked_count $start]
+} elseif {!$given_outline && $flow eq "east" && ($start > 52.0 || $start < 51.0)} {
     violation utilization [format "synthesized cells and macros fill %.2f%% of the core, outside 51 to 52%%" $start]
 }
 
@@ -69,17 +99,47 @@ set placed [expr {100.0 * $placed_area / $core_area}]
 if {$placed > 60.0} {
     violation utilization [format "cells and macros fill %.2f%% of the core, over 60%%" $placed]
 }
-passed utilization [format "core %.1f um2, synthesized %.2f%%%s, now %.2f%% (limit 60%%)" $core_area $start \
-    [expr {$given_outline ? " (at most 52% of the given outline)" : ""}] $placed]
+if {$given_outline} {
+    set basis " (at most 52% of the given outline)"
+} elseif {$flow eq "south"} {
+    set basis [format " by the flow's measure (%.1f um2 in %d instances, 51.5 to 52%%)" $synthesized_area $linked_count]
+} else {
+    set basis ""
+}
+passed utilization [format "core %.1f um2, synthesized %.2f%%%s, now %.2f%% (limit 60%%)" $core_area $start $basis $placed]
 
 # Outline
 set setting [dict get $settings DIE_ASPECT]
 if {$setting != 1.5} { violation outline "DIE_ASPECT is $setting, the specification asks for 1.5" }
-set aspect [expr {$die_width / $die_height}]
-if {abs($aspect - 1.5) > 0.015 || $die_width <= $die_height} {
-    violation outline [format "die %.3f x %.3f um is %.4f:1, not 1.5:1 and wider than tall" $die_width $die_height $aspect]
-}
 set slot ""
+if {$flow eq "south"} {
+    # A portrait die is 1.5 times as tall as wide within one row. Its width is a multiple of
+    # 1.728 um, the least common multiple of the site width and the M3, M5 and M7 pitches, so
+    # that every channel of an abutted row keeps its tracks on the chip's grid.
+    set shape [format "1:%.4f" [expr {$die_height / $die_width}]]
+    set row_height [micron [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set excess [expr {$die_height - 1.5 * $die_width}]
+    if {abs($excess) > $row_height + 1e-6} {
+        violation outline [format "die %.3f x %.3f um is %.3f um off 1.5 times its width in height, more than a row of %.3f um" \
+            $die_width $die_height $excess $row_height]
+    }
+    set step [expr {round(1.728 * [$block getDbUnitsPerMicron])}]
+    if {[$die dx] % $step != 0} {
+        violation outline [format "die width %.3f um is no multiple of 1.728 um (%d database units against %d)" $die_width [$die dx] $step]
+    }
+    set die_area [expr {$die_width * $die_height}]
+    if {$die_area > 24162.3} {
+        violation outline [format "die %.3f x %.3f um covers %.1f um2, over the 1.1 GHz grade's 24162.3 um2" $die_width $die_height $die_area]
+    }
+    set slot [format " (1.5 times the width is %.3f um), %d times 1.728 um wide, %.1f um2 of at most 24162.3" \
+        [expr {1.5 * $die_width}] [expr {[$die dx] / $step}] $die_area]
+} else {
+    set aspect [expr {$die_width / $die_height}]
+    if {abs($aspect - 1.5) > 0.015 || $die_width <= $die_height} {
+        violation outline [format "die %.3f x %.3f um is %.4f:1, not 1.5:1 and wider than tall" $die_width $die_height $aspect]
+    }
+    set shape [format "%.4f:1" $aspect]
+}
 if {$given_outline} {
     set given_width [dict get $settings DIE_WIDTH]
     set given_height [dict get $settings DIE_HEIGHT]
@@ -88,7 +148,7 @@ if {$given_outline} {
     }
     set slot ", as given by DIE_WIDTH and DIE_HEIGHT"
 }
-passed outline [format "die %.3f x %.3f um, %.4f:1%s" $die_width $die_height $aspect $slot]
+passed outline [format "die %.3f x %.3f um, %s%s" $die_width $die_height $shape $slot]
 
 # Macros by role
 set banks [dict create]
@@ -125,31 +185,37 @@ proc pin_side {inst} {
 }
 
 # Macro placement
-# Map macros take the west corners of the core. The banks stand east of the core centre
-# in two rows of four, with the even-parity banks 0 to 3 in the north row. A macro within
-# 1 um of a core edge counts as standing on it, since macros snap to rows.
+# Map macros take the west corners of the core, or the north corners in the portrait
+# derivative. The banks stand east of the core centre, or south of it in the portrait, in
+# two rows of four, with the even-parity banks 0 to 3 in the north row. A macro within 1 um
+# of a core edge counts as standing on it, since macros snap to rows, and for the same reason
+# a portrait bank may reach one row north of the centre.
 set tolerance 1.0
 set core_left [micron [$core xMin]]
 set core_bottom [micron [$core yMin]]
 set core_right [micron [$core xMax]]
 set core_top [micron [$core yMax]]
+set map_corners [expr {$flow eq "south" ? {north-east north-west} : {north-west south-west}}]
+set map_corner [dict create]
 set corners {}
 dict for {index inst} $maps {
     set box [$inst getBBox]
-    set west [expr {[micron [$box xMin]] - $core_left <= $tolerance}]
-    if {$west && $core_top - [micron [$box yMax]] <= $tolerance} {
-        lappend corners north-west
-    } elseif {$west && [micron [$box yMin]] - $core_bottom <= $tolerance} {
-        lappend corners south-west
+    set vertical [expr {$core_top - [micron [$box yMax]] <= $tolerance ? "north" : [micron [$box yMin]] - $core_bottom <= $tolerance ? "south" : ""}]
+    set horizontal [expr {[micron [$box xMin]] - $core_left <= $tolerance ? "west" : $core_right - [micron [$box xMax]] <= $tolerance ? "east" : ""}]
+    if {"$vertical-$horizontal" in $map_corners} {
+        lappend corners $vertical-$horizontal
+        dict set map_corner $vertical-$horizontal $inst
     } else {
-        violation macros [format "map %s at (%.2f, %.2f) is in neither west corner" [$inst getName] [micron [$box xMin]] [micron [$box yMin]]]
+        violation macros [format "map %s at (%.2f, %.2f) is in neither %s corner" [$inst getName] [micron [$box xMin]] [micron [$box yMin]] \
+            [expr {$flow eq "south" ? "north" : "west"}]]
     }
 }
-if {[lsort $corners] ne {north-west south-west}} {
-    violation macros "the map macros take the corners [lsort $corners], not one each of north-west and south-west"
+if {[lsort $corners] ne $map_corners} {
+    violation macros "the map macros take the corners [lsort $corners], not one each of [join $map_corners { and }]"
 }
 
 set centre_x [expr {($core_left + $core_right) / 2}]
+set centre_y [expr {($core_bottom + $core_top) / 2}]
 set rows [dict create north {0 1 2 3} south {4 5 6 7}]
 dict for {row members} $rows {
     set bottoms {}
@@ -157,8 +223,11 @@ dict for {row members} $rows {
         if {![dict exists $banks $index]} continue
         set box [[dict get $banks $index] getBBox]
         lappend bottoms [$box yMin]
-        if {[micron [$box xMin]] < $centre_x} {
+        if {$flow eq "east" && [micron [$box xMin]] < $centre_x} {
             violation macros [format "bank %d starts at x %.2f, west of the core centre %.2f" $index [micron [$box xMin]] $centre_x]
+        }
+        if {$flow eq "south" && [micron [$box yMax]] > $centre_y + $row_height} {
+            violation macros [format "bank %d reaches y %.2f, north of the core centre %.2f" $index [micron [$box yMax]] $centre_y]
         }
     }
     if {[llength [lsort -unique $bottoms]] > 1} {
@@ -175,15 +244,26 @@ foreach index {0 1 2 3} {
         }
     }
 }
-passed macros [format "maps in the %s corners, 8 banks east of x %.2f in two rows of four" [join [lsort $corners] { and }] $centre_x]
+if {$flow eq "south"} {
+    set bank_place [format "south of y %.2f within a row" $centre_y]
+} else {
+    set bank_place [format "east of x %.2f" $centre_x]
+}
+passed macros [format "maps in the %s corners, 8 banks %s in two rows of four" [join [lsort $corners] { and }] $bank_place]
 
 # Orientation
 # Both macros have their pins on the west edge of their views. The map macros are mirrored
-# (MY) so that their pins face east. In each row of banks the first and third from the west
-# face east and the second and fourth face west, so that each pair looks into the channel
-# between them. No macro is flipped upside down.
+# (MY) so that their pins face east. In the portrait derivative the map in the west half
+# is mirrored and the one in the east half is not, so that both face the centre. In each
+# row of banks the first and third from the west face east and the second and fourth face
+# west, so that each pair looks into the channel between them. No macro is flipped upside
+# down.
 set facing [dict create]
-dict for {index inst} $maps { dict set facing [$inst getName] east }
+dict for {index inst} $maps {
+    set box [$inst getBBox]
+    set west_half [expr {[micron [expr {([$box xMin] + [$box xMax]) / 2}]] < $centre_x}]
+    dict set facing [$inst getName] [expr {$flow eq "east" || $west_half ? "east" : "west"}]
+}
 dict for {row members} $rows {
     set placed {}
     foreach index $members {
@@ -210,10 +290,23 @@ foreach inst [concat [dict values $maps] [dict values $banks]] {
         violation orientation "$name ($orientation) has its pins on the $side edge, the floorplan faces them [dict get $facing $name]"
     }
 }
-passed orientation "[dict size $pin_sides] macros upright, pins of the maps east and of each bank pair towards its channel"
+set map_facing [expr {$flow eq "south" ? "towards the centre" : "east"}]
+passed orientation "[dict size $pin_sides] macros upright, pins of the maps $map_facing and of each bank pair towards its channel"
 
 # Pins
-proc expected_edge {name} {
+# In the portrait derivative only the ring's frame fields cross the abutted west and east
+# edges. The ring clock, reset and node number, which a neighbour cannot pass on, enter at
+# the west end of the south edge.
+proc expected_edge {flow name} {
+    if {$flow eq "south"} {
+        switch -glob -- $name {
+            pix_* - trace_* { return north }
+            ring_in_* { return west }
+            ring_out_* { return east }
+            out_* - ring_* - scan_* - test_mode - clk - rst_n { return south }
+        }
+        return ""
+    }
     switch -glob -- $name {
         pix_* { return west }
         out_* { return east }
@@ -221,6 +314,24 @@ proc expected_edge {name} {
         ring_* - scan_* - test_mode - clk - rst_n { return south }
     }
     return ""
+}
+
+# Layer, span along the edge and depth of every box of a pin, in database units
+proc pin_shapes {bterm} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box yMin] [$box yMax] [expr {[$box xMax] - [$box xMin]}]]
+        }
+    }
+    lsort $shapes
+}
+
+proc describe_shapes {shapes} {
+    join [lmap shape $shapes {
+        lassign $shape layer bottom top depth
+        format "%s, y %.3f to %.3f, %.3f um deep" $layer [micron $bottom] [micron $top] [micron $depth]
+    }] "; "
 }
 
 set north_map_bottom ""
@@ -233,14 +344,22 @@ dict for {index inst} $maps {
         set north_map_bottom [$box yMin]
     }
 }
+set west_map_right ""
+set east_map_left ""
+if {[dict exists $map_corner north-west] && [dict exists $map_corner north-east]} {
+    set west_map_right [[[dict get $map_corner north-west] getBBox] xMax]
+    set east_map_left [[[dict get $map_corner north-east] getBBox] xMin]
+}
 
 set centre_reach 3.0
 set pin_count 0
+set ring_control {}
+set south_others {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     incr pin_count
-    set edge [expected_edge $name]
+    set edge [expected_edge $flow $name]
     if {$edge eq ""} {
         violation pins "$name belongs to no interface"
         continue
@@ -260,9 +379,21 @@ foreach bterm [$block getBTerms] {
         violation pins [format "%s at (%.2f, %.2f) is %s, not on the %s edge" $name [micron [$box xMin]] [micron [$box yMin]] $where $edge]
         continue
     }
-    if {$edge eq "west" && $north_map_bottom ne "" && $south_map_top ne ""} {
+    if {$flow eq "east" && $edge eq "west" && $north_map_bottom ne "" && $south_map_top ne ""} {
         if {[$box yMin] < $south_map_top || [$box yMax] > $north_map_bottom} {
             violation pins [format "%s at y %.2f is not between the map macros" $name [micron [$box yMin]]]
+        }
+    }
+    if {$flow eq "south" && $edge eq "north" && $west_map_right ne ""} {
+        if {[$box xMin] < $west_map_right || [$box xMax] > $east_map_left} {
+            violation pins [format "%s at x %.2f is not between the map macros" $name [micron [$box xMin]]]
+        }
+    }
+    if {$flow eq "south" && $edge eq "south"} {
+        if {$name in {ring_clk ring_rst_n} || [string match ring_node_id* $name]} {
+            lappend ring_control [list $name [$box xMax]]
+        } else {
+            lappend south_others [list $name [$box xMin]]
         }
     }
     if {$name in {clk rst_n}} {
@@ -272,7 +403,45 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-passed pins "$pin_count signal pins on their edges, pixels between the maps, clk and rst_n at the south centre"
+
+if {$flow eq "south"} {
+    if {[llength $ring_control] && [llength $south_others]} {
+        lassign [lindex [lsort -integer -index 1 $ring_control] end] last last_right
+        lassign [lindex [lsort -integer -index 1 $south_others] 0] first first_left
+        if {$last_right > $first_left} {
+            violation pins [format "%s reaches x %.2f, east of %s at x %.2f, so the ring clock, reset and node number are not the west end of the south edge" \
+                $last [micron $last_right] $first [micron $first_left]]
+        }
+    }
+
+    # Each ring_out_* pin must meet its ring_in_* partner of the next channel bit for bit.
+    set pairs 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[string match ring_in_* $name]} {
+            set partner_name ring_out_[string range $name 8 end]
+            if {[$block findBTerm $partner_name] eq "NULL"} { violation pins "$name has no partner $partner_name" }
+            continue
+        }
+        if {![string match ring_out_* $name]} continue
+        set partner_name ring_in_[string range $name 9 end]
+        set partner [$block findBTerm $partner_name]
+        if {$partner eq "NULL"} {
+            violation pins "$name has no partner $partner_name"
+            continue
+        }
+        set shapes [pin_shapes $bterm]
+        set partner_shapes [pin_shapes $partner]
+        if {$shapes ne $partner_shapes} {
+            violation pins "$name ([describe_shapes $shapes]) does not match its partner $partner_name ([describe_shapes $partner_shapes])"
+            continue
+        }
+        incr pairs
+    }
+    passed pins "$pin_count signal pins on their edges, pixels and trace between the maps, $pairs ring_out_* pins at their partners' heights, layers and shapes, ring clock, reset and node number at the west end of the south edge, clk and rst_n at the south centre"
+} else {
+    passed pins "$pin_count signal pins on their edges, pixels between the maps, clk and rst_n at the south centre"
+}
 
 # Keep-outs
 # Rows are cut MACRO_HALO around every macro, so no cell may enter that ring. Along the pin

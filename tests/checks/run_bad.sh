@@ -13,7 +13,12 @@ work=${BAD_DIR:-build/checks/bad}
 config=${CHECK_CONFIG:-flow/config.mk}
 mkdir -p "$work"
 
-for input in "$CHECK_DEF" "$CHECK_SYNTH_NETLIST" "$placed_netlist"; do
+# BAD_SET=portrait takes the portrait derivative's floorplan cases alone, which need only
+# its layout and synthesized netlist.
+set_name=${BAD_SET:-release}
+inputs=("$CHECK_DEF" "$CHECK_SYNTH_NETLIST")
+[ "$set_name" = portrait ] || inputs+=("$placed_netlist")
+for input in "${inputs[@]}"; do
     if [ ! -f "$input" ]; then
         echo "FAIL: $input is missing, so the bad inputs cannot be made"
         exit 1
@@ -21,6 +26,17 @@ for input in "$CHECK_DEF" "$CHECK_SYNTH_NETLIST" "$placed_netlist"; do
 done
 
 # Case, input kind, and the violation that the check must report
+portrait_cases=(
+    "ring_offset   layout   FAIL pins: ring_out_addr\\[5\\] \\(M[0-9], y [0-9.]+ to .* does not match its partner ring_in_addr\\[5\\]"
+    "ring_clk_west layout   FAIL pins: ring_clk at \\(0\\.00, [0-9.]+\\) is on the west edge, not on the south edge"
+    "map_turned    layout   FAIL orientation: .*u_macro is R180, which turns the macro upside down"
+    "map_mirrored  layout   FAIL orientation: .*u_macro \\(MY\\) has its pins on the east edge, the floorplan faces them west"
+    "ring_node_east layout  FAIL pins: ring_node_id\\[0\\] reaches x [0-9.]+, east of .* so the ring clock, reset and node number are not the west end"
+    "pix_over_map  layout   FAIL pins: pix_valid at x [0-9.]+ is not between the map macros"
+    "width_off_grid layout  FAIL outline: die width [0-9.]+ um is no multiple of 1\\.728 um"
+    "aspect_off    layout   FAIL outline: die .* is [0-9.]+ um off 1\\.5 times its width in height, more than a row"
+    "core_short    layout   FAIL utilization: the [0-9]+ instances of the linked netlist fill 5[2-9]\\.[0-9]+% of the core, outside 51\\.5 to 52%"
+)
 cases=(
     "utilization   layout   FAIL utilization: .* over 60%"
     "low_start     config   FAIL utilization: CORE_UTILIZATION is 60"
@@ -52,6 +68,11 @@ cases=(
     "spare_ungated netlist  FAIL ungated: spare_input_sdfh_0 has no clock gate"
     "equiv_mutant  equivalence  Verdict: NOT-EQUIVALENT"
 )
+case "$set_name" in
+    release) ;;
+    portrait) cases=("${portrait_cases[@]}") ;;
+    *) echo "FAIL: BAD_SET is $set_name, neither release nor portrait"; exit 1 ;;
+esac
 
 # Runs one case and leaves a line of result in WORK/NAME.result
 run_case() {

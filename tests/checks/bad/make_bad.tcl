@@ -18,6 +18,19 @@ proc find_inst {text} {
     error "no instance name holds $text"
 }
 
+# The layer of a pin's first box, and a pin moved to one box of its own
+proc pin_layer {name} {
+    [lindex [[lindex [[$::block findBTerm $name] getBPins] 0] getBoxes] 0] getTechLayer
+}
+
+proc set_pin_box {name layer left bottom right top} {
+    set bterm [$::block findBTerm $name]
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $left $bottom $right $top
+    $bpin setPlacementStatus PLACED
+}
+
 # Scan flops of chain i in shift order, from scan_in to scan_out
 proc chain {index} {
     set flops {}
@@ -240,6 +253,79 @@ switch $case {
         $encoder addPoint 10000 20000
         $encoder addPoint 30000 20000
         $encoder end
+    }
+    ring_offset {
+        # One output of the ring one track north of its input partner
+        set bterm [$block findBTerm {ring_out_addr[5]}]
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            lassign $box layer left bottom right top
+            lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count pitch
+            odb::dbBox_create $bpin $layer $left [expr {$bottom + $pitch}] $right [expr {$top + $pitch}]
+        }
+        $bpin setPlacementStatus PLACED
+    }
+    ring_clk_west {
+        # The ring clock on the abutted west edge, halfway up, on the horizontal pin layer
+        set layer [$tech findLayer [dict get $settings IO_PLACER_H]]
+        set y [$die yCenter]
+        set_pin_box ring_clk $layer [$die xMin] $y [expr {[$die xMin] + 4 * [$layer getWidth]}] [expr {$y + [$layer getWidth]}]
+    }
+    ring_node_east {
+        # One bit of the node number 20 um east of the south centre, among the dose pins
+        set box [[$block findBTerm {ring_node_id[0]}] getBBox]
+        set left [expr {[$die xCenter] + 20000}]
+        set_pin_box {ring_node_id[0]} [pin_layer {ring_node_id[0]}] $left [$box yMin] [expr {$left + [$box dx]}] [$box yMax]
+    }
+    pix_over_map {
+        # A pixel pin on the north edge above the middle of the west map
+        set west_map ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+            if {$west_map eq "" || [[$inst getBBox] xMin] < [[$west_map getBBox] xMin]} { set west_map $inst }
+        }
+        set box [[$block findBTerm pix_valid] getBBox]
+        set map_box [$west_map getBBox]
+        set left [expr {([$map_box xMin] + [$map_box xMax]) / 2}]
+        set_pin_box pix_valid [pin_layer pix_valid] $left [$box yMin] [expr {$left + [$box dx]}] [$box yMax]
+    }
+    width_off_grid {
+        # The die one site wider, which is no multiple of 1.728 um
+        set rect [odb::Rect]
+        $rect init [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]
+        $block setDieArea $rect
+    }
+    aspect_off {
+        # The die two rows taller than 1.5 times its width asks
+        set rect [odb::Rect]
+        $rect init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 540}]
+        $block setDieArea $rect
+    }
+    core_short {
+        # The rows of the top 2 um go, so the same cells fill more of a smaller core.
+        set top [[$block getCoreArea] yMax]
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] > $top - 2000} { odb::dbRow_destroy $row }
+        }
+    }
+    map_turned - map_mirrored {
+        # The west map turned by half a turn, so that its pins still face east but it stands
+        # upside down, or the east map mirrored, so that its pins face the die edge.
+        set maps {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend maps [list $inst [[$inst getBBox] xMin]] }
+        }
+        set maps [lsort -integer -index 1 $maps]
+        set map [lindex [expr {$case eq "map_turned" ? [lindex $maps 0] : [lindex $maps end]}] 0]
+        set location [$map getLocation]
+        $map setPlacementStatus PLACED
+        $map setOrient [expr {$case eq "map_turned" ? "R180" : "MY"}]
+        $map setLocation {*}$location
     }
     default {
         error "no bad case $case"
