@@ -42,6 +42,25 @@ if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
     report_cts
 }
 
+# Root at the pin
+# Where CTS_ROOT_AT_PIN names clock ports, the buffer that each drives moves beside its pin. The
+# port then sees the buffer's input alone, not a trunk up to the middle of the die, whose load a
+# chip top's driver would see lumped at the pin of the block's timing model.
+if {[info exists ::env(CTS_ROOT_AT_PIN)]} {
+    set block [ord::get_db_block]
+    foreach port $::env(CTS_ROOT_AT_PIN) {
+        set bterm [$block findBTerm $port]
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} { error "$port drives [llength $loads] pins, not one root buffer" }
+        set root [[lindex $loads 0] getInst]
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+        $root setLocation $x [[$block getCoreArea] yMin]
+        puts "root [$root getName] of $port moved to ([expr {double($x) / [$block getDbUnitsPerMicron]}], the core's south edge)"
+    }
+    detailed_placement
+}
+
 # Constraints with the tree
 # The port budgets count from the tree's mean arrival, so the SDC is read again now that
 # the tree stands.
