@@ -252,6 +252,8 @@ else ifeq ($(GRADE),portrait)
 HANDOFF_DIR = $(BUILD_DIR)/handoff-portrait
 HANDOFF_SOURCE = $(RESULTS_DIR)
 TOP_DIR = $(BUILD_DIR)/top-portrait
+# The derivative's check also abuts two channels and times the ring across the seam.
+TOP_CHECK_FLAGS = --abutted
 else
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_SOURCE = $(ECO_RESULTS)
@@ -274,10 +276,10 @@ TOP_CHECK = bash tools/run_top_check.sh
 
 .PHONY: top-check top-check-bad top-check-1.0
 top-check: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/6_final.def
-	RESULTS_DIR=$(HANDOFF_SOURCE) REPORTS_DIR=$(HANDOFF_SOURCE)/reports HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TOP_DIR) $(TOP_CHECK)
+	RESULTS_DIR=$(HANDOFF_SOURCE) REPORTS_DIR=$(HANDOFF_SOURCE)/reports HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TOP_DIR) $(TOP_CHECK) $(TOP_CHECK_FLAGS)
 
 top-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/6_final.def
-	RESULTS_DIR=$(HANDOFF_SOURCE) REPORTS_DIR=$(HANDOFF_SOURCE)/reports HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TOP_DIR) $(TOP_CHECK) --bad
+	RESULTS_DIR=$(HANDOFF_SOURCE) REPORTS_DIR=$(HANDOFF_SOURCE)/reports HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TOP_DIR) $(TOP_CHECK) --bad $(TOP_CHECK_FLAGS)
 
 top-check-1.0: $(HANDOFF_1_0_VIEWS) $(RELEASE_RESULTS_DIR)/6_final.def
 	HANDOFF_DIR=$(HANDOFF_1_0_DIR) TOP_DIR=$(BUILD_DIR)/top-1.0 $(TOP_CHECK)

@@ -163,3 +163,67 @@ proc finish {} {
     puts "no faults"
     exit 0
 }
+
+# Two channels abutted
+# The west channel's ring_out_* meet the east channel's ring_in_* at the seam, ring_clk reaches
+# both, and every other port of each channel goes to a top port named after its side.
+proc seam_partners {ports} {
+    set partners [dict create]
+    foreach port $ports {
+        lassign $port name direction msb lsb
+        if {![regsub {^ring_out_} $name ring_in_ partner]} continue
+        set match [lsearch -exact -inline -index 0 $ports $partner]
+        if {$match eq "" || [lrange $match 1 3] ne [list input $msb $lsb] || $direction ne "output"} {
+            error "$name has no ring_in_ partner of its width"
+        }
+        dict set partners $name $partner
+    }
+    if {![dict size $partners]} { error "the block has no ring_out_ port" }
+    return $partners
+}
+
+proc write_pair_netlist {path block ports} {
+    set partners [seam_partners $ports]
+    set seam_inputs [dict values $partners]
+    set top_ports {ring_clk}
+    set declarations {"  input ring_clk;"}
+    set wires {}
+    foreach port $ports {
+        lassign $port name direction msb lsb
+        set range [expr {$msb eq "" ? "" : "\[$msb:$lsb\] "}]
+        if {[dict exists $partners $name]} {
+            lappend wires "  wire ${range}seam_[string range $name 9 end];"
+        }
+        foreach side {west east} {
+            if {$name eq "ring_clk"} continue
+            if {$side eq "west" && [dict exists $partners $name]} continue
+            if {$side eq "east" && $name in $seam_inputs} continue
+            lappend top_ports ${side}_$name
+            lappend declarations "  $direction ${range}${side}_$name;"
+        }
+    }
+    set file [open $path w]
+    puts $file "module ${block}_pair ([join $top_ports {, }]);"
+    puts $file [join $declarations \n]
+    puts $file [join $wires \n]
+    foreach side {west east} {
+        set connections {}
+        foreach port $ports {
+            set name [lindex $port 0]
+            if {$name eq "ring_clk"} {
+                set net ring_clk
+            } elseif {$side eq "west" && [dict exists $partners $name]} {
+                set net seam_[string range $name 9 end]
+            } elseif {$side eq "east" && $name in $seam_inputs} {
+                set net seam_[string range $name 8 end]
+            } else {
+                set net ${side}_$name
+            }
+            lappend connections ".$name\($net\)"
+        }
+        puts $file "  $block u_$side ([join $connections {, }]);"
+    }
+    puts $file "endmodule"
+    close $file
+    return $partners
+}
