@@ -31,3 +31,6 @@ lp-3,final,0.0276,0.0,0.0099,1,0,13672
 lp-4,final,0.0169,0.0,0.0099,0,0,13578
 signoff-10,signoff,0.0211,0.0,0.0087,1,0,13552
 signoff-11,signoff,0.0211,0.0,0.0087,1,0,13552
+portrait-01,signoff,0.0217,0.0,0.0127,0,0,13598
+portrait-02,final,0.0153,0.0,0.0128,0,0,13604
+portrait-03,signoff,0.0207,0.0,0.0127,0,0,13614

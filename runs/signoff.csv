@@ -84,3 +84,25 @@ prm_lp,setup_slack_ns,0.021052
 prm_lp,synth_cells,43396
 prm_lp,timed_endpoints,47862
 prm_lp,wire_length_um,388741
+prm_portrait,bench_cycles,24910
+prm_portrait,bench_idle_end_ns,16157.9
+prm_portrait,bench_idle_start_ns,13657.3
+prm_portrait,bench_load_end_ns,11798.4
+prm_portrait,bench_load_start_ns,8992.28
+prm_portrait,bench_status_refresh_ring_cycles,13
+prm_portrait,bench_sustained_lane_pct,99.81
+prm_portrait,bench_sustained_pixels_per_cycle,7.984
+prm_portrait,cell_area_um2,8141.27
+prm_portrait,cell_power_mw,10.2867
+prm_portrait,core_area_um2,23198.6
+prm_portrait,die_area_um2,23875.3
+prm_portrait,excepted_endpoints,720
+prm_portrait,exceptions,16
+prm_portrait,hold_slack_ns,0.012707
+prm_portrait,max_delays_ns,10.909
+prm_portrait,period_ns,0.909
+prm_portrait,power_mw,32.4513
+prm_portrait,setup_slack_ns,0.020684
+prm_portrait,synth_cells,43396
+prm_portrait,timed_endpoints,47862
+prm_portrait,wire_length_um,380644
