@@ -5,8 +5,9 @@ Berneray-PRM design review
 The plan was reviewed before any design work by reviewers who had no part in it, and again after the
 changes that followed. Each finding was shown with a failing case. R1 to R9 come from the first review,
 S1 to S6 from the second, G1 to G3 from the review of the 1,250 MHz grade's plan, L1 to L4 from the review of
-the low-power build's plan, and P1 to P8 from the review of that build's RTL change, which was reviewed
-from the requirements, the specification and the change alone. The specification carries every fix, and the last column names the main bench
+the low-power build's plan, P1 to P8 from the review of that build's RTL change, which was reviewed
+from the requirements, the specification and the change alone, and O1 to O3 from the review of the
+portrait derivative's plan. The specification carries every fix, and the last column names the main bench
 runs (``+test=NAME``) and the own tests that cover each finding.
 
 .. list-table::
@@ -260,3 +261,38 @@ runs (``+test=NAME``) and the own tests that cover each finding.
      - minor
      - The specification describes the build's gating in its own section.
      - the constraints match of the build's layout logs, which fails on a constraint that names nothing
+   * - O1
+     - ``ring_clk``, ``ring_rst_n`` and ``ring_node_id`` stood on the west edge, which abuts the
+       neighbouring channel. Channel 5's west edge had 57 pins and channel 4's east edge only the 51
+       ``ring_out_*`` partners, so six pins had no partner and no chip wire could reach them through a
+       seam of no width. Channels 1 to 15 would get no ring clock, reset or node number, no map could
+       be loaded and no register read.
+     - serious
+     - Only the 51 frame fields cross an abutted edge. The ring's clock, reset and node number enter at
+       the west end of the south edge, and the frame path between neighbours is timed at the chip top
+       with the Liberty models.
+     - the derivative's floorplan check on the pin sides and on each ``ring_out_*`` pin at its
+       partner's height, layer and shape (``make check-floorplan-portrait``, with a pin one track off
+       and ``ring_clk`` on the west edge among its bad copies, ``make floorplan-bad-portrait``); the
+       abstract's abutment check (``make lef-abutment-portrait`` and ``lef-abutment-bad-portrait``);
+       the top check with two abutted channels timed through the ring at SS and FF under 50 ps of
+       ``ring_clk`` skew (``make top-check-portrait`` and ``top-check-bad-portrait``)
+   * - O2
+     - The outline was sized as 11,907.7 um2 of cells and macros over 52%, but the flow's own measure,
+       which takes the macros' LEF outlines, gives 51.23% for the same netlist in the 1.1 GHz grade's
+       core. The planned core of 123.24 by 185.84 um would have come out at about 52.5%.
+     - medium
+     - The floorplan stage sizes the outline by the flow's measure at 52%: 126.144 by 189.270 um, with a
+       core of 123.984 by 187.110 um at 51.86%, under the 24,162.3 um2 ceiling.
+     - the derivative's floorplan check on the starting utilization (51.5 to 52% by the flow's measure)
+       and the aspect, with a core one row short among its bad copies; the sign-off goal
+       ``die_area_um2``
+   * - O3
+     - Abutted channels sit at a pitch equal to their width. A width of 125.388 um is 2,612.25 M5
+       tracks and 1,959.19 M7 tracks, so in 12 of the 16 channels the north and south pins would lie
+       off the chip router's grid.
+     - medium
+     - The width is a multiple of 1.728 um, the least common multiple of the site width and the M3, M5
+       and M7 pitches (126.144 um is 73 times 1.728 um).
+     - the derivative's floorplan check on the die width, with a width off the grid among its bad
+       copies

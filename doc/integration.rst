@@ -122,6 +122,84 @@ lies within 5 ps of release 1.1's at SS and FF (+0.40 and +0.27 ps by the sign-o
 build. The build's tree is shaped differently below the root, so the top must time the slot with the
 build's own timing models, whose arcs differ from release 1.1's.
 
+The portrait derivative in a row of channels
+============================================
+
+Release 1.4 is the low-power build in a slot of its own, for a chip whose sixteen channels stand in one
+row between the rasterizers on the north and the blanker serializers on the south (the specification,
+section Release 1.4). It has the build's function, registers, ``ID`` and timing budgets, but its
+outline, pins, mesh and bumps are its own, and it is no drop-in for releases 1.0 to 1.3. ``make
+handoff-portrait`` writes its views into ``build/handoff-portrait``, with the same files as the table
+above. The abstract is 126.144 by 189.270 um with 330 signal pins.
+
+.. table:: The derivative at the top (figures from run portrait-03)
+
+   ================================= ==============================================================
+   item                              derivative (release 1.4)
+   ================================= ==============================================================
+   outline                           126.144 x 189.270 um, the channel pitch of the row
+   channel pitch against the grid    73 times 1.728 um, so every channel's tracks and pins stay on
+                                     the site, M3, M5 and M7 grids
+   ``clk`` period                    0.909 ns
+   mean clock arrival, SS            216.1 ps at the core registers
+   mean clock arrival, FF            135.6 ps
+   mean ``ring_clk`` arrival         200.9 ps at SS and 125.3 ps at FF at the ring's port registers
+   power on the workload, TT         32.5 mW, 10.29 mW of it in standard cells
+   static IR drop, own bump map      0.97% VDD and 1.04% VSS at sign-off
+   ================================= ==============================================================
+
+The insertion delay is the mean clock arrival above, from which the port budgets count. The top's clock
+tree must deliver ``clk`` to the pin of every channel at the same time within its own budget, and the
+top times each channel with the derivative's own models, whose arcs differ from release 1.3's.
+
+Abutment
+--------
+
+Neighbouring channels abut on their east and west edges, and only the register ring's frame fields cross
+them. Each ``ring_out_*`` pin on the east edge stands at the height, on the layer and with the shape of
+its ``ring_in_*`` partner on the west edge, so channel k's ``ring_out_*`` pins meet channel k+1's
+``ring_in_*`` pins without a wire. The first channel's ``ring_in_*`` pins and the last channel's
+``ring_out_*`` pins are the ring's ends, which the top reaches from outside the row.
+
+.. table:: Pins by edge
+
+   ===== ============================================================================== ====
+   edge  pins                                                                           count
+   ===== ============================================================================== ====
+   north ``pix_*`` from x 38.5 to 71 um, ``trace_*`` from 71.4 to 84.6 um               102
+   south ``ring_clk``, ``ring_rst_n``, ``ring_node_id`` from x 4.3 to 6.2 um, ``clk``   126
+         at 61.2 um and ``rst_n`` at 65.0 um, ``out_*``, ``scan_*`` and ``test_mode``
+   west  ``ring_in_*`` on M4, from y 3.024 to 22.224 um, 0.384 um apart                 51
+   east  ``ring_out_*`` on M4, each at its partner's height                             51
+   ===== ============================================================================== ====
+
+``ring_clk``, ``ring_rst_n`` and ``ring_node_id`` enter on the south edge, since the seam has no width
+and the top could not reach them there. Each channel takes its own node number from the top. The M8
+straps run to the east and west edges, where those of the neighbouring channels meet them net to net,
+and nothing else stands on M8 and M9 at the seam.
+
+The frame path from one channel's ring output registers to the next channel's input registers runs
+through the seam alone, so its hold depends on the skew of ``ring_clk`` between neighbours. These notes
+assume at most 50 ps between two neighbours, either way. ``make top-check-portrait`` abuts two
+channels and times that path with the Liberty models and flat at SS and FF. With both clocks on time
+the seam has 102.2 ps of hold at FF and 228.8 ps at SS, so the east channel's clock may be up to
+102.2 ps later than the west channel's. With the assumed 50 ps it keeps 52.2 ps of hold at FF. Setup
+has over 8 ns, so an early east clock does not matter at 100 MHz.
+
+Bumps
+-----
+
+The derivative is fed at a bump map of its own, ``signoff/prm_portrait.bumps.toml``, which the grid stage
+and sign-off both read: VDD from (6, 6) um and VSS from (31, 31) um in the block's frame, each 50 um
+apart, twelve VDD and eight VSS bumps, each over a crossing of its own net's M8 and M9 straps. In a row
+at 126.144 um pitch the chip's bump grid falls 26.144 um further on each channel. ``make
+ir-offsets-portrait`` estimates the drop with the grid moved by the four half-pitch offsets and by those
+of the sixteen channels. Its worst is 0.949% on VDD and 1.030% on VSS, 1.19 and 1.01 times its own
+figure for the block's own map (0.797% and 1.017%). Applied to the sign-off figures that would be about
+1.15% and 1.06%, within the 3% budget. These are estimates of the flow's own analysis, which reads the
+drop differently from sign-off's, and no sign-off figure.
+
+
 Clocks and resets
 =================
 

@@ -1023,6 +1023,157 @@ signs the build off with ``signoff/prm_lp.toml`` and runs the project's own chec
 top does, and ``make lef-pins-lp`` compares the abstract's pins with release 1.1's. The runs are recorded
 in power-01 (release 1.1's budget), power-02 (the build's layouts) and signoff-10 (the release).
 
+Release 1.4: the portrait derivative
+====================================
+
+Release 1.4 is the low-power build of release 1.3 in a slot of another shape, for a chip whose sixteen
+channels stand in one row across the die, between the rasterizers on its north side and the blanker
+serializers on its south side. Each channel's slot is taller than wide, the data flow from north to south,
+and neighbouring channels abut on their east and west edges. The derivative has the build's RTL,
+netlist, function, clocks, modes, port budgets and power limit. Its outline, pins, supply mesh and bump
+map are its own, so it is no drop-in for releases 1.0 to 1.3, and its clock insertion delay is given to
+the new chip top in the integration notes. Releases 1.0 to 1.3 are built as before, with the same final
+layouts.
+
+.. table:: Targets of the derivative
+
+   ============================== =====================================================================
+   target                         limit
+   ============================== =====================================================================
+   outline                        height 1.5 times the width within a row, width a multiple of 1.728 um,
+                                  at most 24,162.3 um2
+   starting utilization           51.5 to 52% by the flow's own measure
+   pins                           by edge as in the table below, each ``ring_out_*`` pin at the height and
+                                  on the layer of its ``ring_in_*`` partner, no other pin on the east or
+                                  west edge
+   standard-cell power            10.38 mW on the whole ``test=workload`` run in ``func`` at TT, as for
+                                  the low-power build
+   IR drop                        3% per rail at sign-off, and estimated at other offsets of the chip's
+                                  50 um bump grid
+   every other target             the 1.1 GHz grade's
+   ============================== =====================================================================
+
+Outline and pins
+----------------
+
+The width is a multiple of 1.728 um, the least common multiple of the site width and the M3, M5 and M7
+pitches, so that every channel of a row keeps its pins and tracks on the chip top's grid (review O3). The
+floorplan stage sums the master areas of the linked netlist, 12,030.7 um2 with the macros, makes the die
+1.5 times as tall as wide in whole rows, and widens it in steps of 1.728 um until that area fills at most
+52% of the core (review O2). This gives a die of 126.144 by 189.270 um (73 steps, 693 rows) and a core of
+123.984 by 187.110 um at 51.86%. One step narrower would be 53.3%.
+
+.. table:: Pins of the derivative
+
+   ===== ======================================================================================== ====
+   edge  ports                                                                                    pins
+   ===== ======================================================================================== ====
+   north ``pix_*`` (west part) and ``trace_*`` (east part), between the map macros' pin strips    102
+   south ``ring_clk``, ``ring_rst_n`` and ``ring_node_id`` at the west end, ``clk`` and ``rst_n``  126
+         within 2 um of the centre, ``out_*``, ``scan_*`` and ``test_mode``
+   west  ``ring_in_*``, on M4 from 3.024 um up, eight tracks (0.384 um) apart                     51
+   east  ``ring_out_*``, each at the height of its ``ring_in_*`` partner, on M4                   51
+   ===== ======================================================================================== ====
+
+Only the ring's frame fields cross an abutted edge, because the seam between two channels has no width
+and the chip top cannot reach a pin there except through its partner (review O1). The ring's clock, reset
+and node number, which differs from channel to channel, therefore enter on the south edge. The floorplan
+stage places each ``ring_in_*`` pin and its ``ring_out_*`` partner together, and the other pins by region.
+
+Regions and macros
+------------------
+
+.. table:: Regions of the derivative, with the places of the signed-off layout
+
+   ========================================== ========================================================
+   unit                                       place
+   ========================================== ========================================================
+   map macros                                 north-west and north-east corners, pins facing the centre
+   input stage and map select                 north centre, under the pixel pins
+   trace buffer and interpolator              north centre, east of the input stage, under the trace pins
+   lanes 0 to 7                               a row across the die under the maps (y 109 to 143 um)
+   merge crossbar                             under the lanes (y 75 to 113 um)
+   bank macros                                two rows of four across the middle of the width, the north
+                                              row's top at half the core's height
+   retire unit and output stage               between the bank array and the south edge (y 10 to 31 um)
+   ring frame registers, reset synchronizers  south-west corner, beside the ring pins
+   ring FIFO, status snapshots and mirrors    north centre, beside the map loader
+   ========================================== ========================================================
+
+Both macros have their pins on the west edge of their views. The north-west map is mirrored so that its
+pins face east, and the north-east map keeps its orientation, so that both face the input stage between
+them. The north-east map stands 24 nm west of the core's edge, so that the first M5 track inside its pin
+edge lies as far in as at the other map. The bank array keeps the 1.1 GHz grade's pairs of macros facing
+a channel of 18.74 um, and the map select's 512 cells stand in a band between the maps' pin strips.
+
+The placer drew the ring unit's FIFO, snapshots and mirrors, about 800 flops, north to the map loader and
+to the units whose status they mirror, while the frame registers stay at their pins. That is kept: those
+registers meet the frame registers only once a ring cycle of 10 ns (runs floorplan-portrait).
+
+Supply grid and bumps
+---------------------
+
+The grid keeps the 1.1 GHz grade's layers, widths and pitches. Its M8 and M9 mesh is fed by a bump map of
+its own, ``signoff/prm_portrait.bumps.toml``, which the grid stage and the sign-off configuration both
+read: VDD from (6, 6) um and VSS from (31, 31) um, 50 um apart for each rail, twelve VDD and eight VSS
+bumps. The grid stage places the M8 and M9 straps through the bumps and checks that every bump stands on
+a via array of its own net. The M8 straps run to the east and west edges of the die, where those of
+neighbouring channels meet net to net.
+
+In a row of channels 126.144 um apart, the chip's bump grid falls at a different place on each channel,
+26.144 um further in x on each. ``make ir-offsets-portrait`` therefore estimates the static drop with the
+bump grid moved by the four half-pitch offsets and by those of the sixteen channels. It scales the flow's
+own vectorless power to the sign-off total, puts one 16 um pad on the straps of its net under each bump,
+and reports each offset against the drop of the own map by the same estimate. It is an estimate and no
+sign-off figure.
+
+Clock tree
+----------
+
+The derivative keeps the low-power build's tree settings (section Release 1.3), with three differences.
+Its root is not sized to another release's mean arrival, since the derivative is no drop-in. A gate drives
+its flops without a head buffer only where they lie within 50 um, half the perimeter of their box, because
+the input stage's counters spread over 17 by 46 um beside the lanes, and one ``ICGx5`` driving 24 of them
+gave 56.7 ps at TT after the clock tree stage, over the project's stop at 55 ps. And the root buffer stands
+beside the ``clk`` pin, where the tree builder had put it 72 um north, so that the timing model's clock pin
+sees the buffer's input alone and not the trunk, whose load the chip top's driver would see lumped at the
+pin.
+
+Checks and building
+-------------------
+
+``make final-portrait`` builds the layout in ``build/portrait``, and every stage and check is reached as
+``make NAME-portrait``. The derivative's settings are ``flow/config_portrait.mk`` over those of the
+low-power build, and its scripts are those of the other releases, switched by ``FLOORPLAN_FLOW`` (``east``
+by default, ``south`` for the derivative). ``make signoff-portrait`` signs it off with
+``signoff/prm_portrait.toml`` and runs the project's own checks on it.
+
+.. table:: Own checks of the derivative
+
+   ================================== =====================================================================
+   check                              what it judges
+   ================================== =====================================================================
+   ``check-floorplan-portrait``       aspect, width on the 1.728 um grid, starting utilization by the flow's
+                                      measure, pin sides, each ``ring_out_*`` pin at its partner's height,
+                                      layer and shape, macro places and orientations, keep-outs, spares,
+                                      scan chains and routing layers; ``floorplan-bad-portrait`` shows nine
+                                      bad copies of the placed layout failing, among them a ``ring_out_*``
+                                      pin one track off, ``ring_clk`` on the west edge and a map turned
+   ``lef-abutment-portrait``          every pin on the abstract's east edge meets a west-edge partner at the
+                                      same height, layer and width, and no other pin stands on either edge;
+                                      ``lef-abutment-bad-portrait`` shows five bad copies failing
+   ``top-check-portrait``             the views read at a top as for the other releases, and two channels
+                                      abutted: the seam's pins meet, and the frame path from one channel's
+                                      ring registers to the next is timed at SS and FF through the models
+                                      and flat, with the east channel's ``ring_clk`` 50 ps early and late;
+                                      ``top-check-bad-portrait`` shows twelve altered views caught
+   ``ir-offsets-portrait``            the IR drop estimate above; ``ir-offsets-bad-portrait`` shows it
+                                      refusing two bad bump maps
+   ================================== =====================================================================
+
+The runs are recorded in floorplan-portrait (the floorplan and first placement), closure-portrait (the
+layouts to sign-off) and signoff-12 (the release).
+
 Sizes and margins
 =================
 
