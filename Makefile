@@ -452,11 +452,14 @@ SIGNOFF_CHECKS += idle-power
 # All five releases
 # The layouts come first, in waves of two eight-thread runs: release 1.0 beside the portrait
 # derivative, then release 1.1 beside the 1,250 MHz grade, which both start from release 1.0's
-# layout, and then the low-power build. The sign-offs then run side by side on SIGNOFF_JOBS
-# cores each, with their output in logs of their own, which are printed when all have ended.
-# Each runs whatever the layouts gave, and the target fails if any failed.
-SIGNOFF_TARGETS = signoff-1.0 signoff-eco1 signoff-1250 signoff-lp signoff-portrait
-SIGNOFF_JOBS = 3
+# layout, and then the low-power build. The sign-offs then run at most SIGNOFF_PARALLEL side by
+# side, on SIGNOFF_JOBS cores each, with their output in logs of their own, which are printed
+# when all have ended. Five side by side took more than the machine's 47 GB, and the kernel
+# stopped release 1.1's sign-off (the first try of signoff-12). Each runs whatever the layouts
+# gave, and the target fails if any failed.
+SIGNOFF_TARGETS = signoff-eco1 signoff-1.0 signoff-portrait signoff-lp signoff-1250
+SIGNOFF_PARALLEL = 3
+SIGNOFF_JOBS = 4
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff-logs
 
 .PHONY: signoff release layouts
@@ -478,11 +481,9 @@ signoff:
 	rm -rf $(BUILD_DIR)/signoff-all.failed $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory layouts || touch $(BUILD_DIR)/signoff-all.failed
-	for target in $(SIGNOFF_TARGETS); do \
-		{ $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)" \
-			> $(SIGNOFF_LOGS)/$$target.log 2>&1 || touch $(BUILD_DIR)/signoff-all.failed; } & \
-	done; \
-	wait
+	printf '%s\n' $(SIGNOFF_TARGETS) | xargs -P $(SIGNOFF_PARALLEL) -I TARGET sh -c \
+		'$(MAKE) --no-print-directory TARGET SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)" \
+			> $(SIGNOFF_LOGS)/TARGET.log 2>&1 || touch $(BUILD_DIR)/signoff-all.failed'
 	for target in $(SIGNOFF_TARGETS); do echo "== $$target"; cat $(SIGNOFF_LOGS)/$$target.log; done
 	test ! -e $(BUILD_DIR)/signoff-all.failed
 
