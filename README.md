@@ -8,11 +8,12 @@ finished rows as eight 10-bit doses a cycle to the blanker serializer. It is one
 about 54,000 placed cells, eight 128x64 register-file macros for the accumulators and two 64x256 macros
 for the ping-pong beam calibration maps. It comes in two speed grades that fit one slot: 1.1 GHz
 (releases 1.0 and 1.1) and 1.25 GHz (release 1.2), and the 1.1 GHz grade also as a low-power build
-(release 1.3).
+(release 1.3) and as that build's portrait derivative for a chip with its channels abutted in one row
+(release 1.4).
 
-| 1.1 GHz grade (release 1.1) | 1,250 MHz grade (release 1.2) | low-power build (release 1.3) |
-|---|---|---|
-| ![Routed layout, 1.1 GHz](runs/layout.png) | ![Routed layout, 1,250 MHz](runs/layout_1250.png) | ![Routed layout, low-power build](runs/layout_lp.png) |
+| 1.1 GHz grade (release 1.1) | 1,250 MHz grade (release 1.2) | low-power build (release 1.3) | portrait derivative (release 1.4) |
+|---|---|---|---|
+| ![Routed layout, 1.1 GHz](runs/layout.png) | ![Routed layout, 1,250 MHz](runs/layout_1250.png) | ![Routed layout, low-power build](runs/layout_lp.png) | ![Routed layout, portrait derivative](runs/layout_portrait.png) |
 
 Release 1.1 is a metal-only ECO on release 1.0's layout: the nets that it touched, and the two spare
 cells that it put to use at the ring interface, are drawn in [runs/eco1_nets.png](runs/eco1_nets.png) and
@@ -20,7 +21,10 @@ cells that it put to use at the ring interface, are drawn in [runs/eco1_nets.png
 outline, pins, supply mesh and clock insertion delay. Release 1.3 is a drop-in for the 1.1 GHz grade with
 release 1.1's function and less standard-cell power: lane stages that are not clocked for pixels of zero
 dose, merge registers that load only on a request, and a clock tree with fewer, larger leaves and no
-head buffers under its gates.
+head buffers under its gates. Release 1.4 is the low-power build in an outline 1.5 times taller than wide,
+126.144 by 189.270 um, with pixels and trace in on the north, doses out on the south, and the register
+ring in on the west and out on the east, each `ring_out_*` pin at the height and layer of its `ring_in_*`
+partner, so that sixteen channels abut in one row. It is no drop-in for the other releases.
 
 ## Targets and results
 
@@ -32,35 +36,40 @@ reproduced, and the project's own checks on it. The bench, coverage, mutant and 
 columns come from signoff-09 ([runs/signoff-09.rst](runs/signoff-09.rst)), which ran the corrected
 bench. The low-power column quotes the release sign-off of the build and the project's own checks on its
 layout (signoff-10, [runs/signoff-10.rst](runs/signoff-10.rst)), which the release run signoff-11 at commit
-6ab1653 reproduced to the last digit ([runs/signoff-11.rst](runs/signoff-11.rst)). The grade's and the
+6ab1653 reproduced to the last digit ([runs/signoff-11.rst](runs/signoff-11.rst)). The portrait column
+quotes the sign-off of the derivative's layout portrait-03 and the project's own checks on it
+([runs/closure-portrait.rst](runs/closure-portrait.rst)), which the release run signoff-12 at commit
+68a42e4 reproduced to the last digit, with its top, abutment and IR drop estimate checks
+([runs/signoff-12.rst](runs/signoff-12.rst)); signoff-12 also reproduced the final DEFs of the other four
+columns. The grade's and the
 build's targets are the 1.1 GHz grade's unless the limit column names them.
 
-| target | limit | 1.1 GHz grade, release 1.1 | 1,250 MHz grade, release 1.2 | low-power build, release 1.3 |
-|---|---|---|---|---|
-| clock | 0.909 ns; 0.800 ns | 0.909 ns | 0.800 ns | 0.909 ns |
-| setup, SS 0.63 V 100 C, 5% OCV, 10% on macros, 27 ps uncertainty, both modes | >= 0 | +46.2 ps (func), +3,914.7 ps (shift) | +34.9 ps (func), +3,921.1 ps (shift) | +21.1 ps (func), +3,930.6 ps (shift) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +30.7 ps SS, +9.4 ps FF | +24.0 ps SS, +3.3 ps FF | +29.9 ps SS, +8.7 ps FF |
-| port budgets (pixels 410 ps, trace 500 ps, outputs 365 ps, ring 5 ns) | as specified, in ns for both | met, no exception on the stall or broadcast nets | met, no exception on the stall or broadcast nets | met, no exception on the stall or broadcast nets |
-| reset and crossing bounds | one core period | 909 ps | 800 ps, derived from the clock (constraints check, review G1) | 909 ps |
-| mean clock arrival at the core registers | grade within 5 ps of the 1.1 GHz grade at SS and FF | 222.45 ps SS, 131.22 ps FF | 222.44 ps SS, 133.45 ps FF (sign-off); +0.85 and +2.71 ps by the clock arrival check | 222.85 ps SS, 131.49 ps FF (sign-off); +2.32 and +1.24 ps by the clock arrival check |
-| sustained rate on the workload | >= 7.3 pixels a cycle, >= 91% | 7.984, 99.81% | 7.984, 99.81% | 7.984, 99.81% |
-| pixel-to-bank latency without contention | <= 14 cycles | 13 | 13 (latency bench at 0.800 ns) | 13 (latency bench) |
-| SLVT share of cells | <= 35% | 7.1% routed, 7.2% synthesized | 9.9% routed (5,241 of 52,904), 6.0% synthesized | 6.3% placed, 5.3% synthesized |
-| idle standard-cell power in the stage turnaround | <= 15% of full load | 7.0% (1.759 of 25.207 mW) | 7.4% (2.169 of 29.489 mW) at 1.25 GHz | 6.8% (1.479 of 21.733 mW) |
-| flops behind a clock gate | >= 90% | 98.4% | 98.4% | 98.4% |
-| outline | 1.5:1; the same outline for the grade | 1.5004:1, 24,162.3 um2 | the same (frozen check) | the same (frozen check) |
-| starting utilization | 52%; at most 52% of the same core | 51.82% synthesized, 58.82% routed | 51.75% synthesized, 58.93% routed (review G3) | 51.23% synthesized, 57.71% routed |
-| pins | pixels west, output east, trace north, ring and test south; the same places and order | as specified | the same as release 1.0's (frozen check, abstract pin check) | the same as release 1.0's (frozen check, abstract pin check) |
-| M8, V8, M9 mesh and bumps | the same for the grade | as specified | the same (frozen check) | the same (frozen check) |
-| routing layers | signals M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | <= 3% per rail | 1.03% | 1.18% (macros at 2.28 and 3.41 mW) | 1.02% |
-| size | about 50,000 cells | 45,661 synthesized, 53,979 placed | 44,747 synthesized, 53,426 placed | 43,396 synthesized, 51,487 placed |
-| DRC, LVS, router | clean | clean | clean | clean |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20; every run also passes at 0.70 to 1.00 ns (runs/bench-1250.rst) | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20 |
-| faults | each caught | 2 of 2 of the ECO, 6 of 6 of release 1.0 | 3 of 3 (a reset bound typed as 909 ps, a ring node that serves frames in reset, a gathered word kept through a ring reset) | 2 of 2 (zero-dose gate also stopping stage 3, a share register behind its neighbour's request) |
-| scan | 16 chains | 15 core chains of 706 and 707 flops, 1 ring chain of 553, shift clean | the same chains, shift clean | 15 core chains of 709 and 710 flops, 1 ring chain of 553, shift clean |
-| hand-off views at a top | no port kinder than the block | within -1.7 to +0.9 ps, 8 of 8 altered views caught | within -1.9 to +1.1 ps, 8 of 8 altered views caught | 8 of 8 altered views caught |
-| standard-cell power on the workload, TT, whole run in func | at most 10.38 mW for release 1.3 | 12.21 mW | not a target | 10.20 mW (from 12.21; 47% of the workload's pixels have zero dose) |
+| target | limit | 1.1 GHz grade, release 1.1 | 1,250 MHz grade, release 1.2 | low-power build, release 1.3 | portrait derivative, release 1.4 |
+|---|---|---|---|---| --- |
+| clock | 0.909 ns; 0.800 ns | 0.909 ns | 0.800 ns | 0.909 ns | 0.909 ns |
+| setup, SS 0.63 V 100 C, 5% OCV, 10% on macros, 27 ps uncertainty, both modes | >= 0 | +46.2 ps (func), +3,914.7 ps (shift) | +34.9 ps (func), +3,921.1 ps (shift) | +21.1 ps (func), +3,930.6 ps (shift) | +20.7 ps (func), +3,649.0 ps (shift) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +30.7 ps SS, +9.4 ps FF | +24.0 ps SS, +3.3 ps FF | +29.9 ps SS, +8.7 ps FF | +32.7 ps SS, +12.7 ps FF |
+| port budgets (pixels 410 ps, trace 500 ps, outputs 365 ps, ring 5 ns) | as specified, in ns for both | met, no exception on the stall or broadcast nets | met, no exception on the stall or broadcast nets | met, no exception on the stall or broadcast nets | met, no exception on the stall or broadcast nets |
+| reset and crossing bounds | one core period | 909 ps | 800 ps, derived from the clock (constraints check, review G1) | 909 ps | 909 ps |
+| mean clock arrival at the core registers | grade and build within 5 ps of the 1.1 GHz grade at SS and FF | 222.45 ps SS, 131.22 ps FF | 222.44 ps SS, 133.45 ps FF (sign-off); +0.85 and +2.71 ps by the clock arrival check | 222.85 ps SS, 131.49 ps FF (sign-off); +2.32 and +1.24 ps by the clock arrival check | 216.1 ps SS, 135.6 ps FF (sign-off); not held to the other releases, given in the integration notes |
+| sustained rate on the workload | >= 7.3 pixels a cycle, >= 91% | 7.984, 99.81% | 7.984, 99.81% | 7.984, 99.81% | 7.984, 99.81% |
+| pixel-to-bank latency without contention | <= 14 cycles | 13 | 13 (latency bench at 0.800 ns) | 13 (latency bench) | 13 (latency bench) |
+| SLVT share of cells | <= 35% | 7.1% routed, 7.2% synthesized | 9.9% routed (5,241 of 52,904), 6.0% synthesized | 6.3% placed, 5.3% synthesized | 7.1% placed, 5.3% synthesized |
+| idle standard-cell power in the stage turnaround | <= 15% of full load | 7.0% (1.759 of 25.207 mW) | 7.4% (2.169 of 29.489 mW) at 1.25 GHz | 6.8% (1.479 of 21.733 mW) | 7.6% (1.658 of 21.669 mW) |
+| flops behind a clock gate | >= 90% | 98.4% | 98.4% | 98.4% | 98.4% |
+| outline | 1.5:1; the same outline for the grade; for the derivative 1:1.5, a width of whole 1.728 um steps, at most 24,162.3 um2 | 1.5004:1, 24,162.3 um2 | the same (frozen check) | the same (frozen check) | 1:1.5004, 126.144 x 189.270 um, 73 times 1.728 um wide, 23,875.3 um2 (limit 24,162.3) |
+| starting utilization | 52%; at most 52% of the same core; 51.5 to 52% by the flow's measure for the derivative | 51.82% synthesized, 58.82% routed | 51.75% synthesized, 58.93% routed (review G3) | 51.23% synthesized, 57.71% routed | 51.86% by the flow's measure (51.5 to 52%), 58.69% routed |
+| pins | pixels west, output east, trace north, ring and test south; the same places and order; for the derivative as in its plan | as specified | the same as release 1.0's (frozen check, abstract pin check) | the same as release 1.0's (frozen check, abstract pin check) | pixels and trace north, outputs and test south, ring clock, reset and node number at the south-west end, ring in west and out east at equal heights and layers (floorplan, abutment and top checks) |
+| M8, V8, M9 mesh and bumps | the same for the grade; the derivative's own | as specified | the same (frozen check) | the same (frozen check) | own bump map, M8 to the abutted edges |
+| routing layers | signals M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | <= 3% per rail | 1.03% | 1.18% (macros at 2.28 and 3.41 mW) | 1.02% | 0.97% VDD, 1.04% VSS; estimated at 19 offsets of the chip's bump grid at most 1.19 times the own map's figure |
+| size | about 50,000 cells | 45,661 synthesized, 53,979 placed | 44,747 synthesized, 53,426 placed | 43,396 synthesized, 51,487 placed | 43,396 synthesized, 52,294 placed |
+| DRC, LVS, router | clean | clean | clean | clean | clean |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20; every run also passes at 0.70 to 1.00 ns (runs/bench-1250.rst) | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 20 of 20 |
+| faults | each caught | 2 of 2 of the ECO, 6 of 6 of release 1.0 | 3 of 3 (a reset bound typed as 909 ps, a ring node that serves frames in reset, a gathered word kept through a ring reset) | 2 of 2 (zero-dose gate also stopping stage 3, a share register behind its neighbour's request) | 2 of 2 (the low-power build's) |
+| scan | 16 chains | 15 core chains of 706 and 707 flops, 1 ring chain of 553, shift clean | the same chains, shift clean | 15 core chains of 709 and 710 flops, 1 ring chain of 553, shift clean | 15 core chains of 709 and 710 flops, 1 ring chain of 553, shift clean |
+| hand-off views at a top | no port kinder than the block | within -1.7 to +0.9 ps, 8 of 8 altered views caught | within -1.9 to +1.1 ps, 8 of 8 altered views caught | 8 of 8 altered views caught | within -1.1 to +0.7 ps, 12 of 12 altered views caught; two abutted channels keep 52.2 ps of hold at FF across the seam with 50 ps of ring clock skew |
+| standard-cell power on the workload, TT, whole run in func | at most 10.38 mW for releases 1.3 and 1.4 | 12.21 mW | not a target | 10.20 mW (from 12.21; 47% of the workload's pixels have zero dose) | 10.29 mW |
 
 Paths through the SRAM macros, their power and so the IR drop rest on the kit's typical-only macro views,
 which the sign-off command derates by 10%. These figures are estimates. The workload is a synthetic stage
@@ -70,7 +79,21 @@ and the hold margin is in [runs/timing-01.rst](runs/timing-01.rst) for the 1.1 G
 
 ## Status
 
-This is release 1.3. It adds a low-power build of the 1.1 GHz grade with release 1.1's function, in the
+This is release 1.4. It adds the portrait derivative of the low-power build, for a chip whose sixteen
+channels stand in one row between the rasterizers and the blanker serializers (doc/specification.rst,
+section Release 1.4; runs [floorplan-portrait](runs/floorplan-portrait.rst) and
+[closure-portrait](runs/closure-portrait.rst)). It has the build's netlist and function, and an outline,
+pins, supply mesh and bump map of its own. Its third layout, portrait-03, gave **SIGNOFF PASS** with
+29 checks passed and every one of the project's own checks, the top check with two abutted channels and
+the IR drop estimate at the chip's bump grid offsets passing. Its standard cells take 10.29 mW on the
+workload, 0.09 mW more than the low-power build's and 0.09 mW under the limit, mostly in the taller
+clock tree. The release run signoff-12 ([runs/signoff-12.rst](runs/signoff-12.rst)), `make release` on a
+fresh clone of 68a42e4 with an empty build folder and `HOME`, gave **SIGNOFF PASS** for all five
+configurations in 69 minutes 40 seconds, with the final DEFs of releases 1.0 to 1.3 unchanged and the
+derivative's equal to portrait-03's, every own check passing, and every top check, abstract check and IR
+drop estimate with its bad inputs caught.
+
+Release 1.3 added a low-power build of the 1.1 GHz grade with release 1.1's function, in the
 same slot and with the same clock insertion delay within 5 ps (doc/specification.rst, section Release
 1.3; runs [power-01](runs/power-01.rst), [power-02](runs/power-02.rst) and
 [signoff-10](runs/signoff-10.rst)). Its standard cells take 10.20 mW on the workload at TT, against 12.21 mW
@@ -107,6 +130,21 @@ and what the chip top must give the block, with either grade in one slot, is in
 
 ## Open items
 
+- The derivative's margin on standard-cell power is 0.09 mW (10.29 against 10.38 mW), the thinnest of its
+  targets. Its tree is taller than the low-power build's and its power recovery kept one round, as there.
+- The derivative's ring unit does not stand where the plan's region table puts it. Its frame registers are
+  at the south-west corner beside their pins, but the placer drew its FIFO, snapshots and mirrors, about
+  800 flops, north to the map loader, which was kept (runs/floorplan-portrait.rst).
+- The derivative's bank array ends 0.02 um above the middle of the core, since the macros snap to rows,
+  and its floorplan check allows one row there.
+- The skew of `ring_clk` between neighbouring channels, 50 ps either way, is an assumption of the
+  integration notes. The seam holds up to 102.2 ps at FF by the top check, which abuts two channels'
+  abstracts and models. No row of sixteen channels has been placed or routed.
+- The IR drop at other offsets of the chip's bump grid is an estimate by the flow's own grid analysis,
+  which read 18% less than sign-off on VDD and 3.5% less on VSS for the derivative's own map, so it is
+  given as a ratio to the own map's figure (at most 1.19 times).
+- The derivative's clock tree estimate gives 57.0 ps of skew after evening out, over the tree's bound of
+  45 ps, as in the low-power build, while sign-off's port register skew is 35.1 ps of its 45.45 ps.
 - The low-power build's layout stage lets one gcell edge over the reserve for detailed routing pass, on
   M4 at the west edge of bank 3, where the other layouts are crowded too. The detailed router clears it.
 - The build's clock skew is 61.7 ps against release 1.1's 34.5 ps, and its register clock slew 47.1 ps at
@@ -130,8 +168,9 @@ and what the chip top must give the block, with either grade in one slot, is in
 - The idle-power check takes its parasitics from the flow's extraction, not from the sign-off command's,
   and its activity is zero-delay, so glitches are not counted.
 - The bump map (VDD from (6.28, 13.0) um and VSS from (33.08, 38.0) um, 50 um pitch) is the project's
-  assumption, written in `flow/pdn.tcl` and in all three sign-off configurations, and must change in all
-  of them together.
+  assumption, written in `flow/pdn.tcl` and in the sign-off configurations of releases 1.0 to 1.3, and
+  must change in all of them together. The derivative's own map (VDD from (6, 6) um and VSS from (31, 31)
+  um) is also an assumption, written once in `signoff/prm_portrait.bumps.toml` for its grid and sign-off.
 - The ECO stage names one net of release 1.0 by its name, the frame decode's "no ID read" (`_015383_`),
   and checks only its driver's cell type. Its function rests on the equivalence proofs of the result.
 - A core side that keeps its gathered parts through a ring reset is caught only by the short ring reset
@@ -160,16 +199,17 @@ also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit benches, the sign-off command's lock, design, bench, mutant and coverage checks, release 1.1's patched copy with its lock, design and bench checks and the benches of both releases on each other's RTL, the formal proof of the low-power build against release 1.1 with its bad copies, the flow through placement, equivalence of the placed netlist, the early sign-off on the placed layout, and the floorplan, scan and netlist checks with their bad inputs; then the 1,250 MHz grade's lock, design and bench checks, its flow through placement (after release 1.0's route, whose pins it takes), equivalence, the early sign-off and its floorplan and constraints checks |
-| `make signoff` | builds and signs off release 1.0 (`signoff/prm.toml`), release 1.1 (patched copy, resynthesis, cone comparison, ECO stage, final stage; `signoff/prm_eco1.toml`) the 1,250 MHz grade (`signoff/prm_1250.toml`) and the low-power build (`signoff/prm_lp.toml`), each followed by the project's own checks (floorplan and spares, netlist, equivalence, scan shift, four-state reset, idle power, and for the grade and the build also their latency and probe benches, the constraints check and the clock arrival check with their bad inputs, and for the build the clock slew at TT) |
-| `make signoff-1.0`, `make signoff-eco1`, `make signoff-1250`, `make signoff-lp` | one release's part of `make signoff` |
+| `make ci` | the test command: model self-test, unit benches, the sign-off command's lock, design, bench, mutant and coverage checks, release 1.1's patched copy with its lock, design and bench checks and the benches of both releases on each other's RTL, the formal proof of the low-power build against release 1.1 with its bad copies, the flow through placement, equivalence of the placed netlist, the early sign-off on the placed layout, and the floorplan, scan and netlist checks with their bad inputs; then the 1,250 MHz grade's lock, design and bench checks, its flow through placement (after release 1.0's route, whose pins it takes), equivalence, the early sign-off and its floorplan and constraints checks; and the portrait derivative's flow through placement, constraints match, equivalence, early sign-off, floorplan check and its bad copies |
+| `make signoff` | builds the five layouts in waves of two and then signs off, at most three side by side on four cores each, release 1.0 (`signoff/prm.toml`), release 1.1 (patched copy, resynthesis, cone comparison, ECO stage, final stage; `signoff/prm_eco1.toml`) the 1,250 MHz grade (`signoff/prm_1250.toml`), the low-power build (`signoff/prm_lp.toml`) and the portrait derivative (`signoff/prm_portrait.toml`), each followed by the project's own checks (floorplan and spares, netlist, equivalence, scan shift, four-state reset, idle power, and for the grade and the build also their latency and probe benches, the constraints check and the clock arrival check with their bad inputs, and for the build and the derivative the clock slew at TT, and for the derivative the floorplan check's bad copies) |
+| `make signoff-1.0`, `make signoff-eco1`, `make signoff-1250`, `make signoff-lp`, `make signoff-portrait` | one release's part of `make signoff` |
+| `make final-portrait`, `make NAME-portrait` | the portrait derivative's layout in `build/portrait`; any stage or check on it, such as `make check-floorplan-portrait`, `make floorplan-bad-portrait`, `make lef-abutment-portrait`, `make top-check-portrait` (two abutted channels), `make ir-offsets-portrait` or `make congestion-portrait` |
 | `make final-lp`, `make NAME-lp` | the low-power build's layout in `build/lp`; any stage or check of the flow on the build, such as `make clock-slew-lp` |
 | `make final-1250`, `make NAME-1250` | the grade's layout in `build/grade_1250`; any stage or check of the flow on the grade |
 | `make handoff`, `make handoff-1.0`, `make handoff-1250` | release 1.1's, release 1.0's and the grade's GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes, into `build/handoff`, `build/handoff-1.0` and `build/handoff-1250` |
 | `make top-check`, `make top-check-bad` (and `-1.0`, `-1250`) | reads a release's views as a chip top does and compares them with the flat block, then shows each part failing on an altered view |
 | `make lef-pins`, `make lef-pins-bad` | the grade's abstract pins against release 1.1's, and the same on a copy with one pin moved |
 | `make paths`, `make paths-1250`, `make eco-endpoints` | the worst setup and hold paths by path group of release 1.0's and the grade's layouts, and the slack at the registers that release 1.1 changes, at SS and FF |
-| `make release` | `make signoff` under the release bars, then the views of the releases, the top-level checks, the abstract pin check and the path reports |
+| `make release` | `make signoff` under the release bars, then the views of the releases, the top-level checks, the abstract pin and abutment checks, the derivative's IR drop estimate and the path reports |
 | `make sim`, `make unit`, `make unit-1250` | the main bench's twelve runs and the unit benches in both simulators; the latency and probe benches on the grade's RTL |
 | `make lp-proof`, `make lp-proof-bad` | the formal proof of the low-power build's RTL against release 1.1's, and the same proof on the build with each of its faults, which must be shown not equivalent |
 | `make bench-sweep` | the main bench's twelve runs in both simulators at every 0.01 ns of core period from 0.70 to 1.00 ns on the grade's RTL, and at 0.909 ns on the RTL of releases 1.0 and 1.1 |
@@ -181,9 +221,13 @@ release 1.3 the steps run in chains side by side, release 1.0's layout first, si
 their pins from it, and the low-power build's lock, design, bench, placement, equivalence, early sign-off
 and floorplan and constraints checks are among them. `.ci/run` on a fresh clone of 4c586ab with an empty
 `HOME`, alone on the machine, passed 41 steps with none failed in 15 minutes 54 seconds, within the 20
-minutes that CI aims at (signoff-11). The release 1.1 chain, which now holds the low-power build's
-formal proof (181 seconds) and its bad copies (478 seconds), is the longest, at 763 seconds, just ahead
-of release 1.0's first chain with the unit benches and its mutant and coverage checks (760 seconds).
+minutes that CI aims at (signoff-11). Release 1.4 adds the portrait derivative's chain, which starts
+beside release 1.0's layout on four cores and runs the derivative's placement, constraints match,
+equivalence, early sign-off and floorplan check with its bad copies. `.ci/run` on a fresh clone of
+68a42e4 with an empty `HOME`, alone on the machine, passed 47 steps with none failed in 7 minutes 27
+seconds (447 seconds, signoff-12). The derivative's chain took 263 seconds, and the longest was release
+1.1's, with the low-power build's formal proof, at 370 seconds. On a fresh clone of 3a6a089 the same
+steps had taken 811 seconds in the session before.
 
 Every stage saves its database under `build/flow` (`build/eco/flow` for the ECO, `build/grade_1250/flow` for
 the grade), and a stage runs again only when the content of its inputs changed. `build/` is never
@@ -200,6 +244,6 @@ committed.
 | `eco/` | release 1.1: the RTL, model and bench patches, its design file and the ECO stage |
 | `grade_1250/` | the 1,250 MHz grade's design file (its RTL is release 1.1's patched copy) |
 | `lp/` | the low-power build's design file and its lane and merge modules |
-| `signoff/` | the sign-off configurations of the four releases and the locked limits of each |
+| `signoff/` | the sign-off configurations of the five releases, the locked limits of each and the derivative's bump map |
 | `tools/` | everything that names the project's synthesis, layout, simulation and equivalence tools |
 | `runs/` | the run table, a record of each run that decided something, and the sign-off figures |
