@@ -487,14 +487,16 @@ signoff:
 	for target in $(SIGNOFF_TARGETS); do echo "== $$target"; cat $(SIGNOFF_LOGS)/$$target.log; done
 	test ! -e $(BUILD_DIR)/signoff-all.failed
 
-# Release: the five sign-offs under the release bars, then the hand-off views of releases 1.1
-# to 1.4, read as a top reads them, and the path reports. The views are written whatever the
-# sign-offs gave, and the target fails if anything failed.
+# Release: the five sign-offs under the release bars, then the hand-off views of releases 1.0
+# to 1.4, read as a top reads them, the path reports, and the manifest of all views against
+# doc/manifest.rst. The views are written whatever the sign-offs gave, and the target fails if
+# anything failed.
 RELEASE_VIEWS = handoff top-check top-check-bad paths eco-endpoints handoff-1.0 \
 	handoff-1250 top-check-1250 top-check-bad-1250 paths-1250 lef-pins lef-pins-bad \
 	handoff-lp top-check-lp top-check-bad-lp paths-lp lef-pins-lp \
 	handoff-portrait top-check-portrait top-check-bad-portrait paths-portrait \
-	lef-abutment-portrait lef-abutment-bad-portrait ir-offsets-portrait ir-offsets-bad-portrait
+	lef-abutment-portrait lef-abutment-bad-portrait ir-offsets-portrait ir-offsets-bad-portrait \
+	manifest manifest-bad
 
 release:
 	rm -f $(BUILD_DIR)/release.failed
@@ -503,6 +505,29 @@ release:
 		$(MAKE) --no-print-directory $$target || touch $(BUILD_DIR)/release.failed; \
 	done
 	test ! -e $(BUILD_DIR)/release.failed
+
+# Manifest of the hand-off views
+# The size and MD5 of every release's views and final DEF are listed in the build folder and
+# compared with doc/manifest.rst. When the views are meant to change, manifest-update copies
+# the build's list into doc/. manifest-bad shows the compare failing on an altered copy of a view.
+MANIFEST_RELEASES = --release 1.0 $(HANDOFF_1_0_DIR) $(RELEASE_RESULTS_DIR)/6_final.def \
+	--release 1.1 $(BUILD_DIR)/handoff $(ECO_RESULTS)/6_final.def \
+	--release 1.2 $(BUILD_DIR)/handoff-1250 $(GRADE_DIR)/flow/6_final.def \
+	--release 1.3 $(BUILD_DIR)/handoff-lp $(LP_DIR)/flow/6_final.def \
+	--release 1.4 $(BUILD_DIR)/handoff-portrait $(PORTRAIT_DIR)/flow/6_final.def
+
+.PHONY: manifest manifest-update manifest-bad
+manifest:
+	python3 tests/checks/manifest.py write --build $(BUILD_DIR) --design $(DESIGN_NAME) \
+		--views "$(HANDOFF_SUFFIXES)" $(MANIFEST_RELEASES) --output $(BUILD_DIR)/manifest.rst
+	python3 tests/checks/manifest.py compare doc/manifest.rst $(BUILD_DIR)/manifest.rst
+
+manifest-update:
+	cp $(BUILD_DIR)/manifest.rst doc/manifest.rst
+
+manifest-bad:
+	MANIFEST_BAD_DIR=$(BUILD_DIR)/checks/bad_manifest bash tests/checks/manifest_bad.sh \
+		1.1 $(BUILD_DIR)/handoff $(ECO_RESULTS)/6_final.def "$(HANDOFF_SUFFIXES)"
 
 early: $(RESULTS_DIR)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_place.def
