@@ -488,14 +488,15 @@ signoff:
 	test ! -e $(BUILD_DIR)/signoff-all.failed
 
 # Release: the five sign-offs under the release bars, then the hand-off views of releases 1.0
-# to 1.4, read as a top reads them, the path reports, and the manifest of all views against
-# doc/manifest.rst. The views are written whatever the sign-offs gave, and the target fails if
-# anything failed.
+# to 1.4, read as a top reads them, the path reports, the derivative's seam in layout, and the
+# manifest of all views against doc/manifest.rst. The views are written whatever the sign-offs
+# gave, and the target fails if anything failed.
 RELEASE_VIEWS = handoff top-check top-check-bad paths eco-endpoints handoff-1.0 \
 	handoff-1250 top-check-1250 top-check-bad-1250 paths-1250 lef-pins lef-pins-bad \
 	handoff-lp top-check-lp top-check-bad-lp paths-lp lef-pins-lp \
 	handoff-portrait top-check-portrait top-check-bad-portrait paths-portrait \
 	lef-abutment-portrait lef-abutment-bad-portrait ir-offsets-portrait ir-offsets-bad-portrait \
+	seam-check-portrait seam-check-bad-portrait \
 	manifest manifest-bad
 
 release:
@@ -778,6 +779,19 @@ lef-abutment: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 
 lef-abutment-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 	LEF_BAD_DIR=$(CHECKS_DIR)/checks/bad_abutment bash tests/checks/lef_abutment_bad.sh $<
+
+# The seam of two abutted channels of the derivative, from its final GDS: the platform's DRC deck
+# over a window across the seam against the same windows of one channel, and the metal that crosses
+# the seam, net to net by the DEF's pins. seam-check-bad shows it failing on bad copies of the GDS.
+.PHONY: seam-check seam-check-bad
+seam-check: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def tests/checks/seam_check.py
+	$(PYTHON_EXE) tests/checks/seam_check.py $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def \
+		$(CHECKS_DIR)/checks/seam
+
+seam-check-bad: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def tests/checks/seam_check.py \
+		tests/checks/seam_check_bad.py
+	$(PYTHON_EXE) tests/checks/seam_check_bad.py $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def \
+		$(CHECKS_DIR)/checks/bad_seam
 
 # Release 1.4: the portrait derivative of the low-power build
 # It builds the low-power build's sources in an outline of its own, so it needs no other
