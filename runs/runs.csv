@@ -35,3 +35,4 @@ portrait-01,signoff,0.0217,0.0,0.0127,0,0,13598
 portrait-02,final,0.0153,0.0,0.0128,0,0,13604
 portrait-03,signoff,0.0207,0.0,0.0127,0,0,13614
 signoff-12,signoff,0.0207,0.0,0.0127,0,0,13614
+signoff-13,signoff,0.0207,0.0,0.0127,0,0,13614
