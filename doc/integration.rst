@@ -15,10 +15,18 @@ by 9 ps or less (the specification, section Release 1.1, and run signoff-07).
 Views
 =====
 
-``make handoff`` writes the views of release 1.1 into ``build/handoff``, and ``make handoff-1.0`` those
-of release 1.0 into ``build/handoff-1.0``. ``make release`` rebuilds both layouts, signs them off under the
-release bars and then writes the views. Each view can also be remade alone from a routed build by naming
-its file, for example ``make build/handoff/prm_FF.lib``.
+Each release's views stand in a folder of their own: ``build/handoff-1.0`` (release 1.0),
+``build/handoff`` (1.1), ``build/handoff-1250`` (1.2), ``build/handoff-lp`` (1.3) and
+``build/handoff-portrait`` (1.4). A chip team takes the nine files of the table below from the folder of
+the release it places, and nothing else from the build. ``make release`` rebuilds every layout, signs
+it off under the release bars and then writes the views, and ``make handoff`` (or ``handoff-1.0``,
+``handoff-1250``, ``handoff-lp``, ``handoff-portrait``) writes one release's views from a routed build.
+
+The manifest of the hand-off views lists each file with its size and MD5 as the release run wrote it,
+and the MD5 of the final DEF that they come from, so a received set can be checked with ``md5sum``. The
+GDS alone carries the time at which it was written, in its library and cell headers, so its full MD5
+changes with every merge. The manifest therefore also gives its MD5 with those dates blanked, which is
+what ``make manifest`` compares in the next release run.
 
 .. table:: Hand-off views
 
@@ -30,8 +38,8 @@ its file, for example ``make build/handoff/prm_FF.lib``.
    ``prm_SS.lib``     timing model at SS, 0.63 V, 100 C
    ``prm_FF.lib``     timing model at FF
    ``prm.v``          final netlist, without fill and taps
-   ``prm_SS.spef``    parasitics (the kit has one set of extraction rules, so both files are equal)
-   ``prm_FF.spef``    parasitics
+   ``prm_SS.spef``    parasitics, extracted in the slow corner's session
+   ``prm_FF.spef``    parasitics, extracted in the fast corner's session
    ``prm_func.sdc``   functional constraints, with the mean clock arrival of this layout written in
    ``prm_shift.sdc``  scan shift constraints, likewise
    ================== ======================================================================================
@@ -50,7 +58,14 @@ once the block's credit for the common part of its clock tree was taken off. The
 that credit at the outputs, by up to 12.7 ps at ``trace_ready`` and ``out_valid``. Run views-01 found and
 fixed two faults of the views, clock-to-output arcs without the derates and arcs on ``scan_out``. The same check compares the
 abstract's pins with the layout, both models' pins with the netlist, and the arcs of the two models.
-It has not placed or routed a top against the abstract, nor merged the GDS.
+It has not placed or routed a top against the abstract, nor merged the GDS into a top. Only the
+derivative's GDS has been abutted with a copy of itself, by the seam check in the section on the
+portrait derivative.
+
+The kit has one set of extraction rules, but the two SPEF files are extracted in sessions of their own
+and are not equal. In the views of signoff-13 they differ in 154 to 329 lines of about 2.4 million,
+in the last digits of a value or in the order of a net's nodes, and the cause was not looked into.
+Each corner's model should be used with its own file.
 
 Every path through the SRAM macros rests on the kit's typical-only macro views, which sign-off derates by
 10%. The macros' timing, power and the IR drop are therefore estimates.
@@ -177,6 +192,16 @@ its ``ring_in_*`` partner on the west edge, so channel k's ``ring_out_*`` pins m
 and the top could not reach them there. Each channel takes its own node number from the top. The M8
 straps run to the east and west edges, where those of the neighbouring channels meet them net to net,
 and nothing else stands on M8 and M9 at the seam.
+
+``make seam-check-portrait`` reads this in the layout. It places the final GDS twice, the east copy at
+the die's width, and runs the platform's KLayout DRC deck over a window across the seam, 3 um each side
+and 6 um on M8 and M9, against the same windows of one channel alone. It then requires every piece of
+metal at the seam to meet a piece of the same net on the other side, on the same layer and over the same
+span. In signoff-13 the pair gave no DRC marker of its own, and only the 51 ring pins on M4 and the 37
+M8 straps (19 VDD and 18 VSS) reach the seam, each meeting its partner (run seam-01). The check covers
+two channels, which stand for every inner seam of the row, but not the row's ends, where channels 0
+and 15 face the top. It reads nets from the final DEF's pins and does no chip-level LVS, and the SRAM
+macros are empty cells in the GDS.
 
 The frame path from one channel's ring output registers to the next channel's input registers runs
 through the seam alone, so its hold depends on the skew of ``ring_clk`` between neighbours. These notes

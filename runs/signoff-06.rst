@@ -28,8 +28,8 @@ no view is committed for a rebuild comparison, the kit has no antenna rules, and
 hardened partition. Every own check passed: floorplan (spare groups and chains included), netlist,
 equivalence, scan shift, four-state reset, the two bad-input runs and idle power.
 
-Every figure of the README's table equals this run's, and those of signoff-05 (commit 21b2d71), whose
-layout is the same.
+Every figure of release 1.0 in the release notes (section Release 1.0) equals this run's, and those of
+signoff-05 (commit 21b2d71), whose layout is the same.
 
 .. table:: Main figures
 

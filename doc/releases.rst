@@ -1,0 +1,646 @@
+=======================
+Berneray-PRM releases
+=======================
+
+These are the releases of the ``prm`` block, newest first. All five are built and signed off by one
+``make release``, and the release run signoff-13 at commit 1e96eb0 reproduced the final DEF and every
+hand-off view of each of them. We compare each release with release 1.1, because every later release keeps its function and
+was planned against its figures.
+
+.. table:: Releases
+
+   ======= ============================================== ========== ============================== ===============================
+   release build                                          core clock slot                           sign-off configuration
+   ======= ============================================== ========== ============================== ===============================
+   1.4     portrait derivative of the low-power build     1.1 GHz    126.144 x 189.270 um, own pins ``signoff/prm_portrait.toml``
+   1.3     low-power build of the 1.1 GHz grade           1.1 GHz    the 1.1 GHz grade's            ``signoff/prm_lp.toml``
+   1.2     1,250 MHz grade                                1.25 GHz   the 1.1 GHz grade's            ``signoff/prm_1250.toml``
+   1.1     metal-only ECO of release 1.0                  1.1 GHz    190.404 x 126.900 um           ``signoff/prm_eco1.toml``
+   1.0     first release                                  1.1 GHz    190.404 x 126.900 um           ``signoff/prm.toml``
+   ======= ============================================== ========== ============================== ===============================
+
+``ID`` reads 0x5052_4D01 in release 1.0 and 0x5052_4D02 in every later release.
+
+
+Hand-off of releases 1.0 to 1.4
+===============================
+
+The hand-off to the chip teams changes no RTL, constraint, floorplan or layout, and the final DEFs of all
+five releases are those of signoff-12. It adds two things that an integrator reads first.
+
+The manifest of the hand-off views lists, for each release, the GDS, the abstract LEF, the Liberty
+models at SS and FF, the netlist, the SPEF of both corners and the SDC of both modes, each with its size
+and MD5, and the MD5 of the final DEF that they come from. ``make release`` writes the build's list after
+the views of all five releases and compares it with the committed one. The GDS is the only view that
+holds a date, in its library header and in every cell's header, and those fields alone are left out of
+its compared MD5. A view altered in one other line fails the compare (``make manifest-bad``). The
+release run signoff-13 found every view of every release equal to the manifest, which was written from
+a release build of commit 7b4d796, so the views, not only the DEFs, rebuild from committed files.
+
+``make seam-check-portrait`` reads the derivative's final GDS twice, abutted as two channels of the row,
+and checks the seam in layout. It runs the platform's KLayout DRC deck over a window across the seam
+against one channel's own windows, and requires the metal at the seam to meet net to net, each
+``ring_out_*`` pin with its ``ring_in_*`` partner and each M8 strap with one of its own net. Its bad
+copies of the GDS are caught (run `seam-01 <../runs/seam-01.rst>`__, and signoff-13).
+
+The README was cut to the design, one picture, the targets and how to build, and these notes took the
+rest.
+
+
+Release 1.4: the portrait derivative
+====================================
+
+Release 1.4 is the low-power build of release 1.3 in a slot 1.5 times taller than wide. It is made for a
+chip whose sixteen channels stand in one row across the die, between the rasterizers on its north side
+and the blanker serializers on its south side, with neighbouring channels abutted on their east and west
+edges. The derivative has the build's RTL, netlist, function, clocks, modes, port budgets and power
+limit. Its outline, pins, supply mesh and bump map are its own (the specification, section Release 1.4).
+
+The outline is 126.144 by 189.270 um. Its width is 73 steps of 1.728 um, so that every channel of a row
+keeps its pins and tracks on the chip top's grid (design review, row O3), and it was sized by the flow's
+own measure of utilization (row O2). Pixels and trace enter on the north edge, and the doses leave on the
+south edge, where the test pins also stand. Only the 51 pins of the ring's frame fields cross an abutted
+edge. They enter on the west edge and leave on the east edge, each ``ring_out_*`` pin at the height and
+on the layer of its ``ring_in_*`` partner. The ring's clock, reset and node number enter at the west end
+of the south edge, because no chip wire can reach a pin in a seam of no width (row O1). The map macros
+stand in the north corners facing each other, and the banks in two rows of four across the middle of the
+core's width, with the north row's top at half the core's height. The M8 and M9 mesh is fed by a bump map
+of its own, and its M8 straps run to the abutted edges.
+
+The clock tree keeps the low-power build's settings with two changes. A gate keeps its head buffer where
+its flops spread beyond 50 um, which brought the register clock slew after the clock tree stage under the
+project's stop at 55 ps. The root buffer stands beside the ``clk`` pin, so that the timing model's clock
+pin no longer carries the trunk's load. Both changes are recorded in
+`closure-portrait <../runs/closure-portrait.rst>`__, and the floorplan in
+`floorplan-portrait <../runs/floorplan-portrait.rst>`__.
+
+The derivative is no drop-in for releases 1.0 to 1.3. Its mean clock arrival at the core registers,
+216.1 ps at SS and 135.6 ps at FF, is not held to the other releases and is given to the chip top in the
+integration notes.
+
+Sign-off
+--------
+
+The third layout, portrait-03 at commit 3f8acd2, was the first to pass sign-off together with every one
+of the project's own checks and the top check. The release run signoff-12 then signed it off under the
+release bars and reproduced its final DEF.
+
+.. table:: Sign-off of release 1.4
+
+   ============================== =============================================================
+   item                           run
+   ============================== =============================================================
+   final layout first signed off  portrait-03, commit 3f8acd2
+   release run                    `signoff-12 <../runs/signoff-12.rst>`__, commit 68a42e4,
+                                  30 checks passed
+   release run with the manifest  `signoff-13 <../runs/signoff-13.rst>`__, commit 1e96eb0
+   final DEF, MD5                 ``3e9687b6c888dbb68558c2224b385de4``
+   ============================== =============================================================
+
+.. figure:: ../runs/layout_portrait.png
+   :width: 260px
+   :alt: Routed layout of release 1.4
+
+   Routed layout of release 1.4 (portrait-03), north at the top.
+
+Figures against release 1.1
+---------------------------
+
+Release 1.1's figures come from signoff-07 and the derivative's from portrait-03, which signoff-12
+reproduced to the last digit. The sustained rate of 7.984 pixels a cycle (99.81%), the latency of 13
+cycles, the 98.4% of flops behind a gate, routing on M2 to M7, clean DRC, LVS and router, and the bench,
+coverage and mutant figures are the same in both.
+
+.. table:: Release 1.4 against release 1.1
+
+   ============================================= =========================== ==============================
+   figure                                        release 1.1                 release 1.4
+   ============================================= =========================== ==============================
+   setup at SS, func and shift                   +46.2 ps, +3,914.7 ps       +20.7 ps, +3,649.0 ps
+   hold at SS and FF                             +30.7 ps, +9.4 ps           +32.7 ps, +12.7 ps
+   mean clock arrival at SS and FF               222.45 ps, 131.22 ps        216.1 ps, 135.6 ps
+   SLVT share                                    7.1% routed,                7.1% placed,
+                                                 7.2% synthesized            5.3% synthesized
+   idle standard-cell power, share of full load  7.0% (1.759 of 25.207 mW)   7.6% (1.658 of 21.669 mW)
+   die                                           190.404 x 126.900 um,       126.144 x 189.270 um,
+                                                 24,162.3 um2                23,875.3 um2
+   starting and routed utilization               51.82%, 58.82%              51.86% by the flow's measure,
+                                                                             58.69%
+   static IR drop                                1.03%                       0.97% VDD, 1.04% VSS
+   synthesized and placed cells                  45,661, 53,979              43,396, 52,294
+   core scan chains                              15 of 706 and 707 flops     15 of 709 and 710 flops
+   faults caught                                 2 of 2, the ECO's           2 of 2, the low-power build's
+   views read at a top                           within -1.7 to +0.9 ps,     within -1.1 to +0.7 ps,
+                                                 8 of 8 altered views caught 12 of 12 altered views caught
+   hold across the seam of two abutted channels  not applicable              52.2 ps at FF with the east
+                                                                             channel's ``ring_clk`` 50 ps
+                                                                             late
+   standard-cell power on the workload, TT       12.21 mW                    10.29 mW (limit 10.38)
+   ============================================= =========================== ==============================
+
+The derivative's standard cells take 0.09 mW more than the low-power build's, most of it in the taller
+clock tree, which has 62 upper buffers against 48. The IR drop estimate at 19 offsets of the chip's bump
+grid gives at most 1.19 times the own map's figure on VDD and 1.01 times on VSS.
+
+Open items
+----------
+
+- The derivative's margin on standard-cell power is 0.09 mW (10.29 against 10.38 mW), the thinnest of
+  its targets. Its tree is taller than the low-power build's, and its power recovery kept one round, as
+  there.
+- The ring unit does not stand where the plan's region table puts it. Its frame registers are at the
+  south-west corner beside their pins, but the placer drew its FIFO, snapshots and mirrors, about 800
+  flops, north to the map loader. This was kept, because those registers meet the frame registers only
+  once a ring cycle of 10 ns (floorplan-portrait).
+- The bank array ends 0.02 um above the middle of the core, since the macros snap to rows, and the
+  floorplan check allows one row there.
+- The skew of ``ring_clk`` between neighbouring channels, 50 ps either way, is an assumption of the
+  integration notes. The top check abuts two channels' abstracts and models, and there the seam keeps
+  102.2 ps of hold at FF with both ring clocks on time. No row of sixteen channels has been placed or
+  routed.
+- The IR drop at other offsets of the chip's bump grid is an estimate by the flow's own grid analysis.
+  That analysis read 18% less than sign-off on VDD and 3.5% less on VSS for the derivative's own map, so
+  the estimate is given as a ratio to the own map's figure.
+- The clock tree's own estimate gives 57.0 ps of skew after evening out, over the tree's bound of 45 ps,
+  as in the low-power build. Sign-off's port register skew, which the limits judge, is 35.1 ps of its
+  45.45 ps.
+- The derivative's bump map (VDD from (6, 6) um and VSS from (31, 31) um, 50 um pitch) is the project's
+  assumption, written once in ``signoff/prm_portrait.bumps.toml`` for its grid and its sign-off.
+- The derivative has the low-power build's netlist, so the build's items on its RTL change, its power
+  recovery and the share of zero doses hold for it too.
+
+- No top has been placed or routed against the derivative's abstract, and its views have been timed
+  at a top by ``make top-check-portrait`` only. In layout, ``make seam-check-portrait`` abuts two
+  channels' GDS and checks the seam with the platform's DRC deck and net to net (seam-01). It does not
+  cover the row of sixteen, the row's two ends that face the top, or a chip-level LVS, and it reads the
+  nets from the final DEF's pins, with the SRAM macros as empty cells.
+- A stray shape near the seam that does not touch it cannot fail the seam check's DRC, because the
+  neighbour's metal at the seam stands only where the channel's own does and the deck's spacing rules
+  on M4 to M9 measure facing edges only. A shape that touches the seam off a pin is caught by the metal
+  check (seam-01).
+
+
+Release 1.3: the low-power build
+================================
+
+Release 1.3 is a low-power build of the 1.1 GHz grade, for a chip whose sixteen channels run close to
+their thermal budget. It has release 1.1's function bit for bit and fits the same slot, with the same
+outline, pins, supply mesh and bump map, and the same clock insertion delay within 5 ps (the
+specification, section Release 1.3). Its standard cells take 10.20 mW on the workload at TT, against
+12.21 mW in release 1.1 and the limit of 10.38 mW.
+
+The saving comes from three places. Release 1.1's budget by cell group is in
+`power-01 <../runs/power-01.rst>`__, and the build's four trial layouts are in
+`power-02 <../runs/power-02.rst>`__.
+
+.. table:: Where release 1.3 saves standard-cell power against release 1.1 (signoff-10)
+
+   ================= ======== ============================================================================
+   cells             saving   change
+   ================= ======== ============================================================================
+   flops             0.50 mW  lane stages 4 to 6 are not clocked for a pixel of zero dose (47% of the
+                              workload's pixels), and the merge's share registers load only on a request
+   clock network     1.26 mW  fewer and larger leaves, gates centred on their flops and no head buffers
+                              under the gates, with the root sized back to release 1.1's mean arrival
+   other logic       0.25 mW  mostly synthesis at high effort for area
+   ================= ======== ============================================================================
+
+A routed power recovery stage runs before the final stage. The plan and the RTL change were reviewed
+(design review, rows L1 to L4 and P1 to P8), and a formal proof, ``make lp-proof``, holds the build's
+RTL to release 1.1's (see the open items below).
+
+Sign-off
+--------
+
+The release run signoff-10 at commit 47be44f failed the build, because its clock tree stage gave one
+cell and one net the same name, ``clk_root_stage``. Commit 75281b8 renamed them, and the build was then
+signed off under the release bars in the same build folder. The release run signoff-11, ``make release``
+on a fresh clone of 6ab1653, signed off all four configurations of that time with nothing pending and
+reproduced the build's DEF. The commits after 6ab1653 add the build's formal proof against release 1.1
+(``make lp-proof``, which ``make release`` does not run) and documents.
+
+.. table:: Sign-off of release 1.3
+
+   ================================= =============================================================
+   item                              run
+   ================================= =============================================================
+   final layout first signed off     `signoff-10 <../runs/signoff-10.rst>`__, commit 75281b8,
+                                     under the release bars, 31 checks passed
+   first release run from a clone    `signoff-11 <../runs/signoff-11.rst>`__, commit 6ab1653
+   last release run                  `signoff-12 <../runs/signoff-12.rst>`__, commit 68a42e4
+   release run with the manifest     `signoff-13 <../runs/signoff-13.rst>`__, commit 1e96eb0
+   final DEF, MD5                    ``06ea7671404f6832ee6e1d286ab11389``
+   ================================= =============================================================
+
+.. figure:: ../runs/layout_lp.png
+   :width: 380px
+   :alt: Routed layout of release 1.3
+
+   Routed layout of release 1.3 (signoff-10).
+
+Figures against release 1.1
+---------------------------
+
+Release 1.1's figures come from signoff-07 and the build's from signoff-10, which signoff-11 reproduced
+to the last digit. The outline, pins, mesh, sustained rate, latency, gated share, routing layers and the
+bench, coverage and mutant figures are release 1.1's.
+
+.. table:: Release 1.3 against release 1.1
+
+   ============================================= =========================== ==============================
+   figure                                        release 1.1                 release 1.3
+   ============================================= =========================== ==============================
+   setup at SS, func and shift                   +46.2 ps, +3,914.7 ps       +21.1 ps, +3,930.6 ps
+   hold at SS and FF                             +30.7 ps, +9.4 ps           +29.9 ps, +8.7 ps
+   mean clock arrival at SS and FF               222.45 ps, 131.22 ps        222.85 ps, 131.49 ps
+   clock arrival check against release 1.1       reference                   +2.32 ps, +1.24 ps
+   clock skew                                    34.5 ps                     61.7 ps
+   register clock slew at TT                     26.2 ps                     47.1 ps (limit 60)
+   SLVT share                                    7.1% routed,                6.3% placed,
+                                                 7.2% synthesized            5.3% synthesized
+   idle standard-cell power, share of full load  7.0% (1.759 of 25.207 mW)   6.8% (1.479 of 21.733 mW)
+   starting and routed utilization               51.82%, 58.82%              51.23%, 57.71%
+   static IR drop                                1.03%                       1.02%
+   synthesized and placed cells                  45,661, 53,979              43,396, 51,487
+   core scan chains                              15 of 706 and 707 flops     15 of 709 and 710 flops
+   faults caught                                 2 of 2, the ECO's           2 of 2
+   views read at a top                           within -1.7 to +0.9 ps,     within -1.4 to +0.6 ps
+                                                 8 of 8 altered views caught (signoff-12), 8 of 8 caught
+   standard-cell power on the workload, TT       12.21 mW                    10.20 mW (limit 10.38)
+   power with the macros, TT                     34.49 mW                    32.48 mW
+   ============================================= =========================== ==============================
+
+The build's two faults are a zero-dose gate that also stops stage 3 and a share register behind its
+neighbour's request bit.
+
+Open items
+----------
+
+- The build's final global route lets one gcell edge over the reserve for detailed routing pass, on M4
+  at the west edge of bank 3, where the other layouts are crowded too. The detailed router clears it.
+- The build's clock skew is 61.7 ps against release 1.1's 34.5 ps, and its register clock slew 47.1 ps
+  at TT against the limit of 60 ps, mostly at gates that drive their flops directly.
+- The RTL change is more than gate enables. The live bit also zeroes a stage-7 share and masks the
+  dropped-share count, and a request bit keeps an unloaded share group out of the merge's sums (design
+  review, row P2). ``make lp-proof`` proves the build's input stage, lanes, merge and stall controller
+  equal to release 1.1's at every output and at the pins of the unchanged units, in every cycle after a
+  core reset. Scan shift and the clock domain crossings are outside the proof (the tools document,
+  section Proof of the low-power build).
+- The power recovery stage kept one round of 7 um2. Threshold voltage was not recovered, because a swap
+  in place gave up setup slack that a single pin's slack did not foretell (power-02).
+- The lane saving scales with the share of zero doses, which is 47% in the project's own synthetic
+  workload.
+
+
+Release 1.2: the 1,250 MHz grade
+================================
+
+Release 1.2 adds a second speed grade, with the core clock at 1.25 GHz, for a channel of 9.1 Gpixel/s
+at 7.3 pixels a cycle. It has release 1.1's RTL and function bit for bit, and the same outline, pins in
+the same places and order, supply mesh, bump map and clock insertion delay within 5 ps, so a chip top can
+place either grade in one slot (the specification, section Release 1.2). Releases 1.0 and 1.1 stay as
+they are.
+
+The grade needed no RTL change. It is synthesized at high effort, which meets 0.800 ns by the synthesis
+estimate in less area than release 1.1's synthesis and starts at 51.75% of the core (design review, row
+G3). The layout's repair then closes the clock with threshold voltage and sizing. The layout takes every
+signal pin from release 1.0's final DEF, and its spare groups follow the placement. The clock root is a
+``BUFx24``, which keeps the mean clock arrival within 5 ps of the 1.1 GHz grade's (row G2). Every bound
+that stands for one core period is derived from the clock in the grade's constraints (row G1). The
+closure runs are in `closure-1250 <../runs/closure-1250.rst>`__, and what limits the grade's clock and
+hold margin in `timing-1250 <../runs/timing-1250.rst>`__.
+
+Sign-off
+--------
+
+The sign-off of the grade's layout, grade-04, ended open on the bench's ``reset_ring`` run, and the
+release run signoff-08 at a0ec9e4 failed on the same run. That run of the bench missed its own ring
+reset at 0.800 ns, although the design did nothing wrong (see `Testbench correction after release 1.1`_). With the
+corrected bench, the release run signoff-09 signed the grade off under the release bars, on the same
+layout.
+
+.. table:: Sign-off of release 1.2
+
+   ================================= =============================================================
+   item                              run
+   ================================= =============================================================
+   final layout first signed off     `signoff-09 <../runs/signoff-09.rst>`__, commit 49ebbff,
+                                     under the release bars, 31 checks passed
+   last release run                  `signoff-12 <../runs/signoff-12.rst>`__, commit 68a42e4
+   release run with the manifest     `signoff-13 <../runs/signoff-13.rst>`__, commit 1e96eb0
+   final DEF, MD5                    ``bb8d25ed4aea5ed0d7cf52cb22da6f58``
+   ================================= =============================================================
+
+.. figure:: ../runs/layout_1250.png
+   :width: 380px
+   :alt: Routed layout of release 1.2
+
+   Routed layout of release 1.2 (grade-04).
+
+Figures against release 1.1
+---------------------------
+
+Release 1.1's figures come from signoff-07. The grade's come from the sign-off of grade-04
+(closure-1250), which signoff-08 and signoff-09 reproduced, and its bench, fault and clock arrival
+figures from signoff-09. The sustained rate, latency (13 cycles at 0.800 ns), gated share, scan chains,
+routing layers and coverage and mutant figures are release 1.1's.
+
+.. table:: Release 1.2 against release 1.1
+
+   ============================================= =========================== ==============================
+   figure                                        release 1.1                 release 1.2
+   ============================================= =========================== ==============================
+   core clock period                             0.909 ns                    0.800 ns
+   setup at SS, func and shift                   +46.2 ps, +3,914.7 ps       +34.9 ps, +3,921.1 ps
+   hold at SS and FF                             +30.7 ps, +9.4 ps           +24.0 ps, +3.3 ps
+   reset and crossing bounds                     909 ps                      800 ps, from the clock
+   mean clock arrival at SS and FF               222.45 ps, 131.22 ps        222.44 ps, 133.45 ps
+   clock arrival check against release 1.1       reference                   +0.85 ps, +2.71 ps
+   SLVT share                                    7.1% routed,                9.9% routed (5,241 of
+                                                 7.2% synthesized            52,904), 6.0% synthesized
+   idle standard-cell power, share of full load  7.0% (1.759 of 25.207 mW)   7.4% (2.169 of 29.489 mW)
+   starting and routed utilization               51.82%, 58.82%              51.75%, 58.93%
+   static IR drop                                1.03%                       1.18%, with the macros at
+                                                                             2.28 and 3.41 mW
+   synthesized and placed cells                  45,661, 53,979              44,747, 53,426
+   power with the macros, TT                     34.49 mW                    38.97 mW
+   faults caught                                 2 of 2, the ECO's           3 of 3
+   views read at a top                           within -1.7 to +0.9 ps,     within -1.9 to +1.1 ps,
+                                                 8 of 8 altered views caught 8 of 8 altered views caught
+   ============================================= =========================== ==============================
+
+The grade's three faults are a reset bound typed as 909 ps, a ring node that serves frames in reset and
+a gathered word kept through a ring reset. The bench's twelve runs also pass on the grade's RTL at every
+0.01 ns from 0.70 to 1.00 ns (`bench-1250 <../runs/bench-1250.rst>`__).
+
+Open items
+----------
+
+- The grade's hold margin at FF is +3.3 ps, on map 0's write data, against +9.4 ps in the 1.1 GHz grade,
+  and rests on the SRAM's typical-only view (timing-1250).
+- The grade's mean clock arrival lies 2.2 ps after the 1.1 GHz grade's at FF by the sign-off figures and
+  2.7 ps by the clock arrival check, against 0.0 and 0.9 ps at SS, so a top balanced for one grade sees
+  the other within 5 ps.
+- A core side that keeps its gathered parts through a ring reset (fault ``gather_kept_ring_reset``) is
+  caught only by the short ring reset pulses of ``reset_ring``, not by its two mid-load resets. A load
+  rewrites each word in order and so overwrites the stale parts (bench-1250). The four-state runs also
+  fail on the planted fault, but only because it leaves the part mask with no reset at all, so the mask
+  is unknown after power-up. A design that cleared the mask at power-up alone would pass them.
+
+
+Release 1.1: the ECO
+====================
+
+Release 1.1 changes two things that can be seen at the ports. A ``pix_stripe_last`` on a beat other than
+63 no longer counts in ``MARK_ERRORS``, so the rasterizer may hold it over the whole last row of a stripe,
+and ``ID`` reads 0x5052_4D02 (the interface specification, section Pixels, and the specification,
+section Release 1.1). It is a metal-only ECO on release 1.0's routed database. Two ``AO22`` spare
+cells of the ring group were put to use, and no cell was added, removed, moved or resized. The clock
+tree, scan chains and M8 and M9 straps are release 1.0's. Release 1.0's RTL, model, bench, flow and constraints stay as they are, and
+release 1.1's sources are patches in ``eco/`` that ``make eco-src`` applies to a copy.
+
+.. table:: The ECO (eco1-01)
+
+   ============================================ ==============================================================
+   figure                                       value
+   ============================================ ==============================================================
+   register inputs changed                      3 (``u_input.mark_err``, ``u_ring.out_data_q[0]`` and ``[1]``),
+                                                the other 24,728 compare points proved equal
+   spare cells used                             2 ``AO22x1`` as AND2, and the ring group's tie cell
+   cells added, removed, moved, resized         0, 0, 0, 0
+   nets rerouted                                11, of at most 16 by the frozen check
+   layers with changed wiring                   M1 to M7, no special net
+   setup in shift at SS                         16.9 ps less, through the "no ``ID`` read" gate
+   Liberty arcs of the ring inputs at SS and FF up to 22.4 ps and 9.7 ps longer
+   ============================================ ==============================================================
+
+The worst functional paths are release 1.0's with the same slack at every corner, and the LEF abstracts
+of both releases are the same file. The run is recorded in `eco1-01 <../runs/eco1-01.rst>`__.
+
+Sign-off
+--------
+
+The ECO's first sign-off passed every check but ``record``, which had no rows for the configuration
+yet, and the run with ``--record`` that followed wrote them and passed. The clean rebuild signoff-07 of
+commit 1312ef1 then signed releases 1.0 and 1.1 off together under the release bars.
+
+.. table:: Sign-off of release 1.1
+
+   ================================= =============================================================
+   item                              run
+   ================================= =============================================================
+   final layout first signed off     eco1-01, on release 1.0's database
+   first under the release bars      `signoff-07 <../runs/signoff-07.rst>`__, commit 1312ef1,
+                                     31 checks passed
+   last release run                  `signoff-12 <../runs/signoff-12.rst>`__, commit 68a42e4
+   release run with the manifest     `signoff-13 <../runs/signoff-13.rst>`__, commit 1e96eb0
+   final DEF, MD5                    ``a82284b5511db1d158167e51ff51ae65``
+   ================================= =============================================================
+
+.. figure:: ../runs/layout_eco1.png
+   :width: 380px
+   :alt: Routed layout of release 1.1
+
+   Routed layout of release 1.1.
+
+.. figure:: ../runs/eco1_nets.png
+   :width: 480px
+   :alt: Nets touched by the ECO and the spares it used, whole die
+
+   The nets that the ECO touched and the two spare cells that it used, over the whole die (eco1-01).
+
+.. figure:: ../runs/eco1_ring.png
+   :width: 400px
+   :alt: Nets touched by the ECO around the ring spare group
+
+   The same around the ring spare group, from (50, 0) to (80, 25) um (eco1-01).
+
+Release 1.1's figures stand in the reference column of every table of figures in this document.
+
+Open items
+----------
+
+- The ECO stage names one net of release 1.0 by its name, the frame decode's "no ``ID`` read"
+  (``_015383_``), and checks only its driver's cell type. Its function rests on the equivalence proofs of
+  the result.
+
+
+Release 1.0
+===========
+
+Release 1.0 is the block as first specified, one flat block on ASAP7 at 1.1 GHz, the channel pixel
+rate plus 10% for conflict stalls, with eight 128x64 bank macros and two 64x256 map macros (the
+specification). Its layout carries 522 spare cells in 18 groups, placed before global placement, so that
+a late fix can be made in metal alone. Release 1.1 was made so.
+
+Sign-off
+--------
+
+Its final layout first passed sign-off in signoff-05, a clean rebuild of 21b2d71 with the spare cells
+and the die-area goal. The clean rebuild signoff-06 of 1b7548b first signed it off under the release
+bars, with its six faults caught and the views read at a top.
+
+.. table:: Sign-off of release 1.0
+
+   ================================= =============================================================
+   item                              run
+   ================================= =============================================================
+   final layout first signed off     `signoff-05 <../runs/signoff-05.rst>`__, commit 21b2d71
+   first under the release bars      `signoff-06 <../runs/signoff-06.rst>`__, commit 1b7548b,
+                                     30 checks passed
+   last release run                  `signoff-12 <../runs/signoff-12.rst>`__, commit 68a42e4
+   release run with the manifest     `signoff-13 <../runs/signoff-13.rst>`__, commit 1e96eb0
+   final DEF, MD5                    ``af88df5ac13e5797d5b25a5c081874a1``
+   ================================= =============================================================
+
+.. figure:: ../runs/layout.png
+   :width: 380px
+   :alt: Routed layout of release 1.0
+
+   Routed layout of release 1.0.
+
+Figures against release 1.1
+---------------------------
+
+Release 1.0 differs from release 1.1 only in the rows below (signoff-06 and signoff-07). Every other
+figure is the same.
+
+.. table:: Release 1.0 against release 1.1
+
+   ============================================= ============================== ===========================
+   figure                                        release 1.1                    release 1.0
+   ============================================= ============================== ===========================
+   ``ID``                                        0x5052_4D02                    0x5052_4D01
+   ``pix_stripe_last`` off beat 63               not counted                    counted in ``MARK_ERRORS``
+   setup in shift at SS                          +3,914.7 ps                    +3,931.6 ps
+   synthesized netlist                           45,661 cells, 7.2% SLVT, for   45,614 cells, 6.6% SLVT
+                                                 the cone comparison only
+   spare cells in use                            2, and the ring group's tie    0
+   faults caught                                 2 of 2, the ECO's              6 of 6
+   ============================================= ============================== ===========================
+
+Open items
+----------
+
+Release 1.0 has no open item of its own. The items common to all releases below hold for it.
+
+
+Items common to all releases
+============================
+
+- The macros' timing, power and so the IR drop rest on the kit's typical-only views, which the sign-off
+  command derates by 10%. These figures are estimates.
+- The idle-power check takes its parasitics from the flow's extraction, not from the sign-off command's,
+  and its activity is zero-delay, so glitches are not counted.
+- The bump map of releases 1.0 to 1.3 (VDD from (6.28, 13.0) um and VSS from (33.08, 38.0) um, 50 um
+  pitch) is the project's assumption. It is written in ``flow/pdn.tcl`` and in the sign-off
+  configurations of those releases, and must change in all of them together.
+- The patched bench, which releases 1.1 to 1.4 run, reads its cases from ``build/eco/src``, so the
+  design files of those releases work only with the build folder at ``build/``.
+- Three things that the plan's review asked to watch cannot be seen at the ports: the port use of each
+  bank (design review, row R1), the trace buffer's count at each stripe end (R3) and the lanes'
+  registers in the idle window (R6). An own bench that reaches inside the block,
+  ``tests/unit/probe_tb.sv``, measures them on the ``steady`` and ``short`` cases. It finds at most 0.5
+  reads and 1.0 write a beat for any bank, an empty trace buffer at every stripe end, and no lane
+  register change in 1,000 idle cycles. The R3 figure holds for a trace fed one stripe at a time, as that
+  bench feeds it. The bench runs on release 1.0's RTL and, with ``make unit-1250``, on the grade's, at
+  its own clock of 0.909 ns.
+- The clock arrival check takes about 10 minutes. A late clock root is shown by that check's bad input
+  and is not planted as a fault of the sign-off.
+
+- No top has been placed or routed against any release's abstract, and the GDS of releases 1.0 to
+  1.3 has not been merged at a top. Their views have been timed at a top by ``make top-check``, ``make
+  top-check-1250`` and ``make top-check-lp`` only. The derivative's GDS has been abutted with a copy of
+  itself across the seam (Release 1.4).
+- The two SPEF files of a release are extracted in sessions of their own and differ in 154 to 329 of
+  about 2.4 million lines, in the last digits of a value or in the order of a net's nodes. The cause
+  was not looked into, and each corner's model should be used with its own file.
+
+
+Testbench correction after release 1.1
+======================================
+
+The testbench was corrected after releases 1.0 and 1.1 had been released. Its ``reset_ring`` run failed
+on the 1,250 MHz grade at 0.800 ns, although the design did nothing wrong. The bench took the count of
+ring resets when each map word started and compared it only before an attempt, so a reset in the last
+30 ns of a word's 110 ns attempt went unseen. Whether the run failed depended on where the core period
+put the reset.
+
+Now a map load takes the count once and stops at any ring reset after its start, and a swap request
+follows the same rule. The run places its mid-traffic resets from the load's own frames, one within a
+word and one between two words. Two planted faults of the ring reset make it fail. The sweep below ran
+as ``make bench-sweep`` at commit 6507947, whose bench and RTL are those of the release run signoff-09.
+
+.. table:: The corrected bench (bench-1250)
+
+   ================================= ============== =================================
+   RTL                               core periods   runs passed, both simulators
+   ================================= ============== =================================
+   1,250 MHz grade                   0.70 to 1.00   744 of 744
+                                     ns, every
+                                     0.01 ns
+   release 1.1                       0.909 ns       24 of 24
+   release 1.0                       0.909 ns       24 of 24
+   ================================= ============== =================================
+
+The RTL, layouts and constraints of releases 1.0 and 1.1 are unchanged, and their sign-off since
+signoff-09 runs the corrected bench with the same final DEFs. ``make signoff-1.0``,
+``make signoff-eco1``, ``make handoff-1.0`` and ``make handoff`` still rebuild and sign off the earlier
+releases and their views. The record of the correction is
+`bench-1250 <../runs/bench-1250.rst>`__.
+
+
+CI across the releases
+======================
+
+CI runs ``.ci/run``, which installs what it needs and calls ``make ci``, and aims at 20 minutes. Each
+run below started from a fresh clone of its commit.
+
+.. table:: CI runs
+
+   ======== ======== ===== ================ ============================================ ==========
+   release  commit   steps time             conditions                                   run
+   ======== ======== ===== ================ ============================================ ==========
+   1.2      a0ec9e4  30    35 min 53 s      six cores, beside the release run            signoff-08
+   1.2      91a4ca7  30    33 min 5 s       alone on the machine's 15 cores              signoff-09
+   1.3      cccbec6  39    13 min 51 s      alone, chains side by side                   signoff-10
+   1.3      312d612  39    14 min 30 s      beside the formal proof's last runs          signoff-11
+   1.3      4c586ab  41    15 min 54 s      alone, with the build's formal proof         signoff-11
+   1.4      3a6a089  47    811 s            an earlier run, before signoff-12            signoff-12
+   1.4      68a42e4  47    7 min 27 s       alone, after the release run                 signoff-12
+   1.4      1e96eb0  47    8 min 19 s       alone, after the release run                 signoff-13
+   ======== ======== ===== ================ ============================================ ==========
+
+Every step passed in every run. At 91a4ca7 CI ran over its 20 minutes, and the grade's steps took
+11 minutes 52 seconds of it. Since commit 47be44f the steps run in chains side by side, release 1.0's
+layout first, since both grades take their pins from it. The low-power build's lock, design, bench,
+placement, equivalence, early sign-off and floorplan and constraints checks are among them. Release 1.4
+adds the derivative's chain, which starts beside release 1.0's layout on four cores and runs the
+derivative's placement, constraints match, equivalence, early sign-off and floorplan check with its bad
+copies.
+
+At 1e96eb0, which adds the manifest and the seam check to ``make release`` alone, CI ran the same 47
+steps in 499 seconds.
+
+At 68a42e4 the derivative's chain took 263 seconds, and the longest was release 1.1's, with the
+low-power build's formal proof, at 370 seconds. The same steps had taken 811 seconds at 3a6a089 in an
+earlier run. The stages ran faster in the later run, and the cause was not looked
+into.
+
+
+Sources of the figures
+======================
+
+Release 1.1's figures are those of the clean rebuild signoff-07. The grade's come from the sign-off of
+its layout grade-04, which signoff-08 and signoff-09 reproduced, and the bench, coverage, mutant and
+fault figures of both from signoff-09, which ran the corrected bench. The low-power build's figures are
+those of signoff-10, which signoff-11 reproduced to the last digit, and the derivative's those of
+portrait-03, which signoff-12 reproduced to the last digit together with its top, abutment and IR drop
+estimate checks. The release run signoff-13 reproduced every final DEF and hand-off view of the five
+releases. The targets of the grade, the build and the derivative are the 1.1 GHz grade's unless
+their own section of the specification names others.
+
+The workload is a synthetic stage trace that the project makes itself (the specification, section
+Verification). What limits the clock and the hold margin is recorded in
+`timing-01 <../runs/timing-01.rst>`__ for the 1.1 GHz grade and in
+`timing-1250 <../runs/timing-1250.rst>`__ for the 1,250 MHz grade.
