@@ -609,6 +609,7 @@ run below started from a fresh clone of its commit.
    1.4      3a6a089  47    811 s            an earlier run, before signoff-12            signoff-12
    1.4      68a42e4  47    7 min 27 s       alone, after the release run                 signoff-12
    1.4      1e96eb0  47    8 min 19 s       alone, after the release run                 signoff-13
+   1.4      38fea88  47    7 min 41 s       alone, with the release notes                signoff-13
    ======== ======== ===== ================ ============================================ ==========
 
 Every step passed in every run. At 91a4ca7 CI ran over its 20 minutes, and the grade's steps took

@@ -90,7 +90,9 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of 1e96eb0 with an empty ``HOME``, alone on the machine after this run,
-passed 47 steps with none failed in 8 minutes 19 seconds (499 s, of which 492 s in its steps).
+passed 47 steps with none failed in 8 minutes 19 seconds (499 s, of which 492 s in its steps). On a
+fresh clone of 38fea88, which adds the release notes and the new README, it passed the same 47 steps
+in 7 minutes 41 seconds (461 s).
 
 Not run
 -------

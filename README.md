@@ -59,18 +59,19 @@ The macros' timing, power and so the IR drop rest on the kit's typical-only SRAM
 ## Status
 
 All five releases are signed off. `make release` on a fresh clone of 1e96eb0, with an empty build
-folder and `HOME`, gave **SIGNOFF PASS** for release 1.0, 1.1, the 1,250 MHz grade (1.2), the low-power
-build (1.3) and the portrait derivative (1.4) in 86 minutes 35 seconds, with their final DEFs unchanged, every hand-off
-view equal to the manifest, doc/manifest.rst, and the derivative's seam check passing (signoff-13). What
-each release changed, its figures and all of its open items are in the release notes,
+folder and `HOME`, gave **SIGNOFF PASS** for releases 1.0 and 1.1, the 1,250 MHz grade (1.2), the
+low-power build (1.3) and the portrait derivative (1.4) in 86 minutes 35 seconds (signoff-13). Their
+final DEFs are unchanged, every hand-off view equals the manifest in
+[doc/manifest.rst](doc/manifest.rst), and the derivative's seam check passed. What each release
+changed, its figures and all of its open items are in the release notes,
 [doc/releases.rst](doc/releases.rst).
 
 Open items that a chip team should know before it integrates the block:
 
 - Paths through the SRAM macros, their power and the IR drop rest on typical-only macro views.
-- The bump maps, release 1.0's and the derivative's own, are the project's assumption.
+- The bump maps of releases 1.0 to 1.3 and of the derivative are the project's assumption.
 - The views are timed at a top by the top checks, but no top has been placed or routed.
-- The derivative's seam is checked in layout for two channels, not for the row of sixteen, and without LVS.
+- The derivative's seam is checked in layout for two channels, not the row of sixteen, with no chip-level LVS.
 - The derivative assumes at most 50 ps of `ring_clk` skew between neighbours (52.2 ps of hold left at FF).
 - Each corner's model goes with its own SPEF, since the two files differ in a few hundred values.
 - The 1,250 MHz grade's hold at FF is +3.3 ps, on map 0's write data.
@@ -96,9 +97,10 @@ simulation and equivalence tools of [tools/README.rst](tools/README.rst).
 | `make lp-proof`, `make lp-proof-bad` | the formal proof of the low-power build's RTL against release 1.1's, and its faults |
 | `make bench-sweep` | the main bench at every 0.01 ns of core period from 0.70 to 1.00 ns |
 
-`.ci/run` installs what it needs and calls `make ci`. On a fresh clone of 1e96eb0 with an empty
-`HOME`, alone on the machine, it passed 47 steps with none failed in 8 minutes 19 seconds, within the
-20 minutes that CI aims at (signoff-13). The commits after 1e96eb0 change documents and run records only.
+`.ci/run` installs what it needs and calls `make ci`. On a fresh clone of 38fea88 with an empty
+`HOME`, alone on the machine, it passed 47 steps with none failed in 7 minutes 41 seconds, within the
+20 minutes that CI aims at, and on 1e96eb0 in 8 minutes 19 seconds (signoff-13). The commits after
+1e96eb0 change documents and run records only.
 
 | folder | contents |
 |---|---|
