@@ -43,6 +43,3 @@ export ROUTE_HOOKS = tools/route_hooks.tcl
 
 # Post-processing of the timing models that flow/handoff.tcl writes
 export MODEL_HOOKS = tools/model_hooks.tcl
-
-# $(call run_cone_diff,RELEASED,CHANGED,WORK_DIR)
-run_cone_diff = python3 tools/eco_cones.py $(1) $(2) $(3) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }

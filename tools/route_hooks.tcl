@@ -19,3 +19,10 @@ proc recover_routed_area {setup_margin hold_margin} {
     repair_routed_timing -recover -rounds 1 -setup_margin $setup_margin -hold_margin $hold_margin \
         -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 }
+
+# Takes up a detailed route that ended with violations left. Under a limit on its wall time the
+# router goes on making new starts while they gain, where it would otherwise stop after its set rounds.
+proc continue_detailed_route {seconds report} {
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_time_limit $seconds -output_drc $report -verbose 1
+}
