@@ -420,6 +420,12 @@ unit:
 	@test -f tools/run_unit.sh || { echo "tools/run_unit.sh is missing, so the unit benches cannot run"; exit 1; }
 	$(UNIT_FLAGS) bash tools/run_unit.sh $(UNIT_BENCHES)
 
+# The ring and map bench on copies of the RTL that each undo one of its crossing rules, which
+# must each fail in the check written for it
+.PHONY: unit-bad
+unit-bad:
+	bash tests/unit/ring_map_bad.sh $(CHECKS_DIR)/checks/bad_ring_map
+
 # Landing checks, the README's test command
 .PHONY: ci
 ci:

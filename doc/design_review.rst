@@ -7,7 +7,8 @@ changes that followed. Each finding was shown with a failing case. R1 to R9 come
 S1 to S6 from the second, G1 to G3 from the review of the 1,250 MHz grade's plan, L1 to L4 from the review of
 the low-power build's plan, P1 to P8 from the review of that build's RTL change, which was reviewed
 from the requirements, the specification and the change alone, and O1 to O3 from the review of the
-portrait derivative's plan. The specification carries every fix, and the last column names the main bench
+portrait derivative's plan. M1 and M2 are faults of the ring-to-core crossing that were found in the RTL
+of every release after its layout, each with its failing case. The specification carries every fix, and the last column names the main bench
 runs (``+test=NAME``) and the own tests that cover each finding.
 
 .. list-table::
@@ -296,3 +297,29 @@ runs (``+test=NAME``) and the own tests that cover each finding.
        and M7 pitches (126.144 um is 73 times 1.728 um).
      - the derivative's floorplan check on the die width, with a width off the grid among its bad
        copies
+   * - M1
+     - Map 1 serves. ``ring_rst_n`` is low for two ring cycles, and ``rst_n`` goes low for two ring cycles
+       about 6.3 ring cycles after ``ring_rst_n`` rose, so the two resets never overlap. ``MAP_STATUS``
+       then reads 0x10 and the next stripe is computed with map 0's offsets, because the rule for both
+       resets read the ring FIFO's reset handshake, whose level stays up after the ring reset has ended.
+       Any core reset up to 7.5 ring cycles after the rise did the same.
+     - serious
+     - The map unit takes the ring reset itself through a two-flop synchronizer into ``clk`` for this rule,
+       and keeps the handshake level for the FIFO and the loader. Resets whose in-reset periods overlap
+       count as both, with three core cycles at either end in which either outcome can occur.
+     - ``tests/unit/ring_map_tb.sv`` (core resets 4.0 to 8.0 ring cycles after the ring reset, and
+       overlapping resets at 1.0 and 3.0), with ``make unit-bad`` showing it fail on the handshake rule
+       (``tests/faults/both_resets_from_handshake.patch``)
+   * - M2
+     - A ``SWAP`` is acknowledged 1.5 to 2.5 core cycles before the edge that accepts a stripe's last beat,
+       and the next stripe follows back to back. The swap still crosses the FIFO's synchronizer when that
+       beat is taken, reaches the map unit after the next stripe's first beat, and serves only the stripe
+       after it.
+     - serious
+     - ``pix_ready`` stays low for the four cycles after the edge that accepts a stripe's last beat, the
+       longest that a swap acknowledged before that edge takes to reach the map unit, so it takes effect
+       with no stripe open. At full rate a stripe boundary then costs about 18 cycles against 22 before,
+       because the slot check holds the next stripe's first rows for less.
+     - ``tests/unit/ring_map_tb.sv`` (swap acknowledged 0.30 to 4.05 core cycles before the last beat, with
+       the real input stage), with ``make unit-bad`` showing it fail without the wait
+       (``tests/faults/no_stripe_turnaround.patch``)

@@ -189,6 +189,7 @@ module prm #(
   wire [2:0] cmd_part;
   wire [31:0] cmd_data;
   wire ring_rst_seen;
+  wire ring_rst_core;
 
   prm_map u_map (
     .clk(clk),
@@ -209,7 +210,8 @@ module prm #(
     .cmd_word(cmd_word),
     .cmd_part(cmd_part),
     .cmd_data(cmd_data),
-    .ring_rst_seen(ring_rst_seen)
+    .ring_rst_seen(ring_rst_seen),
+    .ring_rst_core(ring_rst_core)
   );
 
   // Remap lanes
@@ -424,7 +426,8 @@ module prm #(
     .status(status),
     .serve_map(serve_map),
     .swap_pending(swap_pending),
-    .ring_rst_seen(ring_rst_seen)
+    .ring_rst_seen(ring_rst_seen),
+    .ring_rst_core(ring_rst_core)
   );
 
 endmodule

@@ -67,7 +67,30 @@ module prm_input (
     wire held = hold | chold;
     wire accept = pix_valid & pix_ready;
 
-    assign pix_ready = ~rst & ~hold & ~chold & ~map_block;
+    // Stripe turnaround
+    // A swap acked on the ring just before a stripe's last beat can still be in the ring FIFO's
+    // synchronizer when that beat is taken, and reaches the map unit up to four edges later. The
+    // next stripe's first beat waits those four cycles, so such a swap serves that stripe.
+    reg  [3:0] turn_wait;
+    wire       gclk_turn;
+
+    prm_clock_gate u_cg_turn (
+        .clk     (clk),
+        .en      (rst | accept_stripe_end | turn_wait[0]),
+        .test_en (scan_en),
+        .gclk    (gclk_turn)
+    );
+
+    always @(posedge gclk_turn) begin
+        if (rst)
+            turn_wait <= 4'b0000;
+        else if (accept_stripe_end)
+            turn_wait <= 4'b1111;
+        else
+            turn_wait <= turn_wait >> 1;
+    end
+
+    assign pix_ready = ~rst & ~hold & ~chold & ~map_block & ~turn_wait[0];
 
     // Beat, row and stripe counters. Everything that meets pix_valid or pix_stripe_last is kept
     // one gate deep: the first and last beat flags are flops, and a row takes its id on its first

@@ -24,7 +24,8 @@ module prm_map (
   input  [5:0]   cmd_word,
   input  [2:0]   cmd_part,
   input  [31:0]  cmd_data,
-  input          ring_rst_seen
+  input          ring_rst_seen,
+  input          ring_rst_core
 );
 
   // command intake
@@ -105,8 +106,9 @@ module prm_map (
 
   // The serving map is control state written over the ring, so a reset of either domain alone
   // keeps it, and a swap already taken still happens. Only both resets together, as at power-up,
-  // put map 0 in service with no swap pending.
-  wire both_in_reset = rst && ring_rst_seen;
+  // put map 0 in service with no swap pending. Both means that the two in-reset periods overlap,
+  // with the ring's taken through its synchronizer, not the FIFO handshake's longer level.
+  wire both_in_reset = rst && ring_rst_core;
 
   always @(posedge clk) begin
     if (both_in_reset) begin

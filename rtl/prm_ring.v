@@ -32,7 +32,8 @@ module prm_ring (
   input  [287:0] status,
   input          serve_map,
   input          swap_pending,
-  output         ring_rst_seen
+  output         ring_rst_seen,
+  output         ring_rst_core
 );
 
   localparam [31:0] BLOCK_ID = 32'h5052_4D01;
@@ -368,6 +369,16 @@ module prm_ring (
     .rst (1'b0),
     .d   (core_in_reset),
     .q   (reset_seen_core)
+  );
+
+  // The serving map's rule for both resets reads the ring reset itself. The handshake level
+  // core_fifo_rst stays up for some ring cycles after the ring reset has ended, so a core reset
+  // in that time would be taken for both.
+  prm_sync u_sync_ring_reset (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_rst),
+    .q   (ring_rst_core)
   );
 
   // core reset indication

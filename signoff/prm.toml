@@ -72,6 +72,11 @@ from = ["u_ring.core_reset_flag", "u_ring.u_sync_core_reset.sync"]
 reason = "the core reset flag into the ring, and the ring's synchronized copy of it back to the core, which clears the flag"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.stage2"]
+reason = "the ring reset into the core through its own two-flop synchronizer, for the serving map's rule on both resets"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.g_entry[*].word"]
 to = ["u_ring.cmd_q"]

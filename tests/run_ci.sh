@@ -116,6 +116,7 @@ release_checks() {
 
     # Unit benches
     step unit make unit
+    step unit-bad make unit-bad BUILD_DIR="$build"
 
     # Function: lock, design, bench and mutants of the sign-off command
     step signoff-function signoff run signoff/prm.toml --only lock,design,bench,mutants,coverage \

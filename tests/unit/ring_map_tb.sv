@@ -1,4 +1,4 @@
-// Unit bench of the ring node, both clock-domain crossings and the map loader
+// Unit bench of the ring node, both clock-domain crossings, the map loader and the input stage
 `timescale 1ns/1ps
 
 module ring_map_tb;
@@ -13,10 +13,12 @@ module ring_map_tb;
   // clocks
   // Eleven core periods are 9.999 ns, so the clocks slide past each other by 1 ps a ring
   // cycle and one run sweeps about half a core period. +phase_ps sets the ring clock's start
-  // to reach the other phases.
+  // to reach the other phases. A test that needs a ring edge at a given place against clk
+  // sets ring_slip, which stretches one low phase of ring_clk.
   reg clk = 1'b0;
   reg ring_clk = 1'b0;
   integer phase_ps;
+  real ring_slip = 0.0;
 
   initial begin
     forever begin
@@ -33,6 +35,10 @@ module ring_map_tb;
     forever begin
       #5 ring_clk = 1'b1;
       #5 ring_clk = 1'b0;
+      if (ring_slip > 0.0) begin
+        #(ring_slip);
+        ring_slip = 0.0;
+      end
     end
   end
 
@@ -69,24 +75,27 @@ module ring_map_tb;
   wire [15:0] out_addr;
   wire [31:0] out_data;
 
-  // pixel side, standing in for the input stage
-  reg        beat_valid = 1'b0;
-  reg        beat_end = 1'b0;
-  reg  [5:0] beat_word = 6'd0;
-  reg        stripe_open;
+  // pixel side
+  // The input stage counts the beats of a row and reads the map word of the beat it counts.
+  // The bench sets pix_row_last on beat 63 and marks a stripe's end there.
+  reg        pix_valid = 1'b0;
+  reg        stripe_mark = 1'b0;
+  wire       pix_ready;
+  wire [5:0] beat_word;
+  wire       pix_row_last = beat_word == 6'd63;
+  wire       pix_stripe_last = stripe_mark && pix_row_last;
+  wire       accept = pix_valid && pix_ready;
+  wire       stripe_open;
+  wire       accept_stripe_end;
+  wire       map_rd;
   wire       map_block;
-  wire       accept = beat_valid && !rst && !map_block;
-  wire       accept_stripe_end = accept && beat_end;
   integer    accept_count = 0;
+  reg  [5:0] accepted_word;
 
   always @(posedge clk) begin
-    if (rst) begin
-      stripe_open <= 1'b0;
-    end else if (accept) begin
-      stripe_open <= !beat_end;
-    end
     if (accept) begin
       accept_count <= accept_count + 1;
+      accepted_word <= beat_word;
     end
   end
 
@@ -120,6 +129,7 @@ module ring_map_tb;
   wire         serve_map;
   wire         swap_pending;
   wire         ring_rst_seen;
+  wire         ring_rst_core;
   wire [255:0] map_word;
 
   prm_ring u_ring (
@@ -149,14 +159,59 @@ module ring_map_tb;
     .status         (status),
     .serve_map      (serve_map),
     .swap_pending   (swap_pending),
-    .ring_rst_seen  (ring_rst_seen)
+    .ring_rst_seen  (ring_rst_seen),
+    .ring_rst_core  (ring_rst_core)
+  );
+
+  prm_input u_input (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (1'b0),
+    .pix_valid         (pix_valid),
+    .pix_ready         (pix_ready),
+    .pix_dose          (64'd0),
+    .pix_row_last      (pix_row_last),
+    .pix_stripe_last   (pix_stripe_last),
+    .hold              (1'b0),
+    .chold             (1'b0),
+    .map_block         (map_block),
+    .map_rd            (map_rd),
+    .map_rd_word       (beat_word),
+    .stripe_open       (stripe_open),
+    .accept_stripe_end (accept_stripe_end),
+    .s1n_valid         (),
+    .s1n_first         (),
+    .s1n_row_id        (),
+    .s1_valid          (),
+    .s1_dose           (),
+    .s1_first          (),
+    .s1_srow0          (),
+    .s1_move           (),
+    .v2                (),
+    .v3                (),
+    .v4                (),
+    .v5                (),
+    .v6                (),
+    .t7_valid          (),
+    .t7_k              (),
+    .t7_row_id         (),
+    .t7_row_first      (),
+    .t7_row_last       (),
+    .t7_stripe_last    (),
+    .t7_srow0          (),
+    .t7_srow1          (),
+    .k0_6              (),
+    .k63_6             (),
+    .srow0_6           (),
+    .srow1_6           (),
+    .mark_err          ()
   );
 
   prm_map u_map (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (1'b0),
-    .map_rd            (accept),
+    .map_rd            (map_rd),
     .map_rd_word       (beat_word),
     .map_word          (map_word),
     .stripe_open       (stripe_open),
@@ -171,7 +226,8 @@ module ring_map_tb;
     .cmd_word          (cmd_word),
     .cmd_part          (cmd_part),
     .cmd_data          (cmd_data),
-    .ring_rst_seen     (ring_rst_seen)
+    .ring_rst_seen     (ring_rst_seen),
+    .ring_rst_core     (ring_rst_core)
   );
 
   // result counting
@@ -270,17 +326,21 @@ module ring_map_tb;
   // swap monitor
   // serve_map may change only at an edge with no stripe open and no beat accepted, or at
   // the edge that accepts a stripe end, and never while the loader writes a macro. In reset
-  // it may change only when both domains are in reset, and then to map 0.
-  reg     swap_edge_ok;
-  reg     swap_edge_rst;
-  reg     swap_edge_both;
-  reg     last_serve = 1'b0;
-  integer swap_count = 0;
+  // it may change only when both domains are in reset, and then to map 0. The core learns of
+  // the ring reset through a synchronizer, so the ring reset counts for three core edges
+  // after it has ended.
+  reg       swap_edge_ok;
+  reg       swap_edge_rst;
+  reg       swap_edge_both;
+  reg       last_serve = 1'b0;
+  reg [2:0] ring_rst_recent = 3'b000;
+  integer   swap_count = 0;
 
   always @(posedge clk) begin
     swap_edge_ok <= (accept_stripe_end || (!stripe_open && !accept)) && !(u_map.write0 || u_map.write1);
     swap_edge_rst <= rst;
-    swap_edge_both <= rst && ring_rst_seen;
+    swap_edge_both <= rst && (ring_rst || ring_rst_recent != 3'b000);
+    ring_rst_recent <= {ring_rst_recent[1:0], ring_rst};
   end
 
   always @(negedge clk) begin
@@ -450,19 +510,18 @@ module ring_map_tb;
     @(negedge ring_clk);
   endtask
 
-  // Offers one beat at a falling clk edge and returns at the falling edge after its accept.
+  // Offers beats from the input stage's next word on, back to back, and returns at the falling
+  // edge after the given word has been accepted. With last set, word 63 ends the stripe.
   task automatic send_beat(input [5:0] word, input bit last);
     integer earlier;
-    earlier = accept_count;
-    beat_valid = 1'b1;
-    beat_word = word;
-    beat_end = last;
-    @(negedge clk);
-    while (accept_count == earlier) begin
+    pix_valid = 1'b1;
+    stripe_mark = last;
+    do begin
+      earlier = accept_count;
       @(negedge clk);
-    end
-    beat_valid = 1'b0;
-    beat_end = 1'b0;
+    end while (accept_count == earlier || accepted_word != word);
+    pix_valid = 1'b0;
+    stripe_mark = 1'b0;
   endtask
 
   task automatic wait_swap_done(input bit serve);
@@ -587,6 +646,112 @@ module ring_map_tb;
     check(pushed.size() == 0, "no command left over from before the ring reset");
   endtask
 
+  // A ring reset of two ring cycles, then a core reset of two ring cycles whose rst_n falls
+  // delay ring cycles after ring_rst_n rose. The ring node serves an ID read as soon as its
+  // reset has ended. Once both domains run, MAP_STATUS must show the expected serving map
+  // with no swap pending, and the next beat must read that map.
+  task automatic ring_then_core_reset(input real delay, input bit overlap, input bit serve);
+    bit        acked;
+    reg [31:0] data;
+    integer    cycles;
+    realtime   fall;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    fork
+      begin
+        #(delay * 10.0);
+        rst_n = 1'b0;
+        fall = $realtime;
+        @(posedge rst);
+        check(ring_rst == overlap, $sformatf("ring reset %s when the core reset starts %.1f ring cycles after ring_rst_n rose", overlap ? "still on" : "over", delay));
+        #(20.0 - ($realtime - fall));
+        rst_n = 1'b1;
+      end
+      begin
+        while (ring_rst) begin
+          @(negedge ring_clk);
+        end
+        read_reg(12'h000, acked, data);
+        check(acked && data == BLOCK_ID, "ID read in the first cycle after the ring reset");
+      end
+    join
+    while (rst || ring_rst) begin
+      @(negedge ring_clk);
+    end
+    repeat (2) @(negedge ring_clk);
+    wait_mirror(cycles);
+    status_valid_read(data);
+    check(data == {27'd0, 1'b1, 3'b000, serve}, $sformatf("MAP_STATUS reads 0x1%0d after a core reset %.1f ring cycles after ring_rst_n rose", serve, delay));
+    @(negedge clk);
+    send_beat(6'd0, 1'b0);
+    check(serve_map == serve && !swap_pending && map_word === expected_map[serve][0], $sformatf("first beat after a core reset %.1f ring cycles after ring_rst_n rose reads map %0d", delay, serve));
+  endtask
+
+  // Stretches the next low phase of ring_clk so that the rising edge after it comes the given
+  // fraction of a core period before a rising clk edge.
+  task automatic align_ring_edge(input real fraction);
+    realtime ring_edge;
+    realtime core_edge;
+    real     offset;
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    @(posedge clk);
+    core_edge = $realtime;
+    offset = core_edge - fraction * 0.909 - (ring_edge + 10.0);
+    ring_slip = offset - $floor(offset / 0.909) * 0.909;
+  endtask
+
+  // Stripe s, one row, is sent up to beat 62. A SWAP is acked at a ring edge, and stripe s's
+  // last beat is accepted at the core edge that comes distance core periods later, with stripe
+  // s+1's first beat offered back to back. The swap must serve stripe s+1 from its first beat.
+  task automatic swap_before_stripe_end(input real distance);
+    bit      acked;
+    bit      old_map;
+    realtime ack_time;
+    integer  edges;
+    integer  earlier;
+    old_map = serve_map;
+    edges = $floor(distance) + 1;
+    @(negedge clk);
+    send_beat(6'd62, 1'b0);
+    check(stripe_open && beat_word == 6'd63 && !swap_pending, "stripe open with its last beat held back");
+    align_ring_edge(distance - $floor(distance));
+    @(negedge ring_clk);
+    fork
+      write_reg(SWAP, 32'h1, acked);
+      begin
+        @(posedge ring_clk);
+        ack_time = $realtime;
+        repeat (edges - 1) begin
+          @(posedge clk);
+        end
+        #0.01;
+        earlier = accept_count;
+        pix_valid = 1'b1;
+        stripe_mark = 1'b1;
+        @(posedge clk);
+        check($realtime - ack_time > (distance - 0.01) * 0.909 && $realtime - ack_time < (distance + 0.01) * 0.909, $sformatf("stripe's last beat accepted %.2f core periods after the swap's ack", distance));
+        #0.01;
+        stripe_mark = 1'b0;
+        check(accept_count == earlier + 1 && accepted_word == 6'd63 && !stripe_open, "stripe's last beat accepted at the planned edge");
+        @(negedge clk);
+        check(map_word === expected_map[old_map][63], "stripe's last beat reads the old map");
+        do begin
+          earlier = accept_count;
+          @(negedge clk);
+        end while (accept_count == earlier);
+        pix_valid = 1'b0;
+        check(accepted_word == 6'd0 && map_word === expected_map[!old_map][0], $sformatf("next stripe's first beat reads the new map, swap acked %.2f core cycles before the last beat", distance));
+        check(serve_map == !old_map && !swap_pending, $sformatf("swap taken for the next stripe, acked %.2f core cycles before the last beat", distance));
+      end
+    join
+    check(acked, "swap acked before the stripe's last beat");
+    send_beat(6'd63, 1'b1);
+    wait_swap_done(!old_map);
+  endtask
+
   // ---------------------------------------------------------------- test sequence
   bit        acked;
   reg [31:0] data;
@@ -596,6 +761,7 @@ module ring_map_tb;
   integer    dropped_before;
   real       offsets [0:5];
   real       widths [0:5];
+  real       delays [0:7];
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -743,7 +909,7 @@ module ring_map_tb;
     check(map_word === expected_map[1][63], "stripe's last beat reads map 1");
     check(!serve_map, "swap applied at the stripe's last beat");
     send_beat(6'd9, 1'b0);
-    check(map_word === expected_map[0][9], "next stripe's first beat reads map 0");
+    check(map_word === expected_map[0][9], "next stripe's beat 9 reads map 0");
     wait_swap_done(1'b0);
     check(swap_count == 2, "two swaps");
 
@@ -784,8 +950,7 @@ module ring_map_tb;
     repeat (6) @(negedge ring_clk);
     check(serve_map, "map 1 still serves during the core reset");
     @(negedge clk);
-    beat_valid = 1'b1;
-    beat_word = 6'd5;
+    pix_valid = 1'b1;
     rst_n = 1'b1;
     while (rst) begin
       @(posedge clk);
@@ -797,9 +962,9 @@ module ring_map_tb;
     #0.01;
     check(accept_count == earlier + 1, "beat accepted in the first cycle after the core reset");
     @(negedge clk);
-    check(serve_map && map_word === expected_map[1][5], "map 1 still serves after the core reset");
+    check(serve_map && map_word === expected_map[1][0], "map 1 still serves after the core reset");
     @(negedge clk);
-    beat_valid = 1'b0;
+    pix_valid = 1'b0;
     check_macro(1'b0, 6'd20, "map 0 word 20 written after the core reset");
     check(u_map.part_mask == 8'h00, "core gather state empty");
     wait_mirror(cycles);
@@ -1014,6 +1179,56 @@ module ring_map_tb;
       check_ring_reset_cleared;
       load_word(1'b1, 6'd50 + p, 8'h88, {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0});
       check_macro(1'b1, 6'd50 + p, "word loaded after a ring reset pulse");
+    end
+
+    // core reset a few ring cycles after a ring reset, with map 1 serving
+    // The core reset is one domain's alone, so map 1 keeps serving.
+    write_reg(SWAP, 32'h1, acked);
+    check(acked, "swap acked with no stripe open");
+    wait_swap_done(1'b1);
+    load_word(1'b0, 6'd0, 8'hC0, {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7});
+    load_word(1'b0, 6'd63, 8'hC3, {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0});
+    check_macro(1'b0, 6'd0, "map 0 word 0");
+    check_macro(1'b0, 6'd63, "map 0 word 63");
+    delays[0] = 4.0;
+    delays[1] = 4.5;
+    delays[2] = 5.2;
+    delays[3] = 5.8;
+    delays[4] = 6.3;
+    delays[5] = 6.9;
+    delays[6] = 7.5;
+    delays[7] = 8.0;
+    for (int p = 0; p < 8; p = p + 1) begin
+      if (!serve_map) begin
+        write_reg(SWAP, 32'h1, acked);
+        check(acked, "swap acked with no stripe open");
+        wait_swap_done(1'b1);
+      end
+      status_valid_read(data);
+      check(data == 32'h11 && !stripe_open, "MAP_STATUS reads 0x11 before the ring reset");
+      ring_then_core_reset(delays[p], 1'b0, 1'b1);
+      send_beat(6'd63, 1'b1);
+    end
+
+    // resets whose in-reset periods overlap
+    // They put map 0 in service when map 1 serves, and drop a swap to map 1 that is pending.
+    if (!serve_map) begin
+      write_reg(SWAP, 32'h1, acked);
+      check(acked, "swap acked with no stripe open");
+      wait_swap_done(1'b1);
+    end
+    ring_then_core_reset(1.0, 1'b1, 1'b0);
+    write_reg(SWAP, 32'h1, acked);
+    check(acked, "swap acked inside the stripe");
+    repeat (10) @(negedge ring_clk);
+    check(!serve_map && swap_pending && stripe_open, "swap to map 1 pending in the core");
+    ring_then_core_reset(3.0, 1'b1, 1'b0);
+    send_beat(6'd63, 1'b1);
+
+    // swap acked just before a stripe's last beat, next stripe back to back
+    // The ack-to-accept distance runs from 0.3 to 4.05 core cycles in quarter steps.
+    for (int p = 0; p < 16; p = p + 1) begin
+      swap_before_stripe_end(0.3 + 0.25 * p);
     end
 
     // final state
