@@ -247,10 +247,12 @@ hold and its early arrival otherwise (203.4 and 238.8 ps at SS, 120.3 and 140.4 
 signoff-06).
 
 At power-up both resets must be asserted together, and ``rst_n`` must stay low for at least five
-``ring_clk`` cycles after ``ring_rst_n`` falls. Only then does the core see both resets at once, which
-empties the ring crossing on both sides and puts map 0 in service. Later either reset may be asserted alone
-at any time, and neither changes the serving map. The edge counts at every port are given in the interface
-specification, section Resets at the ports.
+``ring_clk`` cycles after ``ring_rst_n`` falls. The core then sees both resets at once, which puts map 0 in
+service, and the ring reset empties the ring crossing on both sides. Later either reset may be asserted
+alone at any time, and neither changes the serving map. Two resets whose in-reset periods overlap count as
+both together, and otherwise each is a reset of one domain alone. Within three core cycles of either end of
+a period either outcome can occur. The edge counts at every port, and with them the in-reset periods, are
+given in the interface specification, section Resets at the ports.
 
 Inside the block each reset is bounded to its synchronizer by a maximum delay of one period that leaves
 out the clock latency. The models carry each reset as a setup arc against its clock, with the block's
@@ -298,8 +300,9 @@ cycle to the ring. The register map is in the interface specification.
 
 A calibration map image takes 512 ring writes, at least 5.12 us. The host loads the map that does not
 serve, requests a swap, and the swap takes effect at the end of the open stripe, or at once with no stripe
-open. After a reset of either domain the host reads ``MAP_STATUS`` until bit 4 is set (within 16 ring
-cycles of the release) before it trusts bits 0 and 1 or writes a map.
+open. After a reset of either domain the host reads ``MAP_STATUS`` until bit 4 is set, starting no
+earlier than five ring cycles after ``rst_n`` fell if the core was reset, before it trusts bits 0 and 1 or
+writes a map. Bit 4 is set within 16 ring cycles of the release.
 
 
 Power

@@ -84,7 +84,10 @@ it was ignored in the same way but counted in ``MARK_ERRORS``.
 
 ``pix_ready`` is low while the core is in reset, during every full hold, and for one cycle when a swap takes
 effect with no stripe open. It is also low for ``n - 1`` cycles when a beat of ``n`` passes reaches the
-merge, seven edges after it was accepted if nothing held it. The results never depend on these gaps, nor on gaps in ``pix_valid``.
+merge, seven edges after it was accepted if nothing held it. It is low as well for the four cycles after the
+edge that accepts a stripe's last beat (``pix_stripe_last`` on beat 63), because a ``SWAP`` acknowledged
+before that edge can still be crossing into the core and must serve the next stripe. The results never
+depend on these gaps, nor on gaps in ``pix_valid``.
 
 Stage-error samples
 -------------------
@@ -169,10 +172,12 @@ of ``SWAP`` and ``MAP``, and offsets 0xA00 to 0xBFF and 0xE00 to 0xFFF.
    ==== ==================== ============================================================= ================== ==================
 
 Bit 1 is set from the cycle after a ``SWAP`` is acknowledged. Bits 0, 1 and 3 follow the core through
-synchronizers, so they change a few ring cycles after the core does. The serving map lives in the core
-domain and reaches the ring with the counters' refresh, so bits 0 and 1 read 0, and bit 4 reads 0, until
-the first refresh after either reset, which completes within 16 ring cycles of the later release. Bit 4 is
-also the condition for ``ack`` on counter reads and on ``MAP`` and ``SWAP`` writes.
+synchronizers, so they change a few ring cycles after the core does. Bits 3 and 4 show a core reset,
+however short, within five ring cycles of ``rst_n`` falling, and a read before then may show the state from
+before it. The serving map lives in the core domain and reaches the ring with the counters' refresh, so
+bits 0 and 1 read 0, and bit 4 reads 0, until the first refresh after either reset, which completes within
+16 ring cycles of the later release. Bit 4 is also the condition for ``ack`` on counter reads and on ``MAP``
+and ``SWAP`` writes.
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset only. Several causes in one cycle each
 count.
@@ -186,7 +191,7 @@ count.
    ``CLAMP_Y``             the same in y
    ``DROPPED``             nonzero shares dropped, outside columns 0 to 511, above the stripe's first row or below its last row
    ``MARK_ERRORS``         accepted beats with a wrong mark
-   ``ROWS_OUT``            rows that the retire unit has read out
+   ``ROWS_OUT``            rows whose last beat has been taken at the output
    ``CONFLICT_CYCLES``     ``clk`` cycles in which the conflict hold is asserted, equal to the passes less the beats in a run without a full hold
    ``UNDERFLOW_CYCLES``    ``clk`` cycles in which the full hold is asserted because of a missing sample
    ``BACKPRESSURE_CYCLES`` ``clk`` cycles in which the full hold is asserted because of ``out_ready``
@@ -237,8 +242,8 @@ not serving and acknowledge the ``SWAP`` before the edge that accepts stripe ``s
 requested with no stripe open instead, hold back the next stripe until ``MAP_STATUS`` shows the new serving
 map, because the delay of the crossing decides whether the swap or the next stripe's first beat comes
 first. The serving map and a swap that has reached the core are kept through a reset of either domain
-alone, and both maps keep their contents. Only both resets together, as at power-up, put map 0 in service
-with no swap pending.
+alone, and both maps keep their contents. Only both resets together (see `Resets at the ports`_), as at
+power-up, put map 0 in service with no swap pending.
 
 
 Resets at the ports
@@ -249,8 +254,11 @@ counted from the assertion or release of the reset input, and a release that fal
 or hold window may be seen one edge later.
 
 At power-up both resets must be asserted together, and ``rst_n`` must stay low for at least five ``ring_clk``
-cycles after ``ring_rst_n`` falls. The core then sees both resets at once, which empties the ring FIFO on both
-sides and puts map 0 in service with no swap pending. Either reset may later be asserted alone at any time.
+cycles after ``ring_rst_n`` falls. The core then sees both resets at once, which puts map 0 in service with no
+swap pending, and the ring reset empties the ring FIFO on both sides. Either reset may later be asserted
+alone at any time. Two resets whose in-reset periods in the tables below overlap count as both together,
+and otherwise each is a reset of one domain alone. Within three core cycles of either end of a period
+either outcome can occur.
 
 .. table:: Core reset (``rst_n``), counted on ``clk``
 
@@ -274,7 +282,7 @@ shows the reset.
    ========================================= ======== ================================================================================================
    edges                                     state    ports
    ========================================= ======== ================================================================================================
-   1 and 2 after the fall                    running  frames pass and are served as usual
+   1 and 2 after the fall                    running  frames are served as usual. The frame of edge 1 is passed on, and that of edge 2 is not
    from 3 after the fall to 4 after the rise in reset ``ring_out_valid`` low from just after edge 2, so frames arriving in this time are not passed on
    5 after the rise                          running  frames pass again, ``ID`` and ``MAP_STATUS`` reads are served
    ========================================= ======== ================================================================================================
@@ -295,9 +303,9 @@ order is free, either outcome is correct and a testbench must accept both.
 
 .. table:: Outcomes
 
-   ============================================================= ========================================================================================================================================================================================================================================
+   ============================================================= ==========================================================================================================================================================================================================================================================================================================
    requests                                                      outcome
-   ============================================================= ========================================================================================================================================================================================================================================
+   ============================================================= ==========================================================================================================================================================================================================================================================================================================
    two shares of one beat on one point                           summed in the merge before the bank, at most 8 x 4080
    two shares on one word from beats in flight                   each update adds to the newest value of the word, taken from the pipeline when it has not yet been written, so the result equals the saturated sum of all shares
    retire read against read-modify-write                         never on one word, because a row is read only when no later beat can reach it and its slot is not written again before it is cleared. In one bank the pipeline's read wins and the retire read waits
@@ -306,11 +314,11 @@ order is free, either outcome is correct and a testbench must accept both.
    ``SWAP`` against a partly gathered word                       the swap is refused until the word's last part has been acknowledged
    ``MAP`` write against another partly gathered word            refused
    swap with no stripe open against the next stripe's first beat order free at the ports, see `Calibration maps`_
-   ring write against a core reset                               writes acknowledged before the ring domain sees the reset wait in the crossing and take effect after it. A swap pending in the core, or still in the crossing, is kept and takes effect once the core leaves reset, with no stripe open
+   ring write against a core reset                               writes acknowledged before the ring domain sees the reset wait in the crossing and take effect after it. A swap pending in the core is applied before the first beat. One still in the crossing meets the first beat in either order, so hold back the first stripe until ``MAP_STATUS`` shows the new map
    ring write against a ring reset                               acknowledged writes still in the crossing and a partly gathered word are lost. A swap pending in the core is kept
    backpressure against retire                                   the retire unit starts no group that could overflow the eight-beat buffer, the pipeline is held, and nothing is lost
    sample and its row's first beat at one edge                   the beat waits a cycle or two for the sample (``UNDERFLOW_CYCLES``), with the same result
    two frames for this node on consecutive edges                 each is served in its own cycle, and a ``MAP_STATUS`` read right after a write shows its effect on bit 2
    wrong marks                                                   counted, with no effect on rows, stripes or results
    counter read against counting                                 the nine counters of one refresh are taken at one core edge, and a read returns the last refresh
-   ============================================================= ========================================================================================================================================================================================================================================
+   ============================================================= ==========================================================================================================================================================================================================================================================================================================

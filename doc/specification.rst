@@ -302,7 +302,8 @@ The valid rule is the same in every stage. A held stage keeps its valid bit. A s
 loads the valid bit of the stage before it at every edge, so it empties once its beat has moved on and a
 beat is never taken twice. Its data registers load only when a beat arrives and the stage is not held, so
 an empty pipeline does not toggle. The input stage is ready (``pix_ready``) when the core is out of reset,
-neither hold is set and no swap is being applied in the cycle.
+neither hold is set, no swap is being applied in the cycle, and none of the last four edges accepted a
+stripe's last beat (see `Calibration maps`_).
 
 The trace buffer holds up to four samples that wait for their rows, and it keeps the last sample used as
 the previous sample of the next row. A sample is used when its row's first beat moves from stage 1 to
@@ -333,7 +334,7 @@ their way.
 The output FIFO has eight entries of one beat. Pixel ``j`` of output beat ``2m + h`` is
 ``min(1023, (acc + 8) >> 4)`` of point ``16m + 8h + j``, in bits ``10j+9:10j``. ``out_row_last`` is set on
 beat 63 of every row and ``out_stripe_last`` on beat 63 of an endrow row. ``ROWS_OUT`` counts a row when
-its last group has been read.
+its last beat has been taken.
 
 A stripe ends only when its last beat has left the bank pipelines, and then its last rows become final
 with no further input. Row ids run on across stripes, so the slot check compares rows of two stripes
@@ -359,7 +360,11 @@ keeps the trace ahead and ``out_ready`` high, so only the first two remain. The 
 give 24 extra passes in 12,288 beats (0.2%), which alone leaves 7.98 pixels a cycle. To fall below 7.3 the
 workload would have to lose 1,178 cycles, about six a row.
 
-Slot holds stay away as long as the retire unit reads two words a beat. With a steady offset of x +0.25 px
+Inside a stripe, slot holds stay away as long as the retire unit reads two words a beat. At a stripe
+boundary at full rate the block loses about 18 cycles. ``pix_ready`` is low for the four cycles after the
+previous stripe's last beat, and the slot check then holds the first beat of each of the next stripe's first
+two rows for about seven cycles, because they need the rows three and two before the previous stripe's last
+row retired. With a steady offset of x +0.25 px
 and y +0.3 px, beat ``k`` of row ``r`` updates words ``2k`` to ``2k+2`` of rows ``r`` and ``r+1``. Row
 ``r+1`` is touched for the first time, so its words are fresh and need no read. Row ``r`` was written by
 row ``r-1``, and one of its three words is still in flight from beat ``k-1``, so the beat makes two reads,
@@ -392,6 +397,11 @@ accepted) takes effect at the next edge, and ``pix_ready`` is low in that cycle,
 with the old map. Without this rule the map for the first stripe could not be swapped in before the
 stripe started (design review S2). ``MAP_STATUS`` shows the serving map and a pending swap.
 
+A swap acknowledged on the ring just before the edge that accepts a stripe's last beat can still be in the
+FIFO's synchronizer at that edge, and it reaches the map unit up to four core edges later. The input stage
+therefore keeps ``pix_ready`` low for the four cycles after that edge, so such a swap takes effect with no
+stripe open and serves the next stripe.
+
 
 Resets
 ======
@@ -420,10 +430,15 @@ cannot replay old entries. Pixel processing goes on, and the serving map and a p
 Acknowledged writes that are still in the FIFO are lost, which is acceptable because the ring master is
 being reset as well.
 
-At power-up both resets are asserted together. The core side of the ring FIFO learns of the ring reset
-through a synchronizer, so ``rst_n`` must stay low for at least five ``ring_clk`` cycles after ``ring_rst_n``
-falls. The core then sees both resets at once, which puts map 0 in service with no swap pending and empties
-the FIFO on both sides. A reset of one domain alone never changes the serving map.
+At power-up both resets are asserted together. For the serving map the core takes the ring domain's
+reset through a two-flop synchronizer into ``clk``, so ``rst_n`` must stay low for at least five
+``ring_clk`` cycles after ``ring_rst_n`` falls. The core then sees both resets at once, which puts map 0 in
+service with no swap pending, and the ring reset empties the FIFO on both sides. Any two resets whose
+in-reset periods overlap count as both together in the same way, with the ring's period ending at the
+fourth ring edge after ``ring_rst_n`` rises. Near either end of a period the synchronizer leaves up to three
+core cycles in which either outcome can occur. The map unit does not use the FIFO's reset handshake for
+this, because its level stays up for a few ring cycles after the ring reset has ended. A reset of one
+domain alone, including a core reset that does not overlap a ring reset, never changes the serving map.
 
 With ``test_mode`` high a low reset input drives its domain's reset directly, so a tester can reset the
 block without counting edges. The release still passes through the synchronizer and the two plain flops.
@@ -442,11 +457,12 @@ Clocks and modes
    ============ ======== ====== ===============================================================
 
 The two clocks are asynchronous. Four kinds of crossing join them: the command FIFO from ring to core
-(Gray pointers, depth 4), the counter snapshot from core to ring (nine counters held in the core while a
-toggle handshake copies them into ring mirrors), single status bits (serving map, swap pending, core in
-reset) through ``prm_sync``, and the reset handshake between the two sides of the FIFO. Each synchronizer's
-first flop takes exactly one signal from the other domain and feeds only the second flop. Multi-bit values
-cross only as held data under a synchronized control.
+(Gray pointers, depth 4), the counter snapshot from core to ring (nine counters, the serving map and the
+swap state held in the core while a toggle handshake copies them into ring mirrors), single reset bits
+through ``prm_sync`` (the core reset into the ring domain, and the ring reset into the core for the serving
+map), and the reset handshake between the two sides of the FIFO. Each synchronizer's first flop takes
+exactly one signal from the other domain and feeds only the second flop. Multi-bit values cross only as
+held data under a synchronized control.
 
 In the functional mode ``func`` both clocks run at their own periods, and ``scan_en`` and ``test_mode`` are
 held at 0. In the scan shift mode ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high
@@ -1243,6 +1259,7 @@ for the trace unit and for the retire and ring logic.
    workload extra passes        24 in 12,288 beats, 7.98 pixels a cycle without other losses
    cycles the workload may lose 1,178 before it falls below 7.3 pixels a cycle
    retire window for one row    about 180 cycles at full rate, against 64 needed
+   stripe boundary at full rate about 18 cycles lost, 4 of them before the next stripe's first beat
    output FIFO                  8 beats, enough for every beat in flight when ``out_ready`` falls
    ============================ =================================================================
 
