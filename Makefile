@@ -133,9 +133,18 @@ floorplan: $(RESULTS_DIR)/2_5_spares.odb
 
 LAYOUT_COMMON = flow/common.tcl flow/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE) $(GRADE_CONFIG)
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(PIN_REFERENCE)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(PIN_TABLE) $(PIN_REFERENCE)
 	mkdir -p $(LOG_DIR)
 	$(call unless_unchanged,$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log))
+
+# The pin table of the 1.1 GHz grade, written from a floorplan database that holds the pins as
+# they were fixed (PIN_TABLE_SOURCE), with PIN_TABLE_ORIGIN naming it in the table's header
+.PHONY: pin-table
+pin-table:
+	test -n "$(PIN_TABLE_SOURCE)" && test -n "$(PIN_TABLE_ORIGIN)"
+	mkdir -p $(LOG_DIR)
+	PIN_TABLE_SOURCE=$(PIN_TABLE_SOURCE) PIN_TABLE_ORIGIN="$(PIN_TABLE_ORIGIN)" \
+		$(call run_layout,flow/pin_table.tcl,$(LOG_DIR)/pin_table.log)
 
 $(RESULTS_DIR)/2_2_macros.odb: $(RESULTS_DIR)/2_1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
 	$(call unless_unchanged,$(call run_layout,flow/macros.tcl,$(LOG_DIR)/2_2_macros.log))

@@ -504,9 +504,16 @@ Floorplan and power
 ===================
 
 The outline is a rectangle of 1.5:1, wider than tall, filled to 52% by cells and macros after synthesis.
-Data flows from west to east. The core is rounded up to whole rows and sites, so the synthesized design
-fills between 51 and 52% of it. Scan flops, taps, repair and hold buffers and the clock tree then add to
-that, and the placed or routed design may fill at most 60% of the core.
+Data flows from west to east. The outline of 190.404 by 126.900 um was fixed at RTL freeze from the frozen
+synthesis, with the core rounded up to whole rows and sites, and every release of the 1.1 GHz grade keeps
+it (``DIE_WIDTH`` and ``DIE_HEIGHT``), so the synthesized design may fill at most 52% of the core. Scan
+flops, taps, repair and hold buffers and the clock tree then add to that, and the placed or routed design
+may fill at most 60% of the core.
+
+The pins were placed by region at RTL freeze. The pin placer also weighs the netlist, so after a change of
+the RTL it would move some. The floorplan stage therefore places every signal pin again from
+``flow/pins.tcl`` after the placer has run. ``make pin-table`` wrote that table with
+``flow/pin_table.tcl`` from release 1.0's floorplan as built at commit 1cf2d68.
 
 .. table:: Pins
 

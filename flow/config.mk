@@ -8,6 +8,12 @@ export SHIFT_SDC_FILE = constraints/prm_shift.sdc
 # Floorplan
 export CORE_UTILIZATION = 52
 export DIE_ASPECT = 1.5
+# The outline was fixed at RTL freeze, from the frozen synthesis at 52% and 1.5:1. Every release
+# of the 1.1 GHz grade keeps it, so that each fits the same slot on the chip.
+export DIE_WIDTH = 190.404
+export DIE_HEIGHT = 126.900
+# The pins of that outline, as placed then
+export PIN_TABLE = flow/pins.tcl
 export CORE_MARGIN = 1.08
 export PLACE_SITE = asap7sc7p5t
 export IO_PLACER_H = M4

@@ -8,6 +8,7 @@
 # on the chip's grid.
 undefine DIE_WIDTH
 undefine DIE_HEIGHT
+undefine PIN_TABLE
 export FLOORPLAN_FLOW = south
 export DIE_WIDTH_STEP = 1.728
 # The ring's frame pins start this far up the east and west edges, beside the ring node.

@@ -139,6 +139,22 @@ if {$flow eq "east"} {
         -min_distance 8 -min_distance_in_tracks
 }
 
+# The 1.1 GHz grade's pins stand where they were placed at RTL freeze, from the pin table, since
+# the placer above also weighs the netlist and would move some after any change of the RTL.
+if {[info exists ::env(PIN_TABLE)]} {
+    set table [open $::env(PIN_TABLE)]
+    set placed 0
+    foreach line [split [read $table] \n] {
+        if {![string match "place_pin *" $line]} continue
+        eval $line
+        incr placed
+    }
+    close $table
+    set signal_pins [llength [get_ports *]]
+    if {$placed != $signal_pins} { error "$placed pins in $::env(PIN_TABLE) for $signal_pins ports" }
+    puts "pins: $placed taken from $::env(PIN_TABLE)"
+}
+
 # A grade in another grade's slot takes every signal pin of that layout as it stands, since
 # the placer above also weighs the netlist and would move some.
 if {[info exists ::env(PIN_REFERENCE_DEF)]} {

@@ -119,6 +119,25 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $reports/route_drc.rpt -verbose 1
 
+# The router stops after its set rounds even where violations are left, which crowded pins
+# such as those at the map macros' edge can cause. Such a route is taken up again with a time
+# limit, under which the router keeps making new starts while they gain. The stage stops if
+# that does not close it either.
+proc violations_left {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+set left [violations_left $reports/route_drc.rpt]
+if {$left > 0} {
+    puts "detailed route: $left violations left, routing again"
+    continue_detailed_route 1200 $reports/route_drc.rpt
+    set left [violations_left $reports/route_drc.rpt]
+    if {$left > 0} { error "detailed route left $left violations" }
+}
+
 # Fill
 filler_placement $::env(FILL_CELLS)
 global_connect
