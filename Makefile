@@ -20,7 +20,6 @@ export ECO_DIR = $(BUILD_DIR)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_RESULTS = $(ECO_DIR)/flow
 ECO_REPORTS = $(ECO_RESULTS)/reports
-ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/prm.v
 
 # The 1,250 MHz grade
 # With GRADE=1250 the synthesis, layout and check targets below build the grade in a folder of
@@ -107,6 +106,24 @@ SIGNOFF_CONFIG = signoff/prm_portrait.toml
 export DESIGN_JSON = lp/design.json
 CHECK_CONFIG = flow/config.mk flow/config_lp.mk flow/config_portrait.mk
 UNIT_FLAGS = UNIT_DIR=$(PORTRAIT_DIR)/unit UNIT_PLUSARGS=+block_id=50524D02
+UNIT_BENCHES = latency probe
+endif
+
+# Release 1.1
+# With GRADE=eco1 the same targets build release 1.1's patched sources with release 1.0's
+# settings, and so its outline and pin table, in the folder under build/eco that eco/design.json
+# and the sign-off configuration name.
+ifeq ($(GRADE),eco1)
+export SYNTH_DIR = $(ECO_DIR)/synth
+export RESULTS_DIR = $(ECO_RESULTS)
+export REPORTS_DIR = $(ECO_REPORTS)
+LOG_DIR = $(ECO_RESULTS)/logs
+RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+LAYOUT_PICTURE = runs/layout_eco1.png
+CHECKS_DIR = $(ECO_DIR)
+SIGNOFF_CONFIG = signoff/prm_eco1.toml
+export DESIGN_JSON = eco/design.json
+UNIT_FLAGS = UNIT_DIR=$(ECO_DIR)/unit UNIT_PLUSARGS=+block_id=50524D02
 UNIT_BENCHES = latency probe
 endif
 
@@ -466,12 +483,12 @@ SIGNOFF_CHECKS += idle-power
 
 # All five releases
 # The layouts come first, in waves of two eight-thread runs: release 1.0 beside the portrait
-# derivative, then release 1.1 beside the 1,250 MHz grade, which both start from release 1.0's
-# layout, and then the low-power build. The sign-offs then run at most SIGNOFF_PARALLEL side by
-# side, on SIGNOFF_JOBS cores each, with their output in logs of their own, which are printed
-# when all have ended. Five side by side took more than the machine's 47 GB, and the kernel
-# stopped release 1.1's sign-off (the first try of signoff-12). Each runs whatever the layouts
-# gave, and the target fails if any failed.
+# derivative, then release 1.1 beside the 1,250 MHz grade, and then the low-power build. The
+# grade and the build take their pins from release 1.0's layout. The sign-offs then run at most
+# SIGNOFF_PARALLEL side by side, on SIGNOFF_JOBS cores each, with their output in logs of their
+# own, which are printed when all have ended. Five side by side took more than the machine's
+# 47 GB, and the kernel stopped release 1.1's sign-off (the first try of signoff-12). Each runs
+# whatever the layouts gave, and the target fails if any failed.
 SIGNOFF_TARGETS = signoff-eco1 signoff-1.0 signoff-portrait signoff-lp signoff-1250
 SIGNOFF_PARALLEL = 3
 SIGNOFF_JOBS = 4
@@ -506,7 +523,7 @@ signoff:
 # to 1.4, read as a top reads them, the path reports, the derivative's seam in layout, and the
 # manifest of all views against doc/manifest.rst. The views are written whatever the sign-offs
 # gave, and the target fails if anything failed.
-RELEASE_VIEWS = handoff top-check top-check-bad paths eco-endpoints handoff-1.0 \
+RELEASE_VIEWS = handoff top-check top-check-bad paths handoff-1.0 \
 	handoff-1250 top-check-1250 top-check-bad-1250 paths-1250 lef-pins lef-pins-bad \
 	handoff-lp top-check-lp top-check-bad-lp paths-lp lef-pins-lp \
 	handoff-portrait top-check-portrait top-check-bad-portrait paths-portrait \
@@ -551,21 +568,17 @@ early: $(RESULTS_DIR)/3_3_place.odb
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR)
 
-# Release 1.1: a metal-only ECO on release 1.0's routed database
+# Release 1.1: release 1.0's function with the ID revision and the stripe mark rule
 # The RTL, model and bench of release 1.1 are release 1.0's with the patches of eco/ applied,
-# in a copy under build/eco/src, which eco/design.json names. Their synthesis is compared with
-# the released netlist, and eco/eco1.tcl maps the changed cones onto spare cells and routes
-# the touched nets afresh. The final stage of the flow then writes its views.
+# in a copy under build/eco/src, which eco/design.json names. The layout is made from them by
+# the same stages and settings as release 1.0's. The targets run make with GRADE=eco1.
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RELEASE_RTL_FILES))
-ECO_LAYOUT = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS)
 RELEASE_SOURCES = $(RELEASE_RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.py) $(shell find tests/cases -type f)
+ECO_MAKE = $(MAKE) --no-print-directory GRADE=eco1
 
-.PHONY: eco-src eco-synth eco-cones eco
+.PHONY: eco-src eco
 eco-src: $(ECO_SRC)/patched
-eco-synth: $(ECO_SYNTH_NETLIST)
-eco-cones: $(ECO_DIR)/cones/cones.txt
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/rerouted.txt runs/layout_eco1.png runs/eco1_nets.png
+eco: final-eco1
 
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(RELEASE_SOURCES)
 	rm -rf $(ECO_SRC)
@@ -576,86 +589,22 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RELEASE_SOURCES)
 	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
 	touch $@
 
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/patched $(SDC_FILE) tools/synth.tcl design.json
-	mkdir -p $(ECO_DIR)/synth
-	SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)" $(call run_synthesis,$(ECO_DIR)/synth/synth.log)
+$(ECO_SRC)/rtl/%.v: $(ECO_SRC)/patched ;
 
-# Register inputs that differ between the released netlist and the resynthesized one
-$(ECO_DIR)/cones/cones.txt: $(RELEASE_RESULTS_DIR)/6_final.v $(ECO_SYNTH_NETLIST) tools/eco_cones.py
-	$(call run_cone_diff,$(RELEASE_RESULTS_DIR)/6_final.v,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/cones)
+# The stage and check targets of release 1.1, such as place-eco1 or equiv-eco1
+%-eco1:
+	$(ECO_MAKE) $*
 
-$(ECO_RESULTS)/5_route.odb: $(RELEASE_RESULTS_DIR)/6_final.odb $(ECO_DIR)/cones/cones.txt eco/eco1.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
-	mkdir -p $(ECO_RESULTS)/logs
-	$(call unless_unchanged,$(ECO_LAYOUT) ECO_START=$(RELEASE_RESULTS_DIR)/6_final.odb $(call run_layout,eco/eco1.tcl,$(ECO_RESULTS)/logs/5_eco.log))
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/final.tcl $(LAYOUT_COMMON)
-	$(call unless_unchanged,$(ECO_LAYOUT) $(call run_layout,flow/final.tcl,$(ECO_RESULTS)/logs/6_final.log))
-
-$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
-
-$(eval $(call gds_rules,$(ECO_RESULTS)))
-
-$(ECO_REPORTS)/rerouted.txt: $(RELEASE_RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def eco/rerouted.py
-	python3 eco/rerouted.py $(RELEASE_RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.txt $@
-
-runs/layout_eco1.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 \
-		openroad -no_splash -exit flow/picture.tcl > $(ECO_RESULTS)/logs/6_picture.log 2>&1 \
-		|| { tail -20 $(ECO_RESULTS)/logs/6_picture.log; exit 1; }
-
-# The touched nets and the used spares, over the die and around the ring group. Highlights
-# need the GUI, which draws offscreen.
-runs/eco1_nets.png runs/eco1_ring.png: $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.txt eco/picture.tcl
-	rm -f runs/eco1_nets.png runs/eco1_ring.png
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< ECO_REPORT=$(ECO_REPORTS)/eco.txt PICTURE=runs/eco1_nets.png \
-		PICTURE_ZOOM=runs/eco1_ring.png PICTURE_RESOLUTION=0.2 \
-		openroad -gui -no_splash -exit eco/picture.tcl > $(ECO_RESULTS)/logs/6_eco_picture.log 2>&1 \
-		|| { tail -20 $(ECO_RESULTS)/logs/6_eco_picture.log; exit 1; }
-	test -s runs/eco1_nets.png && test -s runs/eco1_ring.png
-
-# Own checks on the ECO layout
-# The scan chains are release 1.0's, which the ECO leaves as they are.
-.PHONY: eco-check-floorplan eco-check-netlist eco-equiv eco-scan-sim eco-xcheck eco-idle-power
-eco-check-floorplan: $(ECO_RESULTS)/6_final.def $(ECO_SYNTH_NETLIST)
-	CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) openroad -no_splash -exit tests/checks/floorplan_check.tcl
-
-eco-check-netlist: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v
-	CHECK_NETLIST=$(ECO_SYNTH_NETLIST) openroad -no_splash -exit tests/checks/netlist_check.tcl
-	CHECK_NETLIST=$(ECO_RESULTS)/6_final.v openroad -no_splash -exit tests/checks/netlist_check.tcl
-
-eco-equiv: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_NETLIST)
-	DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO_DIR)/synth $(call run_equivalence,$(ECO_RESULTS)/6_final.v,$(ECO_DIR)/equiv)
-
-eco-scan-sim: $(ECO_RESULTS)/6_final.v
-	SCAN_DIR=$(ECO_DIR)/scan bash tests/scan/run_scan.sh $(ECO_RESULTS)/6_final.v $(REPORTS_DIR)/scan_chains.txt
-
-eco-xcheck: $(ECO_RESULTS)/6_final.v
-	XCHECK_DIR=$(ECO_DIR)/xcheck bash tests/reset/run_xcheck.sh $(ECO_RESULTS)/6_final.v
-
-eco-idle-power: $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
-	IDLE_DIR=$(ECO_DIR)/idle bash tests/checks/idle_power.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
-
-ECO_CHECKS = eco-check-floorplan eco-check-netlist eco-equiv eco-scan-sim eco-xcheck eco-idle-power
+# The other releases' targets read release 1.1's layout, which is made here if it is missing.
+ifneq ($(GRADE),eco1)
+$(addprefix $(ECO_RESULTS)/6_final,.odb .def .v .spef .gds):
+	$(ECO_MAKE) final
+endif
 
 # Sign-off of release 1.1, then the project's own checks on its layout
 .PHONY: signoff-eco1
-signoff-eco1: eco $(MACRO_LIBS)
-	rm -f $(ECO_DIR)/signoff.failed
-	signoff run signoff/prm_eco1.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(ECO_DIR)/signoff.failed
-	for check in $(ECO_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || touch $(ECO_DIR)/signoff.failed; \
-	done
-	test ! -e $(ECO_DIR)/signoff.failed
-
-# Slack at the changed registers before and after the ECO, one corner a session
-.PHONY: eco-endpoints
-eco-endpoints: $(ECO_RESULTS)/6_final.odb $(RESULTS_DIR)/6_final.odb eco/endpoints.tcl
-	for corner in SS FF; do \
-		PATHS_CORNER=$$corner $(call run_layout,eco/endpoints.tcl,$(LOG_DIR)/9_eco_endpoints_$$corner.log); \
-		PATHS_CORNER=$$corner $(ECO_LAYOUT) $(call run_layout,eco/endpoints.tcl,$(ECO_RESULTS)/logs/9_eco_endpoints_$$corner.log); \
-	done
-	cat $(REPORTS_DIR)/eco_endpoints_SS.txt $(REPORTS_DIR)/eco_endpoints_FF.txt
-	cat $(ECO_REPORTS)/eco_endpoints_SS.txt $(ECO_REPORTS)/eco_endpoints_FF.txt
+signoff-eco1:
+	$(ECO_MAKE) signoff-grade
 
 # The 1,250 MHz grade: release 1.1's function at 0.800 ns in the same slot
 # Its sources are release 1.1's patched RTL with the grade's own patches, if any, applied to
@@ -702,6 +651,9 @@ GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power un
 ifeq ($(GRADE),lp)
 GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power unit \
 	check-constraints clock-arrival clock-arrival-bad scan-bad clock-slew
+endif
+ifeq ($(GRADE),eco1)
+GRADE_CHECKS = check-floorplan check-netlist equiv scan-sim xcheck idle-power unit scan-bad
 endif
 ifeq ($(GRADE),portrait)
 GRADE_CHECKS = check-floorplan floorplan-bad check-netlist equiv scan-sim xcheck idle-power unit \

@@ -662,90 +662,34 @@ Release 1.1
 ===========
 
 Release 1.1 differs from release 1.0 in two things that can be seen at the ports. A ``pix_stripe_last``
-on a beat other than 63 no longer counts in ``MARK_ERRORS``, and ``ID`` reads 0x5052_4D02. It is made as a
-metal-only ECO on release 1.0's routed database, with the spare cells. No cell is added, removed, moved or
-resized, and the clock tree, the scan chains and the M8 and M9 supply straps stay as they are.
+on a beat other than 63 no longer counts in ``MARK_ERRORS``, and ``ID`` reads 0x5052_4D02. Its outline,
+pins, supply mesh and bumps are release 1.0's, so either fits the same slot on the chip.
 
-The RTL, model and testbench of release 1.0 stay in ``rtl/``, ``model/`` and ``tb/``, and the flow, the
-constraints and release 1.0's sign-off configuration are unchanged. Release 1.1's sources are patches in
-``eco/``. ``make eco-src`` applies them to a copy in ``build/eco/src``, which ``eco/design.json`` names, and
-regenerates the cases there from the patched model. The RTL patch changes two lines:
+The RTL, model and testbench of release 1.0 stay in ``rtl/``, ``model/`` and ``tb/``. Release 1.1's sources
+are patches in ``eco/``. ``make eco-src`` applies them to a copy in ``build/eco/src``, which
+``eco/design.json`` names, and regenerates the cases there from the patched model. The RTL patch changes
+two lines:
 
 .. code-block:: verilog
 
-   wire marks_wrong = pix_row_last ^ beat_last;      // prm_input.v, was also | (pix_stripe_last & ~beat_last)
-   localparam [31:0] BLOCK_ID = 32'h5052_4D02;       // prm_ring.v, was 32'h5052_4D01
-
-Cone difference
----------------
-
-The patched copy is synthesized with release 1.0's script and settings, and its netlist is compared with
-release 1.0's final netlist register by register (``make eco-cones``). Three register inputs differ, and
-with them cut the other 24,728 compare points are proved equal.
-
-.. table:: Changed cones, back to registers, macros and ports
-
-   ========================= ====================== =================== =========================
-   register                  change                 release 1.0 netlist resynthesized release 1.1
-   ========================= ====================== =================== =========================
-   ``u_input.mark_err``      stripe term dropped    25 cells            14 cells
-   ``u_ring.out_data_q[0]``  ``ID`` bit 0 now 0     79 cells            57 cells
-   ``u_ring.out_data_q[1]``  ``ID`` bit 1 now 1     91 cells            57 cells
-   ========================= ====================== =================== =========================
-
-Most of each cone is unchanged logic that synthesis arranged differently. The patch is mapped by hand
-onto the released netlist in ``eco/eco1.tcl``, which finds the cells by query from the register and port
-names and checks the cell type of each one it edits.
-
-The mark error flop takes an ``OA331`` whose OR terms are (not row mark, not last beat) and (row mark,
-stripe mark, last beat). Moving the stripe mark input onto the buffered row mark, which the same OR
-already takes, leaves (row mark or last beat), and the gate then gives "row mark differs from last beat"
-for an accepted beat. This needs no spare.
-
-During an ``ID`` read both bits come from ``BLOCK_ID``, and at other times from the status and mirror
-words or the passing frame. Bit 0 therefore gets an AND with "no ``ID`` read" in front of its flop, and
-bit 1's read data an OR with "``ID`` read", made as an AND of "no ``ID`` read" into the side input of the
-``OAI21`` that gives it. "No ``ID`` read" is the output of an ``OR4`` of the frame decode (net
-``_015383_`` of release 1.0), which is high unless a read frame for this node has offset 0. Both ANDs
-are ``AO22`` spares of the ``ring`` group, the nearest group, with their B inputs left on the tie net.
-
-.. table:: Spares used, with the Manhattan distance between cell centres
-
-   ======================= ======== =============================================== ========
-   spare                   function joins                                           distance
-   ======================= ======== =============================================== ========
-   ``spare_ring_ao22_1``   AND2     flop ``u_ring.out_data_q[0]``                   9.94 um
-                                    ``AO331`` that gave its data                    8.34 um
-                                    ``OR4`` of "no ``ID`` read"                     8.69 um
-   ``spare_ring_ao22_0``   AND2     ``OAI21`` of bit 1's read data                  18.01 um
-                                    ``AND3`` that gave its side input               23.68 um
-                                    ``OR4`` of "no ``ID`` read"                     8.96 um
-   ======================= ======== =============================================== ========
-
-Routing
--------
-
-The ECO stage opens an incremental global route, makes the edits, removes the wires of the six nets
-whose pins changed and routes them and the two new nets afresh. The map data nets keep a layer range
-from the flow, and the detailed router reroutes any such net that has a pin access below it, moving
-neighbours to make way. The stage drops those ranges first, because their wires already passed sign-off.
-Without that, 48 nets far from the change were rerouted in a trial run.
-
-``eco/rerouted.py`` compares the nets of both DEFs. Nine nets have new wiring, six touched by the change
-and three that the detailed router moved to make way for the new row and stripe mark wires, within
-their area. Wiring changed on M1 to M7 only, and no special net changed. Sign-off's frozen check judges
-the rest (runs/eco1-01.rst).
+   wire marks_wrong = pix_row_last ^ beat_last;      // prm_input.v, release 1.0 also has | (pix_stripe_last & ~beat_last)
+   localparam [31:0] BLOCK_ID = 32'h5052_4D02;       // prm_ring.v, release 1.0 has 32'h5052_4D01
 
 Building both releases
 ----------------------
 
-``make signoff`` builds release 1.0 from its RTL and signs it off with ``signoff/prm.toml``, then builds
-and signs off release 1.1. The ECO steps are ``eco-src``, ``eco-synth``, ``eco-cones``, the ECO stage
-(``eco/eco1.tcl`` on ``build/flow/6_final.odb``, written as ``build/eco/flow/5_route.odb``) and the flow's
-final stage in ``build/eco/flow``. ``signoff/prm_eco1.toml`` judges release 1.1 with the same locked
-limits, release 1.0's final DEF as the frozen start, and the patched RTL and bench. ``make handoff``
-writes release 1.1's views to ``build/handoff`` and ``make handoff-1.0`` release 1.0's to
-``build/handoff-1.0``.
+Release 1.1 is laid out from its patched sources by release 1.0's stages, settings and constraints, in
+``build/eco``. Every stage and check is reached as ``make NAME-eco1``, and ``make eco`` builds the layout.
+``make signoff`` builds release 1.0 from its RTL and signs it off with ``signoff/prm.toml``, then does the
+same for release 1.1 with ``signoff/prm_eco1.toml``. That configuration has the same locked limits, the
+patched RTL and bench, and a frozen check that holds the ports, pins, pin order, outline and the M8 and M9
+supply mesh to release 1.0's final DEF. ``make handoff`` writes release 1.1's views to ``build/handoff``
+and ``make handoff-1.0`` release 1.0's to ``build/handoff-1.0``.
+
+The spare cells let a later fix be made in metal alone. The scripts that made release 1.1 that way, as a
+change of release 1.0's routed database, stay in ``eco/`` (``eco1.tcl``, ``endpoints.tcl``, ``rerouted.py``
+and ``picture.tcl``) with ``tools/eco_cones.py``, outside the build. They run at commit 1cf2d68, and
+runs/eco1-01.rst records them.
 
 
 Release 1.2: the 1,250 MHz grade

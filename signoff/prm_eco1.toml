@@ -1,4 +1,4 @@
-# Sign-off of prm release 1.1, the metal-only ECO on release 1.0's routed database
+# Sign-off of prm release 1.1, release 1.0's function with the ID revision and the stripe mark rule
 
 include = "signoff/prm.limits.toml"
 design = "eco/design.json"
@@ -94,37 +94,15 @@ reason = "the snapshot loads only when a mirror request arrives, and the ring co
 sources.VDD = [["M9", 6.28, 13.0], ["M9", 56.28, 13.0], ["M9", 106.28, 13.0], ["M9", 156.28, 13.0], ["M9", 6.28, 63.0], ["M9", 56.28, 63.0], ["M9", 106.28, 63.0], ["M9", 156.28, 63.0], ["M9", 6.28, 113.0], ["M9", 56.28, 113.0], ["M9", 106.28, 113.0], ["M9", 156.28, 113.0]]
 sources.VSS = [["M9", 33.08, 38.0], ["M9", 83.08, 38.0], ["M9", 133.08, 38.0], ["M9", 183.08, 38.0], ["M9", 33.08, 88.0], ["M9", 83.08, 88.0], ["M9", 133.08, 88.0], ["M9", 183.08, 88.0]]
 
-# The ECO changes metal alone. Signals route on M2 to M7, so M8 and M9, which carry the
-# supply straps, and the vias between them stay as they were.
+# Release 1.1 takes release 1.0's place on the chip, so its outline, pins and supply mesh are
+# held to release 1.0's layout.
 [frozen]
 start = "$build/flow/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "release 1.1 is made in metal on release 1.0's routed database, with its spare cells"
+reason = "release 1.1 is a drop-in for release 1.0, with the same outline, pins, supply mesh and bumps"
 
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The change touches six nets and adds two, and the router may move the wires beside the
-# long stripe and row mark nets, which are routed afresh, by up to as many again.
-[[goal]]
-figure = "nets_rerouted"
-max = 16
-
-# Faults of the ECO: each leaves out one of the two changes.
+# Faults of release 1.1: each leaves out one of the two changes.
 [[fault]]
 patch = "tests/faults/eco1_no_id.patch"
 build = "make eco-src"

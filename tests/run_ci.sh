@@ -127,9 +127,10 @@ release_checks() {
     step reset-bad make xcheck-bad BUILD_DIR="$build"
 }
 
-# Release 1.1: the ECO configuration's lock, design and bench on the patched copy, each
-# release's bench on the other's RTL, and the formal proof of the low-power build's RTL against
-# release 1.1's, with the build's faults that it must show not equivalent
+# Release 1.1: its configuration's lock, design and bench on the patched copy, each release's
+# bench on the other's RTL, the formal proof of the low-power build's RTL against release 1.1's,
+# with the build's faults that it must show not equivalent, and release 1.1's flow through
+# placement with the same checks as release 1.0's
 eco_checks() {
     step eco-model python3 "$build/eco/src/model/test_model.py"
     step eco-model-cases sh -c "python3 $build/eco/src/model/prm_model.py $build/eco/src/tests/cases/*"
@@ -139,6 +140,12 @@ eco_checks() {
     step eco-cross-bad bash tests/eco/cross_bad.sh
     step lp-proof make lp-proof BUILD_DIR="$build"
     step lp-proof-bad make lp-proof-bad BUILD_DIR="$build"
+    step eco-place make place-eco1 BUILD_DIR="$build" NUM_CORES="$cores"
+    step eco-constraints-match constraints_match "$build/eco/flow/logs"
+    step eco-equivalence make equiv-eco1 BUILD_DIR="$build" NUM_CORES="$cores"
+    step eco-signoff-early signoff run signoff/prm_eco1.toml -D build="$build" \
+        --early "$build/eco/flow/3_3_place.def" --out "$build/signoff/ci-eco-early" -j "$cores"
+    step eco-floorplan make check-floorplan-eco1 BUILD_DIR="$build"
 }
 
 # Release 1.0's layout
@@ -198,7 +205,7 @@ low_power_checks() {
 }
 
 # Shared prerequisites
-# Release 1.1's patched copy feeds the ECO checks and the sources of both builds, the
+# Release 1.1's patched copy feeds its own checks and the sources of both builds, the
 # low-power build's sources feed its proof and its own chain, and the timing-only macro views
 # feed every placement. They are made first, one at a time, so that no two chains make them
 # at once.
@@ -218,12 +225,12 @@ step macro-views make "$build/macros/fakeregfile_128x64.lib" "$build/macros/fake
 shared_seconds=$SECONDS
 
 # Cores
-# The machine has 15. The first three chains take 3, 4 and 8, and the three that wait for
-# release 1.0's layout then take its 8 and the 4 of release 1.1, which ends sooner. The unit
+# The machine has 15. The first four chains take 3, 4, 8 and 4, and the three that wait for
+# release 1.0's layout then take 4 each, some of them beside release 1.1's placement. The unit
 # benches, equivalence and the bad inputs take four threads of their own whatever the chain
 # has. The counts are fixed, so that every run builds alike.
 start_chain release-1.0 3 release_checks
-start_chain release-1.1 4 eco_checks eco-src lp-src
+start_chain release-1.1 4 eco_checks eco-src lp-src macro-views
 start_chain layout-1.0 8 release_layout macro-views
 start_chain portrait 4 portrait_checks eco-src lp-src macro-views
 finish_chain layout-1.0
