@@ -60,6 +60,8 @@ CHECK_CONFIG = flow/config.mk flow/config_1250.mk
 UNIT_FLAGS = UNIT_DIR=$(GRADE_DIR)/unit UNIT_PLUSARGS=+block_id=50524D02
 UNIT_BENCHES = latency probe
 CONSTRAINTS_FLAGS = CHECK_DERIVED_BOUNDS=1
+# The clock tree stage sizes the grade's root to release 1.1's mean arrival at the same stage.
+export CTS_ARRIVAL_REFERENCE = $(ECO_REPORTS)/clock_mean.txt
 endif
 
 # The low-power build of the 1.1 GHz grade
@@ -85,6 +87,7 @@ export DESIGN_JSON = lp/design.json
 CHECK_CONFIG = flow/config.mk flow/config_lp.mk
 UNIT_FLAGS = UNIT_DIR=$(LP_DIR)/unit UNIT_PLUSARGS=+block_id=50524D02
 UNIT_BENCHES = latency probe
+export CTS_ARRIVAL_REFERENCE = $(ECO_REPORTS)/clock_mean.txt
 endif
 
 # The portrait derivative of the low-power build
@@ -114,6 +117,9 @@ endif
 # settings, and so its outline and pin table, in the folder under build/eco that eco/design.json
 # and the sign-off configuration name.
 ifeq ($(GRADE),eco1)
+include flow/config_eco1.mk
+GRADE_CONFIG = flow/config_eco1.mk
+CHECK_CONFIG = flow/config.mk flow/config_eco1.mk
 export SYNTH_DIR = $(ECO_DIR)/synth
 export RESULTS_DIR = $(ECO_RESULTS)
 export REPORTS_DIR = $(ECO_REPORTS)
@@ -193,7 +199,8 @@ $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/place.tcl 
 # Clock tree stage
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_3_place.odb flow/cts.tcl flow/gate_leaves.tcl tools/cts_hooks.tcl $(LAYOUT_COMMON)
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_3_place.odb flow/cts.tcl flow/gate_leaves.tcl tools/cts_hooks.tcl $(LAYOUT_COMMON) \
+		$(CTS_ARRIVAL_REFERENCE)
 	$(call unless_unchanged,$(call run_layout,flow/cts.tcl,$(LOG_DIR)/4_cts.log))
 
 # Routing stage
@@ -216,6 +223,8 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/$(FINAL_FROM).odb flow/final.tcl $(LA
 	$(call unless_unchanged,$(call run_layout,flow/final.tcl,$(LOG_DIR)/6_final.log))
 
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb ;
+
+$(REPORTS_DIR)/clock_mean.txt: $(RESULTS_DIR)/4_cts.odb ;
 
 # GDS merge
 # The stream takes the kit's cell layouts and the layer map of its KLayout technology, whose
@@ -482,9 +491,10 @@ idle-power: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef
 SIGNOFF_CHECKS += idle-power
 
 # All five releases
-# The layouts come first, in waves of two eight-thread runs: release 1.0 beside the portrait
-# derivative, then release 1.1 beside the 1,250 MHz grade, and then the low-power build. The
-# grade and the build take their pins from release 1.0's layout. The sign-offs then run at most
+# The layouts come first, in waves of two eight-thread runs: release 1.0 beside release 1.1,
+# then the portrait derivative beside the 1,250 MHz grade, and then the low-power build. The
+# grade and the build take their pins from release 1.0's layout and their clock root's target
+# from release 1.1's. The sign-offs then run at most
 # SIGNOFF_PARALLEL side by side, on SIGNOFF_JOBS cores each, with their output in logs of their
 # own, which are printed when all have ended. Five side by side took more than the machine's
 # 47 GB, and the kernel stopped release 1.1's sign-off (the first try of signoff-12). Each runs
@@ -499,12 +509,12 @@ layouts: $(MACRO_LIBS)
 	$(MAKE) --no-print-directory eco-src lp-src grade-src
 	status=0; \
 	$(MAKE) --no-print-directory final & first=$$!; \
-	$(MAKE) --no-print-directory final-portrait & portrait=$$!; \
-	wait $$first || status=1; \
-	wait $$portrait || status=1; \
 	$(MAKE) --no-print-directory eco & eco=$$!; \
-	$(MAKE) --no-print-directory final-1250 & grade=$$!; \
+	wait $$first || status=1; \
 	wait $$eco || status=1; \
+	$(MAKE) --no-print-directory final-portrait & portrait=$$!; \
+	$(MAKE) --no-print-directory final-1250 & grade=$$!; \
+	wait $$portrait || status=1; \
 	wait $$grade || status=1; \
 	$(MAKE) --no-print-directory final-lp || status=1; \
 	exit $$status
@@ -597,7 +607,7 @@ $(ECO_SRC)/rtl/%.v: $(ECO_SRC)/patched ;
 
 # The other releases' targets read release 1.1's layout, which is made here if it is missing.
 ifneq ($(GRADE),eco1)
-$(addprefix $(ECO_RESULTS)/6_final,.odb .def .v .spef .gds):
+$(addprefix $(ECO_RESULTS)/6_final,.odb .def .v .spef .gds) $(ECO_REPORTS)/clock_mean.txt:
 	$(ECO_MAKE) final
 endif
 

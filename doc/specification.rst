@@ -567,7 +567,8 @@ Spare cells
 
 The layout carries spare cells so that a late fix can be made in metal alone. They stand in 18 groups,
 each beside the logic it would serve, and go in after the scan swap and before global placement, so that
-placement, the clock tree, routing and fill work around them from the start. Every input of a group is
+placement, the clock tree, routing and fill work around them from the start. After global placement every
+group moves to the densest spot of the registers that it serves, and is fixed there. Every input of a group is
 tied low through the group's own tie cell, and every output is left open. A fix moves a spare's inputs
 from the tie net to its logic and routes its output. A constant 1 comes from a spare inverter on the tie
 net.
@@ -777,26 +778,23 @@ the design needed a new review.
    ========================= ================================================================================
    setting                   reason
    ========================= ================================================================================
-   outline given             190.404 x 126.900 um, the 1.1 GHz grade's, in place of a core sized from the cells
-   pins of the 1.1 GHz grade every signal pin taken from release 1.0's final DEF, since the pin placer also
-                             weighs the netlist and moved 275 of them
+   outline and pin table     the 1.1 GHz grade's (section Floorplan and power), and every signal pin also
+                             taken from release 1.0's final DEF
    skew bound 40 ps          5% of 800 ps, the window that sign-off gives port registers around the mean
-   ``BUFx24`` clock root     the mean clock arrival within 5 ps of the 1.1 GHz grade's (review G2)
-   spare groups follow       every group moves after global placement to the densest spot of the
-   placement                 registers that it serves
+   clock root sized          the mean clock arrival within 5 ps of release 1.1's (review G2)
    ========================= ================================================================================
 
 The clock root of the 1.1 GHz grade, a ``BUFx16f``, took 37.6 ps in the grade's tree against 32.5 ps in
-release 1.1's at SS, because it drives a heavier first level, and left the mean arrival 6.2 ps late. With a
-``BUFx24`` root the mean lies within 5 ps at both corners, and the register that the port budgets take as
-the mean arrival is within 1 ps of it. The project's clock arrival check measures both grades from their
-final layouts with parasitics of the same kind. It also shows that the check fails on a copy of the grade
-whose root is a leaf buffer.
+release 1.1's at SS, because it drives a heavier first level, and left the mean arrival 6.2 ps late. The
+grade's tree therefore starts from a ``BUFx24`` root, and the clock tree stage then sizes the root, with a
+stage in front of it if need be, until the mean arrival by the stage's own estimate lies within 5 ps of
+release 1.1's at both corners. Release 1.1's own clock tree stage writes its mean by the same estimate
+to ``build/eco/flow/reports/clock_mean.txt``, which the grade's stage reads, so the grade's layout comes
+after release 1.1's. The project's clock arrival check measures both grades from their final layouts
+with parasitics of the same kind. It also shows that the check fails on a copy of the grade whose root is
+a leaf buffer.
 
-The placer puts most of bank 3's registers east of its macro, among the retire unit, and those of banks 5
-and 7 away from theirs, so a bank's spare group at its pin edge could stand with only one register of
-its bank near it. In the grade the groups follow the placement, and each stands among at least 31 of the
-registers that it serves. Spare cells and groups are the 1.1 GHz grade's (section Spare cells).
+Spare cells and groups are the 1.1 GHz grade's (section Spare cells), and they follow the placement.
 
 The closure runs are recorded in closure-1250, and what limits the grade's clock and hold margin in
 timing-1250.
@@ -939,9 +937,10 @@ made of (``flow/config_lp.mk``, ``flow/gate_leaves.tcl``).
    ================================ ===================================================================
    gates at the centre of their     before the tree is built, each clock gate moves to the centre of the
    flops                            clock pins that it drives, so its leaves hang close around it
-   clusters of up to 48 flops       the diameter, not the count, bounded release 1.1's clusters of 32
-   within 60 um                     (review L4); a leaf now drives 22 flops on average, twice as many
-   leaf slew of 70 ps at SS         48 ps at TT after routing on lp-2, against the limit of 60 ps
+   clusters of up to 64 flops       the diameter, not the count, bounded release 1.1's clusters of 32
+   within 60 um                     (review L4); with up to 48 a leaf, the placement of the mended RTL
+                                    needed 507 leaves in the derivative, against 435 with 64
+   leaf slew of 70 ps at SS         about 51 ps at TT after routing, against the limit of 60 ps
    ``BUFx4``, ``BUFx8``,            the smallest buffers that hold that slew; ``BUFx16f`` heads are gone
    ``BUFx12f``
    no head buffers                  a gate with up to 16 leaves drives them itself, and a gate with a
@@ -954,8 +953,8 @@ made of (``flow/config_lp.mk``, ``flow/gate_leaves.tcl``).
 A gate drives a weaker edge than a leaf buffer of its size. An ``ICGx5`` driving 32 flops gave 62.8 ps
 at TT on lp-2, so a gate takes at most 24 flops: up to 4 as an ``ICGx2``, 12 as an ``ICGx3``, 16 as an
 ``ICGx4`` and 24 as an ``ICGx5``. The clock tree stage measures the mean arrival with its own estimate
-and stops if it lies over 5 ps from the 1.1 GHz grade's figure by the same estimate, 229.42 ps at SS and
-135.37 ps at FF (222.45 and 131.22 ps at sign-off). Taking the heads off makes the tree earlier, and the
+and stops if it lies over 5 ps from release 1.1's by the same estimate, which release 1.1's clock tree
+stage writes for it, as for the 1,250 MHz grade. Taking the heads off makes the tree earlier, and the
 root then adds the delay back. A cell adds about twice as much delay at SS as at FF, so where no root
 size comes within 1.25 ps at both corners, the stage puts one more buffer in front of the root and sizes
 both. The project's clock arrival check compares the final layout with release 1.1's, and

@@ -49,6 +49,10 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_UNITS = input u_input 1 trace u_trace 1 lanes g_lane 4 merge u_merge 2 retire u_retire 1 ring u_ring 1
 export SPARE_ROWS = 8
 export SPARE_PITCH = 1.35
+# Every group moves after global placement to the densest spot of the registers that it serves.
+# Left where the floorplan put it, the lanes' first group of release 1.0 stood within 1.14 um of
+# only three lane registers once the RTL had changed.
+export SPARE_FOLLOW_PLACEMENT = 1
 
 # Placement
 export PLACE_DENSITY = 0.55

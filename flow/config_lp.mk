@@ -1,30 +1,23 @@
 # Layout settings of the low-power build, over those of flow/config.mk
 
-# Floorplan
-# The build is a drop-in for the 1.1 GHz grade, so it takes that outline and its pins.
-export DIE_WIDTH = 190.404
-export DIE_HEIGHT = 126.900
-
-# Spare cells
-# As in the 1,250 MHz grade, every group moves after global placement to the densest spot of
-# the registers that it serves.
-export SPARE_FOLLOW_PLACEMENT = 1
+# The build is a drop-in for the 1.1 GHz grade, so it keeps the outline, pin table and spare
+# groups of flow/config.mk, and its floorplan also takes every pin from release 1.0's layout.
 
 # Clock tree
-# Leaves drive about twice as many flops as in the 1.1 GHz grade: up to 48 within 60 um, at a
-# slew of 70 ps at SS, which came to 48 ps at TT after routing against the limit of 60. After
+# Leaves drive about twice as many flops as in the 1.1 GHz grade: up to 64 within 60 um, at a
+# slew of 70 ps at SS, which comes to about 51 ps at TT after routing against the limit of 60.
+# With up to 48 a leaf, the derivative's placement needed 507 leaves after the tree and 10.51 mW
+# of standard cells, against 435 leaves and 10.18 mW with 64 (run map-crossing-01). After
 # the tree is built, a gate with up to 16 leaves drives them without a head buffer, and a gate
 # with a single leaf of up to 24 flops drives the flops itself, as an ICGx5 at most, whose
 # slew at TT stays near that of a leaf. The root is then sized so that the mean clock arrival
-# matches the 1.1 GHz grade's. That grade's mean after its clock tree stage is 229.42 ps at SS
-# and 135.37 ps at FF by the stage's own estimate (222.45 and 131.22 ps at sign-off).
+# matches release 1.1's after its clock tree stage, by the stage's own estimate.
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 48
+export CTS_CLUSTER_SIZE = 64
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_LEAF_SLEW = 70
 export CTS_GATE_MAX_LEAVES = 16
 export CTS_GATE_MAX_FLOPS = 24
-export CTS_ARRIVAL_TARGET = SS 229.42 FF 135.37
 export CTS_ARRIVAL_LIMIT = 5
 export CTS_ROOT_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 

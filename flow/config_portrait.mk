@@ -23,9 +23,9 @@ export BANK_ARRAY_TOP = 0.5
 export BUMP_MAP = signoff/prm_portrait.bumps.toml
 
 # Clock tree
-# The derivative is no drop-in for the other releases, so its root is not sized to their
-# mean arrival, and its insertion delay goes to the chip top in the integration notes.
-undefine CTS_ARRIVAL_TARGET
+# The derivative is no drop-in for the other releases, so its root is not sized to release
+# 1.1's mean arrival as the build's is, and its insertion delay goes to the chip top in the
+# integration notes.
 # A gate drives its flops without a head buffer only where they lie within 50 um, half the
 # perimeter of their box. The input stage's counters spread over 17 by 46 um beside the lanes,
 # and an ICGx5 driving 24 of them gave 56.7 ps at TT after the clock tree stage (run portrait-01).

@@ -20,10 +20,8 @@ set_cts_config -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
 clock_tree_synthesis {*}$::env(CTS_SKEW_ARGS)
 report_cts
 
-# Gates without head buffers, and the root
-# Only the settings of the low-power build name CTS_GATE_MAX_LEAVES. Where they also give
-# CTS_ARRIVAL_TARGET, the 1.1 GHz grade's mean at this stage by the same estimate, the mean
-# arrival is held to it.
+# Gates without head buffers
+# Only the settings of the low-power build name CTS_GATE_MAX_LEAVES.
 if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
     source $::env(CTS_HOOKS)
     set clock_tree_built 1
@@ -33,11 +31,26 @@ if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
     detailed_placement
     estimate_parasitics -placement
     even_out_clock_trees
-    if {[info exists ::env(CTS_ARRIVAL_TARGET)]} {
-        set off [size_clock_root $::env(CTS_ARRIVAL_TARGET) $::env(CTS_ROOT_CELLS) $::env(CTS_ARRIVAL_LIMIT)]
-        if {$off > $::env(CTS_ARRIVAL_LIMIT)} {
-            error [format "the mean clock arrival lies %.2f ps from its target, over the limit of %s ps" $off $::env(CTS_ARRIVAL_LIMIT)]
-        }
+    report_cts
+}
+
+# Root sized to release 1.1's mean arrival
+# A grade or build that the chip top clocks like release 1.1 reads that release's mean clock
+# arrival at this stage (CTS_ARRIVAL_REFERENCE, written below by its own clock tree stage), and
+# sizes its root, with a stage in front if need be, to come within the limit by the same estimate.
+if {[info exists ::env(CTS_ARRIVAL_REFERENCE)]} {
+    source flow/gate_leaves.tcl
+    set clock_tree_built 1
+    read_constraints
+    set reference [open $::env(CTS_ARRIVAL_REFERENCE)]
+    set targets [string trim [read $reference]]
+    close $reference
+    if {[llength $targets] != 2 * [llength $corners] || [catch {dict keys $targets} keys] || [lsort $keys] ne [lsort $corners]} {
+        error "$::env(CTS_ARRIVAL_REFERENCE) gives no mean arrival for each of $corners: $targets"
+    }
+    set off [size_clock_root $targets $::env(CTS_ROOT_CELLS) $::env(CTS_ARRIVAL_LIMIT)]
+    if {$off > $::env(CTS_ARRIVAL_LIMIT)} {
+        error [format "the mean clock arrival lies %.2f ps from release 1.1's, over the limit of %s ps" $off $::env(CTS_ARRIVAL_LIMIT)]
     }
     report_cts
 }
@@ -72,8 +85,10 @@ estimate_parasitics -placement
 # A macro clocked apart from its flops needs hold buffers on every input, so the stage
 # stops if a macro clock pin lies further from the register mean than the skew bound.
 set late_macros 0
+set means {}
 foreach corner $corners {
     set mean [mean_clock_arrival clk $corner]
+    lappend means $corner [format %.2f $mean]
     foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
         if {![regexp {clk$} [get_name $pin]]} continue
         with_output_to_variable report { report_arrival -scene $corner $pin }
@@ -86,6 +101,11 @@ foreach corner $corners {
     }
 }
 if {$late_macros} { error "$late_macros macro clock pins lie over $::env(CTS_MAX_SKEW) ps from the register mean" }
+
+# The mean arrival at the registers, which other builds may take as their target
+set report [open $reports/clock_mean.txt w]
+puts $report $means
+close $report
 
 report_clock_skew
 report_worst_slack -max
