@@ -26,3 +26,10 @@ proc continue_detailed_route {seconds report} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_time_limit $seconds -output_drc $report -verbose 1
 }
+
+# Repairs hold on the routed design against its extracted parasitics, routes the nets that
+# changed and extracts them again, in rounds that are undone if they fail.
+proc repair_routed_hold {hold_margin} {
+    repair_routed_timing -rounds 1 -skip_design -hold_margin $hold_margin \
+        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+}
