@@ -216,6 +216,10 @@ export FINAL_FROM
 $(RESULTS_DIR)/5_1_power.odb: $(RESULTS_DIR)/5_route.odb flow/power.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
 	$(call unless_unchanged,$(call run_layout,flow/power.tcl,$(LOG_DIR)/5_1_power.log))
 
+# Hold repair stage on extracted parasitics, which the 1,250 MHz grade runs on its routed layout
+$(RESULTS_DIR)/5_1_hold.odb: $(RESULTS_DIR)/5_route.odb flow/hold.tcl tools/route_hooks.tcl $(LAYOUT_COMMON)
+	$(call unless_unchanged,$(call run_layout,flow/hold.tcl,$(LOG_DIR)/5_1_hold.log))
+
 # Final stage
 final: $(RESULTS_DIR)/6_final.gds $(LAYOUT_PICTURE)
 

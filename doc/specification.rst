@@ -782,6 +782,8 @@ the design needed a new review.
                              taken from release 1.0's final DEF
    skew bound 40 ps          5% of 800 ps, the window that sign-off gives port registers around the mean
    clock root sized          the mean clock arrival within 5 ps of release 1.1's (review G2)
+   hold repair after routing one round of the router's hold repair on extracted parasitics, since the flow's
+                             repair on estimated wires left a scan input's shift path at -1.2 ps at FF
    ========================= ================================================================================
 
 The clock root of the 1.1 GHz grade, a ``BUFx16f``, took 37.6 ps in the grade's tree against 32.5 ps in

@@ -16,3 +16,7 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_ROOT_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ARRIVAL_LIMIT = 5
 
+# Hold repair on the routed layout
+# The flow's hold repair left scan_in[9] to a lane's scan input at +0.46 ps by its estimate and
+# -1.2 ps at sign-off in shift at FF. A stage on extracted parasitics repairs such paths.
+export FINAL_FROM = 5_1_hold
