@@ -86,7 +86,8 @@ it was ignored in the same way but counted in ``MARK_ERRORS``.
 effect with no stripe open. It is also low for ``n - 1`` cycles when a beat of ``n`` passes reaches the
 merge, seven edges after it was accepted if nothing held it. It is low as well for the four cycles after the
 edge that accepts a stripe's last beat (``pix_stripe_last`` on beat 63), because a ``SWAP`` acknowledged
-before that edge can still be crossing into the core and must serve the next stripe. The results never
+before that edge can still be crossing into the core and must serve the next stripe. A core reset ends
+these four cycles, so ``pix_ready`` follows the reset table after it. The results never
 depend on these gaps, nor on gaps in ``pix_valid``.
 
 Stage-error samples

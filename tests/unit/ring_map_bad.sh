@@ -14,17 +14,20 @@ work=$1
 shift
 faults=("$@")
 if [ ${#faults[@]} -eq 0 ]; then
-    faults=(tests/faults/both_resets_from_handshake.patch tests/faults/no_stripe_turnaround.patch)
+    faults=(tests/faults/both_resets_from_handshake.patch tests/faults/no_stripe_turnaround.patch
+            tests/faults/turn_wait_no_reset.patch)
 fi
 
-# The check of the bench that must catch each fault, and a monitor that may also report it
+# The check of the bench that must catch each fault, and other checks that may also report it
 declare -A own_check=(
     [both_resets_from_handshake]="MAP_STATUS reads 0x11 after a core reset|first beat after a core reset .* reads map 1"
     [no_stripe_turnaround]="next stripe's first beat reads the new map|swap taken for the next stripe"
+    [turn_wait_no_reset]="next stripe's first beat accepted at the first edge after a core reset"
 )
 declare -A also_seen=(
     [both_resets_from_handshake]="a core reset alone changed the serving map"
-    [no_stripe_turnaround]="^$"
+    [no_stripe_turnaround]="no beat accepted in the turnaround or the core reset"
+    [turn_wait_no_reset]="^$"
 )
 
 failures=0

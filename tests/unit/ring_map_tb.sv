@@ -752,6 +752,76 @@ module ring_map_tb;
     wait_swap_done(!old_map);
   endtask
 
+  // Stripe s, one row, is sent up to beat 62, and its last beat is accepted at a planned edge
+  // with stripe s+1's first beat offered back to back. An rst_n pulse between two edges, the
+  // shortest core reset, makes rst rise delay edges after that edge, so the reset starts inside
+  // the four turnaround cycles. The reset clears the turnaround, and the first beat must be
+  // accepted at the first edge after rst falls.
+  task automatic reset_in_turnaround(input integer delay);
+    integer earlier;
+    integer edges;
+    string  unit;
+    if (delay == 1) begin
+      unit = "cycle";
+    end else begin
+      unit = "cycles";
+    end
+    @(negedge clk);
+    send_beat(6'd62, 1'b0);
+    check(stripe_open && beat_word == 6'd63 && !swap_pending, "stripe open with its last beat held back");
+    fork
+      begin
+        repeat (delay + 1) @(negedge clk);
+        rst_n = 1'b0;
+        #0.3;
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge clk);
+        check(pix_ready && !rst, "pix_ready high before the stripe's last beat");
+        earlier = accept_count;
+        pix_valid = 1'b1;
+        stripe_mark = 1'b1;
+        @(posedge clk);
+        #0.01;
+        stripe_mark = 1'b0;
+        check(accept_count == earlier + 1 && accepted_word == 6'd63 && !stripe_open, "stripe's last beat accepted at the planned edge");
+
+        // reset placement and length
+        earlier = accept_count;
+        edges = 0;
+        while (!rst && edges < 10) begin
+          @(posedge clk);
+          #0.01;
+          edges = edges + 1;
+        end
+        check(edges == delay, $sformatf("core rst rises %0d edges after the stripe's last beat", delay));
+        edges = 0;
+        while (rst && edges < 10) begin
+          @(posedge clk);
+          #0.01;
+          edges = edges + 1;
+        end
+        check(edges == 2, "short rst_n pulse gives two edges in reset");
+        check(accept_count == earlier, "no beat accepted in the turnaround or the core reset");
+
+        // first edge after the reset
+        earlier = accept_count;
+        @(posedge clk);
+        #0.01;
+        check(accept_count == earlier + 1 && accepted_word == 6'd0, $sformatf("next stripe's first beat accepted at the first edge after a core reset starting %0d %s after the stripe's last beat", delay, unit));
+        edges = 0;
+        while (accept_count == earlier && edges < 10) begin
+          @(posedge clk);
+          #0.01;
+          edges = edges + 1;
+        end
+        pix_valid = 1'b0;
+      end
+    join
+    send_beat(6'd63, 1'b1);
+  endtask
+
   // ---------------------------------------------------------------- test sequence
   bit        acked;
   reg [31:0] data;
@@ -1229,6 +1299,12 @@ module ring_map_tb;
     // The ack-to-accept distance runs from 0.3 to 4.05 core cycles in quarter steps.
     for (int p = 0; p < 16; p = p + 1) begin
       swap_before_stripe_end(0.3 + 0.25 * p);
+    end
+
+    // short core reset inside the turnaround after a stripe's last beat
+    // rst rises at the edge that accepts the last beat or up to three edges later.
+    for (int p = 0; p < 4; p = p + 1) begin
+      reset_in_turnaround(p);
     end
 
     // final state
