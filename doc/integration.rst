@@ -5,11 +5,12 @@ Berneray-PRM integration notes
 The chip carries 16 copies of ``prm``, one for each column group of the beam array. Each copy is one flat
 hard block with its own clock tree, power grid and scan chains. This note says what the chip top must give
 the block and what it gets back. The ports and registers are specified in the interface specification, and
-the figures below come from signoff-06, the release run of release 1.0, unless a line says otherwise.
-Release 1.1 changes two things at the ports (a stripe mark off beat 63 is no longer counted, and ``ID``
-reads 0x5052_4D02) in metal alone. Its LEF abstract is release 1.0's, and its timing models differ only at the ring
-inputs, whose arcs into the frame decode are up to 22 ps longer at SS, and at the row and stripe marks,
-by 9 ps or less (the specification, section Release 1.1, and run signoff-07).
+the figures below are those of release 1.1 in the release run signoff-14, unless a line says otherwise.
+Release 1.1 differs from release 1.0 in two things at the ports (a stripe mark off beat 63 is no longer
+counted, and ``ID`` reads 0x5052_4D02). It is laid out from its own sources by release 1.0's stages and
+settings, so its LEF abstract has release 1.0's outline, pins and M8 and M9 mesh, which sign-off's frozen
+check holds, while its netlist, parasitics and timing models are its own (the specification, section
+Release 1.1).
 
 
 Views
@@ -80,7 +81,7 @@ Release 1.2 adds the 1,250 MHz grade, which runs the core clock at 0.800 ns with
 handoff-1250`` writes the grade's views into ``build/handoff-1250``, with the same files as the table
 above.
 
-.. table:: The two grades at the top (grade's figures from the sign-off of grade-04, run closure-1250)
+.. table:: The two grades at the top (signoff-14)
 
    ================================= =============================== ===============================
    item                              1.1 GHz grade (release 1.1)     1,250 MHz grade
@@ -90,21 +91,22 @@ above.
    M8 and M9 mesh, bumps             as in section Power             the same
    function, registers, ``ID``       0x5052_4D02                     the same
    ``clk`` period                    0.909 ns                        0.800 ns
-   mean clock arrival, SS            222.45 ps                       222.44 ps
-   mean clock arrival, FF            131.22 ps                       133.45 ps
+   mean clock arrival, SS            228.6 ps                        228.5 ps
+   mean clock arrival, FF            135.5 ps                        133.7 ps
    timing models                     ``prm_SS.lib``, ``prm_FF.lib``  the grade's own, with other arcs
-   power on the workload, TT         34.5 mW at 1.1 GHz              39.0 mW at 1.25 GHz
+   power on the workload, TT         34.5 mW at 1.1 GHz              38.7 mW at 1.25 GHz
    macros' power in that figure      22.3 mW                         25.4 mW
-   static IR drop, worse rail        1.03%                           1.18%
+   static IR drop, worse rail        1.03%                           1.19%
    ================================= =============================== ===============================
 
 The abstracts of the two grades have the same pins, shapes and layers (``make lef-pins``), and the
 sign-off's frozen check holds the grade's outline, pins, pin order and M8, V8 and M9 to release 1.0's
 layout. The mean clock arrival at the core registers, from which the port budgets count, lies within 5 ps
-of the 1.1 GHz grade's at SS and FF, so the top's clock tree can serve either grade with the same balance
-and the same port budgets in nanoseconds. The top must still time the slot with the timing models of the
+of release 1.1's at SS and FF (-0.63 and -2.13 ps by the project's clock arrival check), so the top's
+clock tree can serve either grade with the same balance and the same port budgets in nanoseconds. The
+top must still time the slot with the timing models of the
 grade it places, since the arcs differ, and it must run ``clk`` at 0.800 ns for the faster grade. The
-grade draws 4.5 mW more than release 1.1 on the workload, most of it in the macros, whose power the
+grade draws 4.2 mW more than release 1.1 on the workload, most of it in the macros, whose power the
 specification scales with the clock (2.28 mW a bank and 3.41 mW a map). The drop stays well inside the 3%
 of a block fed at its bumps.
 
@@ -117,23 +119,23 @@ and bumps, which the sign-off's frozen check holds to release 1.0's layout, and 
 (``make lef-pins-lp``). ``make handoff-lp`` writes its views into ``build/handoff-lp``, with the same
 files as the table above.
 
-.. table:: Release 1.1 and the low-power build at the top (build's figures from the release run signoff-10)
+.. table:: Release 1.1 and the low-power build at the top (signoff-14)
 
    ================================= =============================== ===============================
    item                              release 1.1                     low-power build (release 1.3)
    ================================= =============================== ===============================
    function, registers, ``ID``       0x5052_4D02                     the same
    ``clk`` period                    0.909 ns                        the same
-   mean clock arrival, SS            222.45 ps                       222.85 ps
-   mean clock arrival, FF            131.22 ps                       131.49 ps
-   power on the workload, TT         34.5 mW                         32.5 mW
-   standard cells in that figure     12.21 mW                        10.20 mW
+   mean clock arrival, SS            228.6 ps                        224.9 ps
+   mean clock arrival, FF            135.5 ps                        132.6 ps
+   power on the workload, TT         34.5 mW                         32.7 mW
+   standard cells in that figure     12.19 mW                        10.379 mW
    static IR drop, worse rail        1.03%                           1.02%
    ================================= =============================== ===============================
 
 The insertion delay, the mean clock arrival at the core registers from which the port budgets count,
-lies within 5 ps of release 1.1's at SS and FF (+0.40 and +0.27 ps by the sign-off figures, +2.32 and
-+1.24 ps by the project's clock arrival check), so the top's clock tree and port budgets serve either
+lies within 5 ps of release 1.1's at SS and FF (-3.76 and -2.82 ps by the sign-off figures, -3.54 and
+-2.74 ps by the project's clock arrival check), so the top's clock tree and port budgets serve either
 build. The build's tree is shaped differently below the root, so the top must time the slot with the
 build's own timing models, whose arcs differ from release 1.1's.
 
@@ -147,7 +149,7 @@ outline, pins, mesh and bumps are its own, and it is no drop-in for releases 1.0
 handoff-portrait`` writes its views into ``build/handoff-portrait``, with the same files as the table
 above. The abstract is 126.144 by 189.270 um with 330 signal pins.
 
-.. table:: The derivative at the top (figures from run portrait-03)
+.. table:: The derivative at the top (signoff-14)
 
    ================================= ==============================================================
    item                              derivative (release 1.4)
@@ -156,11 +158,11 @@ above. The abstract is 126.144 by 189.270 um with 330 signal pins.
    channel pitch against the grid    73 times 1.728 um, so every channel's tracks and pins stay on
                                      the site, M3, M5 and M7 grids
    ``clk`` period                    0.909 ns
-   mean clock arrival, SS            216.1 ps at the core registers
-   mean clock arrival, FF            135.6 ps
-   mean ``ring_clk`` arrival         200.9 ps at SS and 125.3 ps at FF at the ring's port registers
-   power on the workload, TT         32.5 mW, 10.29 mW of it in standard cells
-   static IR drop, own bump map      0.97% VDD and 1.04% VSS at sign-off
+   mean clock arrival, SS            216.8 ps at the core registers
+   mean clock arrival, FF            140.0 ps
+   mean ``ring_clk`` arrival         240.1 ps at SS and 134.6 ps at FF at the ring's registers
+   power on the workload, TT         32.3 mW, 10.18 mW of it in standard cells
+   static IR drop, own bump map      1.02% VDD and 1.10% VSS at sign-off
    ================================= ==============================================================
 
 The insertion delay is the mean clock arrival above, from which the port budgets count. The top's clock
@@ -181,9 +183,9 @@ its ``ring_in_*`` partner on the west edge, so channel k's ``ring_out_*`` pins m
    ===== ============================================================================== ====
    edge  pins                                                                           count
    ===== ============================================================================== ====
-   north ``pix_*`` from x 38.5 to 71 um, ``trace_*`` from 71.4 to 84.6 um               102
-   south ``ring_clk``, ``ring_rst_n``, ``ring_node_id`` from x 4.3 to 6.2 um, ``clk``   126
-         at 61.2 um and ``rst_n`` at 65.0 um, ``out_*``, ``scan_*`` and ``test_mode``
+   north ``pix_*`` from x 38.5 to 71.2 um, ``trace_*`` from 71.9 to 84.6 um             102
+   south ``ring_clk``, ``ring_rst_n``, ``ring_node_id`` from x 4.3 to 6.3 um, ``clk``   126
+         at 62.3 um and ``rst_n`` at 61.2 um, ``out_*``, ``scan_*`` and ``test_mode``
    west  ``ring_in_*`` on M4, from y 3.024 to 22.224 um, 0.384 um apart                 51
    east  ``ring_out_*`` on M4, each at its partner's height                             51
    ===== ============================================================================== ====
@@ -232,16 +234,20 @@ Clocks and resets
 at 10 ns. The top should balance its own tree to the block's insertion delays, since the port budgets
 below count from the mean clock arrival at the block's registers.
 
-.. table:: Mean clock arrival at the registers, from the clock pin (signoff-06)
+.. table:: Mean clock arrival at the registers, from the clock pin (signoff-14)
 
-   ============ ======== ======== ========
-   clock        SS       TT       FF
-   ============ ======== ======== ========
-   ``clk``      222.4 ps 163.9 ps 131.2 ps
-   ``ring_clk`` 124.0 ps 91.0 ps  72.2 ps
-   ============ ======== ======== ========
+   ========================= ======== ======== ========
+   clock                     SS       TT       FF
+   ========================= ======== ======== ========
+   ``clk``                   228.6 ps 168.8 ps 135.5 ps
+   ``ring_clk``              119.7 ps 88.1 ps  70.5 ps
+   ``clk``, release 1.0      214.6 ps 158.4 ps 127.3 ps
+   ``ring_clk``, release 1.0 121.1 ps 89.1 ps  71.1 ps
+   ========================= ======== ======== ========
 
-The skew of ``clk`` is 34.5 ps, and the registers at the ports lie within 17.2 ps of the mean arrival.
+Releases 1.0 and 1.1 have the same outline and pins but clock trees of their own, and release 1.0's
+``clk`` arrives 14.0 ps earlier at SS, so a top balanced for one is not balanced for the other. The
+skew of ``clk`` is 28.3 ps, and the registers at the ports lie within 12.3 ps of the mean arrival.
 The SDC takes one register near the mean as its reference, at its late arrival for input setup and output
 hold and its early arrival otherwise (203.4 and 238.8 ps at SS, 120.3 and 140.4 ps at FF for ``clk``,
 signoff-06).
@@ -330,8 +336,8 @@ within one clock domain. The 36 spare flops of the layout are in no chain.
    ========== ============ ====== ==================
    chains     domain       flops  ``scan_out``
    ========== ============ ====== ==================
-   0 to 9     ``clk``      707    inverted
-   10 to 14   ``clk``      706    true
+   0          ``clk``      708    true
+   1 to 14    ``clk``      707    inverted
    15         ``ring_clk`` 553    inverted
    ========== ============ ====== ==================
 
@@ -352,9 +358,10 @@ the rail currents and the IR drop.
 Spare cells
 ===========
 
-The layout carries 522 spare cells in 18 groups, inputs tied low and outputs open (the specification,
-section Spare cells). A fix in metal alone changes M1 to M7 only, and the views are then written again by
-``make handoff``. Release 1.1 uses two of them, both ``AO22x1`` cells of the ring group.
+The layout carries 522 spare cells in 18 groups, inputs tied low and outputs open, each group beside the
+registers that it serves (the specification, section Spare cells). Every release leaves all of them
+unused. A fix in metal alone changes M1 to M7 only, and the views are then written again by ``make
+handoff``.
 
 
 Levels

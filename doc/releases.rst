@@ -3,8 +3,10 @@ Berneray-PRM releases
 =======================
 
 These are the releases of the ``prm`` block, newest first. All five are built and signed off by one
-``make release``, and the release run signoff-13 at commit 1e96eb0 reproduced the final DEF and every
-hand-off view of each of them. We compare each release with release 1.1, because every later release keeps its function and
+``make release``. The first section below is the latest change, after which every release was laid out
+again and signed off in the release run signoff-14. The sections after it stay as the record of each
+release, and the sign-off runs, figures, final DEFs and pictures that they give were superseded by that
+change. We compare each release with release 1.1, because every later release keeps its function and
 was planned against its figures.
 
 .. table:: Releases
@@ -15,11 +17,149 @@ was planned against its figures.
    1.4     portrait derivative of the low-power build     1.1 GHz    126.144 x 189.270 um, own pins ``signoff/prm_portrait.toml``
    1.3     low-power build of the 1.1 GHz grade           1.1 GHz    the 1.1 GHz grade's            ``signoff/prm_lp.toml``
    1.2     1,250 MHz grade                                1.25 GHz   the 1.1 GHz grade's            ``signoff/prm_1250.toml``
-   1.1     metal-only ECO of release 1.0                  1.1 GHz    190.404 x 126.900 um           ``signoff/prm_eco1.toml``
+   1.1     release 1.0 with two changes at the ports      1.1 GHz    190.404 x 126.900 um           ``signoff/prm_eco1.toml``
    1.0     first release                                  1.1 GHz    190.404 x 126.900 um           ``signoff/prm.toml``
    ======= ============================================== ========== ============================== ===============================
 
 ``ID`` reads 0x5052_4D01 in release 1.0 and 0x5052_4D02 in every later release.
+
+
+Crossing mends: every release laid out again
+============================================
+
+Two faults of the ring-to-core crossing were found in the RTL that every release carries. Each made a
+whole stripe use the wrong calibration map, with no error at any port or register (design review, rows
+M1 and M2, and run `map-crossing-01 <../runs/map-crossing-01.rst>`__).
+
+- A core reset that began up to 7.5 ring cycles after a ring reset had ended was taken for both resets
+  together and put map 0 in service, because the map unit read the FIFO's reset handshake, which stays
+  up for some ring cycles after the ring reset, and it now reads the ring reset through a synchronizer
+  of its own.
+- A swap acknowledged in the last core cycles before the edge that accepts a stripe's last beat reached
+  the map unit only after the next stripe's first beat and served the stripe after it, so ``pix_ready``
+  now stays low for the four cycles after that edge.
+
+The interface specification gives the four cycles (section Pixels) and the rule for both resets
+(section Resets at the ports). At full rate a stripe boundary now costs about 18 cycles, against 22
+before. ``make unit-bad`` runs the ring and map bench on three copies of the RTL, two that each undo
+one mend and one whose turnaround wait outlives a core reset, and each copy fails in the check written
+for it.
+
+The mends are in ``rtl/`` and so in the sources of all five releases, which were laid out again. These
+things changed in how they are built:
+
+- Release 1.1 is laid out from its own patched sources by release 1.0's stages and settings, in
+  ``build/eco`` (``make eco``, ``make NAME-eco1``). It can no longer be made in metal from release
+  1.0's database, because the change script finds the frame decode's "no ``ID`` read" net by its
+  synthesized name, which the mended netlist gives to another net. The frozen check of
+  ``signoff/prm_eco1.toml`` holds its ports, pins, pin order, outline and M8 and M9 mesh to release
+  1.0's final DEF, in place of the limits of a change in metal. All 522 spare cells are unused. The
+  scripts of the change in metal (``eco/eco1.tcl``, ``eco/endpoints.tcl``, ``eco/rerouted.py``,
+  ``eco/picture.tcl`` and ``tools/eco_cones.py``) stay in the tree outside the build and run at commit
+  1cf2d68.
+- The 1.1 GHz grade's outline, 190.404 by 126.900 um, is fixed in ``flow/config.mk``, and the floorplan
+  places the 330 signal pins from ``flow/pins.tcl``, which ``make pin-table`` wrote from release 1.0's
+  floorplan at commit 1cf2d68. Sized from the mended netlist at 52%, release 1.0 had come out at
+  189.972 by 126.630 um, and the pin placer, which also weighs the netlist, had moved pins. Releases
+  1.0 to 1.3 therefore keep the slot and the pins they had. The derivative sizes its own outline and
+  places its own pins as before.
+- The spare groups of every release follow global placement to the densest spot of the registers
+  that they serve, as those of the grade and the build already did. Left where the floorplan put it,
+  release 1.0's first lane group stood near only three lane registers, one short of the floorplan
+  check's four.
+- The clock tree stages of the grade and the build size their roots to the mean arrival that release
+  1.1's own clock tree stage writes (``build/eco/flow/reports/clock_mean.txt``), in place of a root and
+  a target fixed for release 1.1's earlier layout. Release 1.1's new clock arrives later, and the
+  grade's first layout with the old root failed the clock arrival check at -5.20 ps at SS.
+- The low-power settings, which the derivative shares, let a leaf buffer drive up to 64 clock pins
+  in place of 48. With 48 the derivative's tree needed 507 leaves and 110 upper buffers, and the first
+  layouts of the build and the derivative took 10.433 and 10.508 mW of standard cells against their
+  limit of 10.38 mW.
+- The route stage takes up a detailed route that ends with violations in a second call, and stops if
+  any remain. No layout of this change needed it. Release 1.1's final global route may leave one gcell
+  edge over the reserve at the west edge of bank 3, as the build's already could.
+
+Sign-off
+--------
+
+The release run signoff-14 at commit 103f3df gave SIGNOFF PASS for all five releases, and every one of
+the project's own checks passed (`signoff-14 <../runs/signoff-14.rst>`__). The 1,250 MHz grade gained a
+hold repair stage on its routed layout (``flow/hold.tcl``), because with its new root one scan path
+missed hold in shift at FF by 1.2 ps. It put in 4 hold buffers.
+
+.. table:: Final DEFs of signoff-14
+
+   ================== ====================================
+   release            final DEF, MD5
+   ================== ====================================
+   1.0                ``c0faa8affcbcd30471e283eaece6be8f``
+   1.1                ``17b20990ab0a948589d455510eeeac53``
+   1.2 (grade)        ``9924d4ac0be02e37d8d1ceeaf9b4305d``
+   1.3 (low power)    ``e4af63063cb0ca350f7293a16217dc92``
+   1.4 (portrait)     ``cc42f964a42a3117507290ded1aeaf9d``
+   ================== ====================================
+
+Figures against the earlier layouts
+-----------------------------------
+
+Each release has two rows, the first from its earlier layout (signoff-13, and for release 1.0 the
+clock arrival from signoff-06, which had the same layout) and the second from signoff-14. Setup is at
+SS in the functional mode, hold at FF in the worse of both modes, power on the workload at TT, and the
+clock arrival the mean at the core registers at SS and FF. An empty cell was not recorded.
+
+.. table:: Main figures, earlier layout and signoff-14
+
+   ======= ========== ====== ====== ========= ========= ======== ======= ==============
+   release run        setup  hold   all power std cells IR drop  placed  clock arrival
+                      (ps)   (ps)   (mW)      (mW)      (worse)  cells   (ps)
+   ======= ========== ====== ====== ========= ========= ======== ======= ==============
+   1.0     signoff-13 +46.2  +9.4   34.49               1.03%    53,979  222.4, 131.2
+   1.0     signoff-14 +39.3  +6.2   34.56     12.30     1.04%    53,990  214.6, 127.3
+   1.1     signoff-13 +46.2  +9.4   34.49     12.21     1.03%    53,979  222.45, 131.22
+   1.1     signoff-14 +42.3  +1.7   34.47     12.19     1.03%    54,435  228.6, 135.5
+   1.2     signoff-13 +34.9  +3.3   38.97               1.18%    53,426  222.44, 133.45
+   1.2     signoff-14 +41.1  +8.7   38.67     13.31     1.19%    53,757  228.5, 133.7
+   1.3     signoff-13 +21.1  +8.7   32.48     10.20     1.02%    51,487  222.85, 131.49
+   1.3     signoff-14 +25.9  +8.4   32.65     10.379    1.02%    51,178  224.9, 132.6
+   1.4     signoff-13 +20.7  +12.7  32.45     10.29     1.04%    52,294  216.1, 135.6
+   1.4     signoff-14 +19.8  +12.3  32.34     10.18     1.10%    53,480  216.8, 140.0
+   ======= ========== ====== ====== ========= ========= ======== ======= ==============
+
+The sustained rate (7.984 pixels a cycle, 99.81%), the latency of 13 cycles, the gated share of 98.4%,
+routing on M2 to M7, clean DRC, LVS and router, and line and branch coverage (100% and 99.7%) are the
+same in every release before and after. One control mutant now survives in each (19 of 20 caught).
+
+The mean clock arrival of release 1.1 moved 6.2 ps later at SS, and the grade and the build now follow
+it. By the project's clock arrival check they lie -0.63 and -2.13 ps from release 1.1's at SS and FF
+(the grade) and -3.54 and -2.74 ps (the build). Release 1.0 is not held to release 1.1's clock, and by
+the sign-off figures its mean arrival lies 14.0 ps earlier at SS. A top's clock tree balanced for
+release 1.1 is therefore not balanced for release 1.0.
+
+The build's clock network takes 2.83 mW and the derivative's 2.69 mW,
+against 2.72 and 2.85 mW in the earlier layouts. The build's register clock slew at TT is 54.4 ps after
+the clock tree stage, against the stage's stop at 55 ps, and 53.2 ps at sign-off against the limit of
+60 ps. The derivative's is 51.5 ps after the tree and 48.6 ps at sign-off.
+
+Open items
+----------
+
+- The low-power build's standard cells take 10.379 mW against 10.38 mW, so almost any change to its
+  layout or its settings must be judged against the power goal again.
+- Release 1.1's hold at FF in scan shift is +1.7 ps, from ``scan_in[3]`` to the scan input of a
+  register of the ring's status snapshot, and release 1.0's +6.2 ps on a path of the same kind.
+- One control mutant survives sign-off's mutant check in every release, the reset of ``turn_wait``
+  held off. The main bench, which the check runs, is locked and has no core reset shorter than four
+  cycles inside a stripe turnaround. The ring and map bench has one, and ``make unit-bad`` shows that it
+  catches the fault (``tests/faults/turn_wait_no_reset.patch``).
+- The ring and map bench runs on ``rtl/`` alone and has no metastability, so a ring edge very close to
+  a core edge always resolves one way. The copies of releases 1.1 to 1.4 run only the latency and probe
+  benches, which do not reach these cases (map-crossing-01).
+- The stripe boundary's cost of about 18 cycles at full rate was measured in a simulation of the whole
+  block that the project does not keep. The workload's sustained rate is unchanged.
+- The route stage's second detailed route call has closed a route only in a trial, as no layout of this
+  change needed it.
+- Release 1.0's mean clock arrival lies 14.0 ps before release 1.1's at SS and 8.1 ps at FF, so the
+  two releases no longer share one clock balance at the top, as they did while they were one layout.
 
 
 Hand-off of releases 1.0 to 1.4
@@ -145,9 +285,8 @@ grid gives at most 1.19 times the own map's figure on VDD and 1.01 times on VSS.
 Open items
 ----------
 
-- The derivative's margin on standard-cell power is 0.09 mW (10.29 against 10.38 mW), the thinnest of
-  its targets. Its tree is taller than the low-power build's, and its power recovery kept one round, as
-  there.
+- The derivative's standard cells take 10.18 mW against the limit of 10.38 mW (signoff-14). Its power
+  recovery kept one round, as in the low-power build.
 - The ring unit does not stand where the plan's region table puts it. Its frame registers are at the
   south-west corner beside their pins, but the placer drew its FIFO, snapshots and mirrors, about 800
   flops, north to the map loader. This was kept, because those registers meet the frame registers only
@@ -161,9 +300,9 @@ Open items
 - The IR drop at other offsets of the chip's bump grid is an estimate by the flow's own grid analysis.
   That analysis read 18% less than sign-off on VDD and 3.5% less on VSS for the derivative's own map, so
   the estimate is given as a ratio to the own map's figure.
-- The clock tree's own estimate gives 57.0 ps of skew after evening out, over the tree's bound of 45 ps,
-  as in the low-power build. Sign-off's port register skew, which the limits judge, is 35.1 ps of its
-  45.45 ps.
+- The clock tree's own estimate gives 62.4 ps of skew after evening out, over the tree's bound of 45 ps,
+  as in the low-power build. Sign-off's port register skew, which the limits judge, is 37.9 ps of its
+  45.45 ps (signoff-14).
 - The derivative's bump map (VDD from (6, 6) um and VSS from (31, 31) um, 50 um pitch) is the project's
   assumption, written once in ``signoff/prm_portrait.bumps.toml`` for its grid and its sign-off.
 - The derivative has the low-power build's netlist, so the build's items on its RTL change, its power
@@ -276,18 +415,20 @@ neighbour's request bit.
 Open items
 ----------
 
-- The build's final global route lets one gcell edge over the reserve for detailed routing pass, on M4
-  at the west edge of bank 3, where the other layouts are crowded too. The detailed router clears it.
-- The build's clock skew is 61.7 ps against release 1.1's 34.5 ps, and its register clock slew 47.1 ps
-  at TT against the limit of 60 ps, mostly at gates that drive their flops directly.
+- The final global route of the build, and since the crossing mends that of release 1.1, may leave one
+  gcell edge over the reserve for detailed routing, on M4 at the west edge of bank 3, where the other
+  layouts are crowded too. The detailed router clears it.
+- The build's clock skew is 38.9 ps against release 1.1's 28.3 ps, and its register clock slew 53.2 ps
+  at TT against the limit of 60 ps (signoff-14).
 - The RTL change is more than gate enables. The live bit also zeroes a stage-7 share and masks the
   dropped-share count, and a request bit keeps an unloaded share group out of the merge's sums (design
   review, row P2). ``make lp-proof`` proves the build's input stage, lanes, merge and stall controller
   equal to release 1.1's at every output and at the pins of the unchanged units, in every cycle after a
   core reset. Scan shift and the clock domain crossings are outside the proof (the tools document,
   section Proof of the low-power build).
-- The power recovery stage kept one round of 7 um2. Threshold voltage was not recovered, because a swap
-  in place gave up setup slack that a single pin's slack did not foretell (power-02).
+- The power recovery stage keeps one round, about 9 um2 in signoff-14's layout. Threshold voltage was
+  not recovered, because a swap in place gave up setup slack that a single pin's slack did not foretell
+  (power-02).
 - The lane saving scales with the share of zero doses, which is 47% in the project's own synthetic
   workload.
 
@@ -376,11 +517,10 @@ a gathered word kept through a ring reset. The bench's twelve runs also pass on 
 Open items
 ----------
 
-- The grade's hold margin at FF is +3.3 ps, on map 0's write data, against +9.4 ps in the 1.1 GHz grade,
-  and rests on the SRAM's typical-only view (timing-1250).
-- The grade's mean clock arrival lies 2.2 ps after the 1.1 GHz grade's at FF by the sign-off figures and
-  2.7 ps by the clock arrival check, against 0.0 and 0.9 ps at SS, so a top balanced for one grade sees
-  the other within 5 ps.
+- The grade's hold margin at FF is +8.7 ps in signoff-14, after a hold repair stage on the routed
+  layout, and paths into the macros rest on the SRAM's typical-only view (timing-1250).
+- The grade's mean clock arrival lies 0.63 ps before release 1.1's at SS and 2.13 ps at FF by the
+  clock arrival check (signoff-14), so a top balanced for one grade sees the other within 5 ps.
 - A core side that keeps its gathered parts through a ring reset (fault ``gather_kept_ring_reset``) is
   caught only by the short ring reset pulses of ``reset_ring``, not by its two mid-load resets. A load
   rewrites each word in order and so overwrites the stale parts (bench-1250). The four-state runs also
@@ -460,9 +600,9 @@ Release 1.1's figures stand in the reference column of every table of figures in
 Open items
 ----------
 
-- The ECO stage names one net of release 1.0 by its name, the frame decode's "no ``ID`` read"
-  (``_015383_``), and checks only its driver's cell type. Its function rests on the equivalence proofs of
-  the result.
+- The scripts of the change in metal name one net of release 1.0 by its name, the frame decode's "no
+  ``ID`` read" (``_015383_``), and check only its driver's cell type. In the netlist of the mended RTL that name
+  belongs to another net, which is why release 1.1 is now laid out from its own sources.
 
 
 Release 1.0
@@ -543,10 +683,10 @@ Items common to all releases
   ``tests/unit/probe_tb.sv``, measures them on the ``steady`` and ``short`` cases. It finds at most 0.5
   reads and 1.0 write a beat for any bank, an empty trace buffer at every stripe end, and no lane
   register change in 1,000 idle cycles. The R3 figure holds for a trace fed one stripe at a time, as that
-  bench feeds it. The bench runs on release 1.0's RTL and, with ``make unit-1250``, on the grade's, at
-  its own clock of 0.909 ns.
-- The clock arrival check takes about 10 minutes. A late clock root is shown by that check's bad input
-  and is not planted as a fault of the sign-off.
+  bench feeds it. The bench runs on release 1.0's RTL in CI and on the RTL of releases 1.1 to 1.4 in
+  their sign-off checks, at its own clock of 0.909 ns.
+- The clock arrival check takes about 3 minutes, and its bad input as long again. A late clock root is
+  shown by that check's bad input and is not planted as a fault of the sign-off.
 
 - No top has been placed or routed against any release's abstract, and the GDS of releases 1.0 to
   1.3 has not been merged at a top. Their views have been timed at a top by ``make top-check``, ``make
@@ -632,13 +772,14 @@ into.
 Sources of the figures
 ======================
 
-Release 1.1's figures are those of the clean rebuild signoff-07. The grade's come from the sign-off of
-its layout grade-04, which signoff-08 and signoff-09 reproduced, and the bench, coverage, mutant and
-fault figures of both from signoff-09, which ran the corrected bench. The low-power build's figures are
-those of signoff-10, which signoff-11 reproduced to the last digit, and the derivative's those of
-portrait-03, which signoff-12 reproduced to the last digit together with its top, abutment and IR drop
-estimate checks. The release run signoff-13 reproduced every final DEF and hand-off view of the five
-releases. The targets of the grade, the build and the derivative are the 1.1 GHz grade's unless
+The figures of the first section, and those that an open item marks as signoff-14's, come from the
+release run signoff-14. The other sections take theirs from these runs. Release 1.1's figures are those
+of the clean rebuild signoff-07. The grade's come from the sign-off of its layout grade-04, which
+signoff-08 and signoff-09 reproduced, and the bench, coverage, mutant and fault figures of both from
+signoff-09, which ran the corrected bench. The low-power build's figures are those of signoff-10, which
+signoff-11 reproduced to the last digit, and the derivative's those of portrait-03, which signoff-12
+reproduced to the last digit together with its top, abutment and IR drop estimate checks. The release
+run signoff-13 reproduced every final DEF and hand-off view of the five releases. The targets of the grade, the build and the derivative are the 1.1 GHz grade's unless
 their own section of the specification names others.
 
 The workload is a synthetic stage trace that the project makes itself (the specification, section

@@ -4,7 +4,7 @@ map-crossing-01: the two map crossing faults, their tests, and the first layouts
 Two faults of the ring-to-core crossing were found in the RTL that every release carries. Both made a
 whole stripe use the wrong calibration image, with no error at any port or register. This record gives
 the failing cases, the tests that were run before and after the mends (commit d444a8d), and what the
-first layouts of the mended RTL showed, which led to commits 46cd384 and 8e92ffd.
+first layouts of the mended RTL showed, which led to commits 21e09cd and 8e92ffd.
 
 The faults
 ----------
@@ -88,7 +88,7 @@ frozen check failed on it against release 1.0::
 With the outline given, the pins still differed from those of release 1.0 at commit 1cf2d68 (``clk`` at
 x 93.792 against 93.420 um), because the pin placer also weighs the netlist. The settings now give the
 outline fixed at RTL freeze, and the floorplan places every pin from ``flow/pins.tcl``, written from
-release 1.0's floorplan rebuilt at commit 1cf2d68 (46cd384). Release 1.1's frozen check then passed all
+release 1.0's floorplan rebuilt at commit 1cf2d68 (21e09cd). Release 1.1's frozen check then passed all
 seven items.
 
 In that first layout release 1.0's detailed route also stopped after its rounds with violations left::

@@ -36,3 +36,5 @@ portrait-02,final,0.0153,0.0,0.0128,0,0,13604
 portrait-03,signoff,0.0207,0.0,0.0127,0,0,13614
 signoff-12,signoff,0.0207,0.0,0.0127,0,0,13614
 signoff-13,signoff,0.0207,0.0,0.0127,0,0,13614
+map-crossing-01,signoff,0.0379,0.0,0.0094,0,0,13685
+signoff-14,signoff,0.0198,0.0,0.0123,0,0,13586
