@@ -209,8 +209,9 @@ The frame path from one channel's ring output registers to the next channel's in
 through the seam alone, so its hold depends on the skew of ``ring_clk`` between neighbours. These notes
 assume at most 50 ps between two neighbours, either way. ``make top-check-portrait`` abuts two
 channels and times that path with the Liberty models and flat at SS and FF. With both clocks on time
-the seam has 102.2 ps of hold at FF and 228.8 ps at SS, so the east channel's clock may be up to
-102.2 ps later than the west channel's. With the assumed 50 ps it keeps 52.2 ps of hold at FF. Setup
+the seam has 129.5 ps of hold at FF and 277.9 ps at SS, so the east channel's clock may be up to
+129.5 ps later than the west channel's. With the assumed 50 ps it keeps 79.5 ps of hold at FF
+(signoff-14). Setup
 has over 8 ns, so an early east clock does not matter at 100 MHz.
 
 Bumps

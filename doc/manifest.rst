@@ -44,16 +44,16 @@ Views in ``handoff-1.0``, written from the final DEF ``flow/6_final.def``.
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       92502100 9a032374283e78d988487811c238be41 6e7e00245d85c3442fba90e11b263ae4 253 dates
-   ``prm.v``         6858377  6a19bdd2ec5a03d4043f765a0129fe34
+   ``prm.gds``       92042008 532a03d8adf0843d475ee1ee02ccfdf7 e31fee722e9af0e0cee1314ad70f8112 246 dates
+   ``prm.v``         6852671  2e6933d2751e624aedcb2a9feb67b844
    ``prm.lef``       53234    ea6b370234970dafb88e44632fb881db
-   ``prm_func.sdc``  140196   77e99f9a3dc93ed16894b491524b77ad
-   ``prm_shift.sdc`` 144494   386dd1b89389b095a572c66aaeb3071e
-   ``prm_SS.lib``    799801   fe897af1d8a2776682a812f8433bc491
-   ``prm_FF.lib``    831142   5d89471de2d0ba1c45278587e5b6319d
-   ``prm_SS.spef``   62254628 8a5fc39d33940d381d76361964011ae9
-   ``prm_FF.spef``   62254612 22b20c2538d3e128528cba53bdcd6c30
-   final DEF         88092102 af88df5ac13e5797d5b25a5c081874a1
+   ``prm_func.sdc``  136578   1f377fee5846201f9e03547a44b8e1f7
+   ``prm_shift.sdc`` 140570   20b0a423a4368392767b7b7547fc783b
+   ``prm_SS.lib``    811772   6b92d7ebb45e6a13763dd8dd2e562d57
+   ``prm_FF.lib``    811316   125b54e22202182b8d3d6c48762c4501
+   ``prm_SS.spef``   62250741 4b4a165d7bd59a715dcc9d11bb3102e9
+   ``prm_FF.spef``   62250778 c13f309fc97a631ca1b8aac84950406a
+   final DEF         87750494 c0faa8affcbcd30471e283eaece6be8f
    ================= ======== ================================ ================================ =========
 
 Release 1.1
@@ -66,16 +66,16 @@ Views in ``handoff``, written from the final DEF ``eco/flow/6_final.def``.
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       92506614 2b6d2f35723b6b3518d5cf67f02e11e6 b79b49af60bd20d93ec9c5f483facf26 253 dates
-   ``prm.v``         6858445  545acb204984d09d64dadc18048a27eb
+   ``prm.gds``       91848180 1ec1e17c8bbac0417d3253a2f20fddc4 63b9ec2267cf6e1786a3f8b31b3bad5b 242 dates
+   ``prm.v``         6887371  5653fd1aca9cbd956a31037576f0c913
    ``prm.lef``       53234    ea6b370234970dafb88e44632fb881db
-   ``prm_func.sdc``  142122   ab40ced47ff46b0d8cb6c3a5e27bb9aa
-   ``prm_shift.sdc`` 146438   c8a3516b176769127cc076b1666b73ea
-   ``prm_SS.lib``    799772   190aaec6aa53313705f55b509ea5efc5
-   ``prm_FF.lib``    831198   42fcf110d983c0f1c76502564213a9ec
-   ``prm_SS.spef``   62258664 43fb8bea821e198cb72fefc5dca2f4e2
-   ``prm_FF.spef``   62258648 9579b1c0c417b9e643f0ad32369808d6
-   final DEF         88095406 a82284b5511db1d158167e51ff51ae65
+   ``prm_func.sdc``  136176   dc34bc67e7591ee033a2f9396d633342
+   ``prm_shift.sdc`` 140134   e1ce890136e06be7658fb5debacd60b6
+   ``prm_SS.lib``    811285   dedd46c98825adfda22fd2ae044774ac
+   ``prm_FF.lib``    820271   046ff01fc9fd4c70d162942d98f22e30
+   ``prm_SS.spef``   62885750 9e73f7d2253e2b6fec570f954d790cb2
+   ``prm_FF.spef``   62885952 e6d64a46e8c74ef2bbc5759b73490339
+   final DEF         87681520 17b20990ab0a948589d455510eeeac53
    ================= ======== ================================ ================================ =========
 
 Release 1.2
@@ -88,16 +88,16 @@ Views in ``handoff-1250``, written from the final DEF ``grade_1250/flow/6_final.
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       92796738 05ab5926cd1b1772ed3834f8fc2824d2 a81221a99df9c5d7a260464c392bb58c 262 dates
-   ``prm.v``         6777241  5dff41db6dc10b3f016c2ead1d8684d5
+   ``prm.gds``       92952188 6407200a6a94363727d56f4cea7b45e0 7b01fb5d67613aaa9055c5db9eaed15f 273 dates
+   ``prm.v``         6801503  46db8e9faffc7539388cdeeb5b0fb686
    ``prm.lef``       53234    ea6b370234970dafb88e44632fb881db
-   ``prm_func.sdc``  137032   168a6bb26fef026f708f0c7f18e66460
-   ``prm_shift.sdc`` 140998   34f5cc14fa33152c0a85db449f66e4d6
-   ``prm_SS.lib``    787435   35efa35bb5d92f23da13290c36ff84fb
-   ``prm_FF.lib``    789316   80ee17a919726f5daf826560efb3dec0
-   ``prm_SS.spef``   62168784 78385d452129f6bc66cdadf10c8f93d5
-   ``prm_FF.spef``   62168785 3934df149cd19da6de5dc9fe5962ed01
-   final DEF         88188014 bb8d25ed4aea5ed0d7cf52cb22da6f58
+   ``prm_func.sdc``  138290   8d49d93bd119822d9690723dd60c7ae5
+   ``prm_shift.sdc`` 142298   c4f830692f99273058b7b6365891077a
+   ``prm_SS.lib``    808870   25f2a9161b2079fe897d68940d9e4211
+   ``prm_FF.lib``    806220   e38cc4279fbb1ef64bf0c510f53c0b05
+   ``prm_SS.spef``   62084317 8e5f727bd1dbd0eb3508b496dc64cb58
+   ``prm_FF.spef``   62084361 2afda153bbdc62715aedcaeb7dc64575
+   final DEF         88230717 9924d4ac0be02e37d8d1ceeaf9b4305d
    ================= ======== ================================ ================================ =========
 
 Release 1.3
@@ -110,16 +110,16 @@ Views in ``handoff-lp``, written from the final DEF ``lp/flow/6_final.def``.
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       91207178 ada08b81d2ef7a260468ba022c4380ec bb973eb10186bc53427dd91e543169d7 237 dates
-   ``prm.v``         6548442  28d50aa8ab973dc7e7ea0248a37b6880
+   ``prm.gds``       91280322 4356879740b06f45f87f4282671fb637 54c8d640a724622821f053d6e3b9e0cb 248 dates
+   ``prm.v``         6528964  952f6de75e86191dfef36a46e47075cb
    ``prm.lef``       53234    ea6b370234970dafb88e44632fb881db
-   ``prm_func.sdc``  135022   176700ae9421a9f38dab768dde928bbb
-   ``prm_shift.sdc`` 138818   aed67e35e1b2e17dbf7ed0d58be15019
-   ``prm_SS.lib``    797419   f5d4307d1041607bab61e902eb026d4b
-   ``prm_FF.lib``    810403   7739170248c0403cde90e21c379fea4a
-   ``prm_SS.spef``   61972969 cda902a9e568a41a1e1b596b7ad08000
-   ``prm_FF.spef``   61972968 5388f8d5e43dcfc8d2c6aa94fe6adf5b
-   final DEF         87254161 06ea7671404f6832ee6e1d286ab11389
+   ``prm_func.sdc``  143328   a1d2b9bb8226acc4905723486a21acc5
+   ``prm_shift.sdc`` 147746   6817f0455d22ea5eca6351727882ab17
+   ``prm_SS.lib``    809175   c87cc84ce16cfaaec50868b3941b04e4
+   ``prm_FF.lib``    836576   7d1583549b614048e9e1df8b1e417874
+   ``prm_SS.spef``   61609167 2b8ccff6febc88cf7da813653920bcf1
+   ``prm_FF.spef``   61609120 f139cdd550eb133c7702d34f54cda75f
+   final DEF         87233740 e4af63063cb0ca350f7293a16217dc92
    ================= ======== ================================ ================================ =========
 
 Release 1.4
@@ -132,14 +132,14 @@ Views in ``handoff-portrait``, written from the final DEF ``portrait/flow/6_fina
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       90079776 f6acf98c7c19702fdcd1503a6e0d6425 fb4f63cfea1adad4a056d4d499d4df40 237 dates
-   ``prm.v``         6606515  5a131c3524780a618dd7b3d8d19ffb97
-   ``prm.lef``       55773    eda098651095f3b68b0102f153695c04
-   ``prm_func.sdc``  138290   e0ebe4627cd064e5c32c575faa5c4103
-   ``prm_shift.sdc`` 142298   572a26f568752da29e740d9e797d1f07
-   ``prm_SS.lib``    775078   8a97c9465e5c60bdf0514309167dbb1b
-   ``prm_FF.lib``    789393   07eb0235e438433e828cdc655bbe0b66
-   ``prm_SS.spef``   61367311 4922946f973af138e224e542f750df57
-   ``prm_FF.spef``   61367373 cb084753b315e06516e232e2eaeed77f
-   final DEF         86293094 3e9687b6c888dbb68558c2224b385de4
+   ``prm.gds``       90378310 550969f53b4441dd0397107134a14b5f 666547dc3ddc1b944c3d579f0dda17c3 236 dates
+   ``prm.v``         6697531  c11d6ce985cb6a9e0ad5a728618d8a17
+   ``prm.lef``       55748    b5129b971de29fa2cff958b514ab0e0b
+   ``prm_func.sdc``  139820   6e0fcaab647b5e2592040194f2f10123
+   ``prm_shift.sdc`` 144054   931e0f031b93c54253edc680e08d6183
+   ``prm_SS.lib``    798273   c621af586b94c87e39a1d01ab3a2bc1a
+   ``prm_FF.lib``    806764   f7aed258aa60233300fefbf3edf2d2c5
+   ``prm_SS.spef``   61349924 31b068632aad130e729bc02043802ea0
+   ``prm_FF.spef``   61349927 839d0b5c69b349639a4bfc023b8a13f8
+   final DEF         86460265 cc42f964a42a3117507290ded1aeaf9d
    ================= ======== ================================ ================================ =========

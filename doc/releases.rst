@@ -82,8 +82,13 @@ things changed in how they are built:
 Sign-off
 --------
 
-The release run signoff-14 at commit 103f3df gave SIGNOFF PASS for all five releases, and every one of
-the project's own checks passed (`signoff-14 <../runs/signoff-14.rst>`__). The 1,250 MHz grade gained a
+The release run signoff-14 at commit 103f3df gave SIGNOFF PASS for all five releases, and every own
+check of the sign-offs passed (`signoff-14 <../runs/signoff-14.rst>`__). Of the checks on the views, the
+top checks of the grade, the build and the derivative failed, because at FF 20 ports of each have model
+slack over the block's by more than the check's 1.5 ps (up to 1.6, 1.6 and 2.5 ps), which was not
+looked into. Release 1.1's top check passed, every altered view of every release was caught, the seam
+check passed with its bad copies caught, and the manifest was written from this run's views after its
+compare had failed against the earlier views. The 1,250 MHz grade gained a
 hold repair stage on its routed layout (``flow/hold.tcl``), because with its new root one scan path
 missed hold in shift at FF by 1.2 ps. It put in 4 hold buffers.
 

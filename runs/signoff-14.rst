@@ -51,8 +51,31 @@ final netlist with the RTL, scan shift through every chain, the four-state reset
 latency and probe benches with each release's ``ID``, the constraints check, the clock arrival check of
 the grade and the build against release 1.1 (-0.63 and -2.13 ps, -3.54 and -2.74 ps at SS and FF) with
 its bad input failing, the scan check's bad inputs and the clock slew check. ``make signoff`` left no
-failure marker. The hand-off views, top checks, seam check and manifest ran after this record was
-written; their results are in the section below as far as they had ended.
+failure marker.
+
+Views, top checks, seam and manifest
+------------------------------------
+
+The run then wrote the views of all five releases and exited 2 after 85 minutes 50 seconds (5,150 s),
+because three top checks and the manifest compare failed::
+
+    top check passed                                   (release 1.1)
+    top check: 1 step(s) failed                        (the grade, the build and the derivative)
+          FAIL kinder: ring_in_ack setup at FF: model 4400.3 ps, block 4398.8 ps of which 0.0 ps common clock credit
+    FAIL manifest: 46 differences between build/manifest.rst and doc/manifest.rst in releases 1.0, 1.1, 1.2, 1.3, 1.4
+
+Release 1.1's models lie within -1.3 to +0.8 ps of the block at SS setup and within the check's 1.5 ps
+everywhere. In the grade, the build and the derivative 20 ports each have model slack at FF over the
+block's, less its common clock credit, by up to 1.6, 1.6 and 2.5 ps, which the check does not allow.
+The cause was not looked into. Every top check still caught all of its altered views (8 of 8, and 12 of
+12 for the derivative). The derivative's two abutted channels keep 79.5 ps of hold at FF across the seam
+with the east ``ring_clk`` 50 ps late (52.2 ps in signoff-13), the abutment and IR offset checks passed
+with their bad inputs caught, the seam check passed with its four bad copies caught, and manifest-bad
+judged its three altered copies as expected.
+
+The manifest compare had to fail, since the committed manifest listed the views of signoff-13, and 46
+of the 50 files changed. ``make manifest-update`` then copied this run's list into doc/manifest.rst. It
+has not been compared by a second release run.
 
 CI
 --

@@ -38,7 +38,7 @@ another. Hold is the worse of the two modes.
 | bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs, 100% and 99.7%, 30 of 30 and 19 of 20 | signoff-14 |
 | faults | each caught | 2 of 2 of release 1.1, 6 of 6 of release 1.0 | signoff-14 |
 | scan | 16 chains | 15 core chains of 707 and 708 flops, 1 ring chain of 553, shift clean | signoff-14 |
-| hand-off views at a top | no port kinder than the block | within -1.7 to +0.9 ps, 8 of 8 altered views caught | signoff-13 |
+| hand-off views at a top | no port kinder than the block | met for release 1.1, 8 of 8 altered views caught; missed for releases 1.2 to 1.4 (below) | signoff-14 |
 
 The other releases keep release 1.1's targets and meet them (doc/releases.rst), and add targets of
 their own:
@@ -62,7 +62,9 @@ Two faults of the ring-to-core crossing were mended in the RTL of every release 
 after a ring reset put map 0 in service, and a swap acknowledged just before a stripe's last beat served
 one stripe late), so all five releases were laid out again, release 1.1 from its own sources in place of
 a change in metal. All five are signed off by the release run signoff-14 at commit 103f3df, which gave
-**SIGNOFF PASS** for each with every own check passing. The release notes,
+**SIGNOFF PASS** for each with every own check of the sign-offs passing. Of the checks on the hand-off
+views, the top checks of releases 1.2 to 1.4 failed (open items below), and the manifest compare failed
+as it had to, since the committed manifest listed the earlier views. The release notes,
 [doc/releases.rst](doc/releases.rst), give what each release changed, its figures and all of its open
 items.
 
@@ -72,11 +74,13 @@ Open items that a chip team should know before it integrates the block:
 - The bump maps of releases 1.0 to 1.3 and of the derivative are the project's assumption.
 - The views are timed at a top by the top checks, but no top has been placed or routed.
 - The derivative's seam is checked in layout for two channels, not the row of sixteen, with no chip-level LVS.
-- The derivative assumes at most 50 ps of `ring_clk` skew between neighbours (52.2 ps of hold left at FF).
+- The derivative assumes at most 50 ps of `ring_clk` skew between neighbours (79.5 ps of hold left at FF in signoff-14).
 - Each corner's model goes with its own SPEF, since the two files differ in a few hundred values.
 - Release 1.1's hold at FF in scan shift is +1.7 ps, from `scan_in[3]` into the ring's snapshot registers.
 - Release 1.0's mean clock arrival lies 14.0 ps before release 1.1's at SS, so a top's clock tree balanced for one is not balanced for the other.
 - The low-power build's standard-cell power is 10.379 mW, 0.001 mW under its limit.
+- The top check of the views fails for the grade, the build and the derivative: at FF, 20 ports of each have model slack over the block's by more than the check's 1.5 ps, by up to 1.6, 1.6 and 2.5 ps (signoff-14). Their altered views are still caught, and release 1.1's top check passes. Not looked into.
+- The manifest in doc/manifest.rst is written from signoff-14's views and has not yet been compared by a second release run.
 
 ## Building and testing
 
