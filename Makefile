@@ -136,16 +136,34 @@ endif
 .PHONY: synth floorplan place cts route final signoff sim early check-floorplan check-netlist check-bad equiv clean
 .DELETE_ON_ERROR:
 
+# Settings that this make's files set
+# Every variable that a file of this make defines, less make's own. They are what a make of
+# another release must not inherit, and what a stage's content stamp reads as its settings.
+MAKE_OWN_VARIABLES = .DEFAULT_GOAL CURDIR GNUMAKEFLAGS MAKEFILE_LIST MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES SHELL
+FILE_VARIABLES = $(sort $(filter-out $(MAKE_OWN_VARIABLES) .%,\
+	$(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),$(name)))))
+
 # Content stamps
 # A checkout is laid anew for each session, so the dates of its files tell nothing. A step
-# whose inputs hold the same bytes as at its last run is only touched, not run again.
-input_sum = cat $^ | md5sum | cut -d ' ' -f 1
+# whose inputs hold the same bytes, and whose settings the same values, as at its last run is
+# only touched, not run again. A step's settings are the variables of STAGE_SETTINGS that its
+# environment holds: those of this make's files for a layout stage, and those that its script
+# reads for synthesis.
+STAGE_SETTINGS = $(FILE_VARIABLES)
+empty :=
+space := $(empty) $(empty)
+stage_settings = env | LC_ALL=C sort | grep -E '^($(subst $(space),|,$(strip $(STAGE_SETTINGS))))='
+input_sum = { cat $^; $(stage_settings); } | md5sum | cut -d ' ' -f 1
 define unless_unchanged
 if [ -e $@ ] && [ "$$($(input_sum))" = "$$(cat $@.inputs 2>/dev/null)" ]; then touch $@; echo "$@: inputs unchanged"; \
 else $(1) && $(input_sum) > $@.inputs; fi
 endef
 
 synth: $(SYNTH_NETLIST)
+
+# The settings of synthesis are the variables that its script reads.
+SYNTH_SETTINGS := $(sort $(shell grep -o 'env([A-Z_0-9]*)' tools/synth.tcl | sed 's/env(\(.*\))/\1/'))
+$(SYNTH_NETLIST): STAGE_SETTINGS = $(SYNTH_SETTINGS)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk design.json
 	mkdir -p $(SYNTH_DIR)
@@ -359,8 +377,10 @@ $(PLACED_NETLIST): $(RESULTS_DIR)/3_3_place.odb flow/write_netlist.tcl $(LAYOUT_
 	$(call unless_unchanged,$(call run_layout,flow/write_netlist.tcl,$(LOG_DIR)/3_4_netlist.log))
 
 # Checks
-# A routed layout is checked with CHECK_DEF pointing at its DEF.
-CHECK_DEF ?= $(RESULTS_DIR)/3_3_place.def
+# The checks read the placed layout, or with CHECK_ROUTED=1 the routed one. CHECK_DEF may name
+# another DEF.
+CHECK_ROUTED ?=
+CHECK_DEF ?= $(RESULTS_DIR)/$(if $(filter 1,$(CHECK_ROUTED)),6_final,3_3_place).def
 
 check-floorplan: $(CHECK_DEF) $(SYNTH_NETLIST)
 	CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_DEF=$(CHECK_DEF) CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -no_splash -exit tests/checks/floorplan_check.tcl
@@ -397,8 +417,9 @@ check-bad: $(RESULTS_DIR)/3_3_place.def $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	CHECK_DEF=$(RESULTS_DIR)/3_3_place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) CHECK_PLACED_NETLIST=$(PLACED_NETLIST) \
 		BAD_DIR=$(CHECKS_DIR)/checks/bad bash tests/checks/run_bad.sh
 
-# A later netlist is proved with EQUIV_NETLIST pointing at it.
-EQUIV_NETLIST ?= $(PLACED_NETLIST)
+# The placed netlist is proved, or with CHECK_ROUTED=1 the routed one. EQUIV_NETLIST may name
+# another netlist.
+EQUIV_NETLIST ?= $(if $(filter 1,$(CHECK_ROUTED)),$(RESULTS_DIR)/6_final.v,$(PLACED_NETLIST))
 
 equiv: $(EQUIV_NETLIST)
 	$(call run_equivalence,$(EQUIV_NETLIST),$(CHECKS_DIR)/equiv)
@@ -582,13 +603,20 @@ early: $(RESULTS_DIR)/3_3_place.odb
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR)
 
+# Makes of the other releases
+# Each release's make starts from the environment that this make was given, without the
+# settings of this make's files, so that a release takes its own settings whatever target asks
+# for it. Variables given on the command line, such as BUILD_DIR or NUM_CORES, still reach it,
+# and GRADE is set anew.
+RELEASE_MAKE = env $(addprefix -u ,$(FILE_VARIABLES)) $(MAKE) --no-print-directory
+
 # Release 1.1: release 1.0's function with the ID revision and the stripe mark rule
 # The RTL, model and bench of release 1.1 are release 1.0's with the patches of eco/ applied,
 # in a copy under build/eco/src, which eco/design.json names. The layout is made from them by
 # the same stages and settings as release 1.0's. The targets run make with GRADE=eco1.
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 RELEASE_SOURCES = $(RELEASE_RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.py) $(shell find tests/cases -type f)
-ECO_MAKE = $(MAKE) --no-print-directory GRADE=eco1
+ECO_MAKE = $(RELEASE_MAKE) GRADE=eco1
 
 .PHONY: eco-src eco
 eco-src: $(ECO_SRC)/patched
@@ -624,7 +652,7 @@ signoff-eco1:
 # Its sources are release 1.1's patched RTL with the grade's own patches, if any, applied to
 # a copy. The grade's targets run make with GRADE=1250, which moves synthesis and layout into
 # the grade's folder and takes its constraints and settings.
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1250
+GRADE_MAKE = $(RELEASE_MAKE) GRADE=1250
 
 $(GRADE_SRC)/patched: $(ECO_SRC)/patched $(GRADE_PATCHES)
 	rm -rf $(GRADE_SRC)
@@ -679,7 +707,7 @@ signoff-grade: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(LAYOUT_PICT
 	rm -f $(CHECKS_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(CHECKS_DIR)/signoff.failed
 	for check in $(GRADE_CHECKS); do \
-		$(MAKE) --no-print-directory $$check CHECK_DEF=$(RESULTS_DIR)/6_final.def EQUIV_NETLIST=$(RESULTS_DIR)/6_final.v \
+		$(MAKE) --no-print-directory $$check CHECK_ROUTED=1 \
 			|| touch $(CHECKS_DIR)/signoff.failed; \
 	done
 	test ! -e $(CHECKS_DIR)/signoff.failed
@@ -700,7 +728,7 @@ lef-pins-bad: $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(BUILD_DIR)/handoff-1250/
 # Its sources are release 1.1's patched RTL with the lane and merge modules of lp/rtl in place of
 # their own. The build's targets run make with GRADE=lp, which moves synthesis and layout into
 # its folder and takes its settings.
-LP_MAKE = $(MAKE) --no-print-directory GRADE=lp
+LP_MAKE = $(RELEASE_MAKE) GRADE=lp
 
 $(LP_SRC)/patched: $(ECO_SRC)/patched $(LP_RTL)
 	rm -rf $(LP_SRC)
@@ -777,7 +805,7 @@ seam-check-bad: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def tests/chec
 # Release 1.4: the portrait derivative of the low-power build
 # It builds the low-power build's sources in an outline of its own, so it needs no other
 # release's layout. The targets run make with GRADE=portrait.
-PORTRAIT_MAKE = $(MAKE) --no-print-directory GRADE=portrait
+PORTRAIT_MAKE = $(RELEASE_MAKE) GRADE=portrait
 
 # The stage and check targets of the derivative, such as place-portrait or check-floorplan-portrait
 %-portrait:

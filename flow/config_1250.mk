@@ -15,6 +15,11 @@ export CTS_MAX_SKEW = 40
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_ROOT_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ARRIVAL_LIMIT = 5
+# Both roots stand beside their pins on the south edge, ahead of the sizing, so that each clock
+# pin of the timing model carries one buffer's input and not a trunk into the die. A trunk's
+# load sits lumped on the model's pin, where a chip top's driver lags by more than it does on
+# the block's wire, and the model comes out kinder than the block at the ports.
+export CTS_ROOT_AT_PIN = clk ring_clk
 
 # Hold repair on the routed layout
 # The flow's hold repair left scan_in[9] to a lane's scan input at +0.46 ps by its estimate and

@@ -20,6 +20,11 @@ export CTS_GATE_MAX_LEAVES = 16
 export CTS_GATE_MAX_FLOPS = 24
 export CTS_ARRIVAL_LIMIT = 5
 export CTS_ROOT_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# Both roots stand beside their pins on the south edge, ahead of the sizing, so that each clock
+# pin of the timing model carries one buffer's input and not a trunk into the die. A trunk's
+# load sits lumped on the model's pin, where a chip top's driver lags by more than it does on
+# the block's wire, and the model comes out kinder than the block at the ports.
+export CTS_ROOT_AT_PIN = clk ring_clk
 
 # Clock-pin slew at TT that the stage reports stop at, below the sign-off limit of 60 ps
 export CLOCK_SLEW_LIMIT = 55

@@ -30,10 +30,7 @@ export BUMP_MAP = signoff/prm_portrait.bumps.toml
 # perimeter of their box. The input stage's counters spread over 17 by 46 um beside the lanes,
 # and an ICGx5 driving 24 of them gave 56.7 ps at TT after the clock tree stage (run portrait-01).
 export CTS_GATE_MAX_SPAN = 50
-# The clock root stands beside the clk pin. The tree builder put it 72 um north of the pin, and
-# that trunk made the timing model's clk pin 12.6 fF, so a chip top's port driver lagged and the
-# model came out up to 2.1 ps kinder than the block at the ports (top check of run portrait-02).
-export CTS_ROOT_AT_PIN = clk
+# Both clock roots stand beside their pins, as in the build (CTS_ROOT_AT_PIN).
 
 # Routing
 export ROUTE_OVERFLOW_EDGES = 0

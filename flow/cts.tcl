@@ -34,6 +34,28 @@ if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
     report_cts
 }
 
+# Root at the pin
+# Where CTS_ROOT_AT_PIN names clock ports, the buffer that each drives moves beside its pin. The
+# port then sees the buffer's input alone, not a trunk up to the middle of the die: a timing
+# model holds that trunk as a lumped load on its clock pin, so a chip top's driver would lag
+# there and the model would come out kinder than the block at the ports. The root moves before
+# it is sized, so that the sizing below measures the arrival through the trunk it now drives.
+if {[info exists ::env(CTS_ROOT_AT_PIN)]} {
+    set block [ord::get_db_block]
+    foreach port $::env(CTS_ROOT_AT_PIN) {
+        set bterm [$block findBTerm $port]
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} { error "$port drives [llength $loads] pins, not one root buffer" }
+        set root [[lindex $loads 0] getInst]
+        set pin [$bterm getBBox]
+        if {[$pin yMax] > [[$block getCoreArea] yMin]} { error "$port is not on the south edge, where its root would stand" }
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+        $root setLocation $x [[$block getCoreArea] yMin]
+        puts "root [$root getName] of $port moved to ([expr {double($x) / [$block getDbUnitsPerMicron]}], the core's south edge)"
+    }
+    detailed_placement
+}
+
 # Root sized to release 1.1's mean arrival
 # A grade or build that the chip top clocks like release 1.1 reads that release's mean clock
 # arrival at this stage (CTS_ARRIVAL_REFERENCE, written below by its own clock tree stage), and
@@ -53,25 +75,6 @@ if {[info exists ::env(CTS_ARRIVAL_REFERENCE)]} {
         error [format "the mean clock arrival lies %.2f ps from release 1.1's, over the limit of %s ps" $off $::env(CTS_ARRIVAL_LIMIT)]
     }
     report_cts
-}
-
-# Root at the pin
-# Where CTS_ROOT_AT_PIN names clock ports, the buffer that each drives moves beside its pin. The
-# port then sees the buffer's input alone, not a trunk up to the middle of the die, whose load a
-# chip top's driver would see lumped at the pin of the block's timing model.
-if {[info exists ::env(CTS_ROOT_AT_PIN)]} {
-    set block [ord::get_db_block]
-    foreach port $::env(CTS_ROOT_AT_PIN) {
-        set bterm [$block findBTerm $port]
-        set loads [[$bterm getNet] getITerms]
-        if {[llength $loads] != 1} { error "$port drives [llength $loads] pins, not one root buffer" }
-        set root [[lindex $loads 0] getInst]
-        set pin [$bterm getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
-        $root setLocation $x [[$block getCoreArea] yMin]
-        puts "root [$root getName] of $port moved to ([expr {double($x) / [$block getDbUnitsPerMicron]}], the core's south edge)"
-    }
-    detailed_placement
 }
 
 # Constraints with the tree
