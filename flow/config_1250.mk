@@ -15,11 +15,14 @@ export CTS_MAX_SKEW = 40
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_ROOT_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ARRIVAL_LIMIT = 5
-# Both roots stand beside their pins on the south edge, ahead of the sizing, so that each clock
-# pin of the timing model carries one buffer's input and not a trunk into the die. A trunk's
-# load sits lumped on the model's pin, where a chip top's driver lags by more than it does on
-# the block's wire, and the model comes out kinder than the block at the ports.
-export CTS_ROOT_AT_PIN = clk ring_clk
+# A buffer beside each clock pin drives the trunk to its tree's root, so that each clock pin
+# of the timing model carries one small input and not the trunk. A trunk's load sits lumped on
+# the model's pin, where a chip top's driver lags by more than it does on the block's wire, and
+# the model comes out kinder than the block at the ports. The clk pin's buffer is sized with the
+# root, among cells whose input is at most 2.5 fF.
+export CTS_PIN_BUFFER_PORTS = clk ring_clk
+export CTS_PIN_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_PIN_BUFFER_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # Hold repair on the routed layout
 # The flow's hold repair left scan_in[9] to a lane's scan input at +0.46 ps by its estimate and

@@ -20,19 +20,26 @@ export CTS_GATE_MAX_LEAVES = 16
 export CTS_GATE_MAX_FLOPS = 24
 export CTS_ARRIVAL_LIMIT = 5
 export CTS_ROOT_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
-# Both roots stand beside their pins on the south edge, ahead of the sizing, so that each clock
-# pin of the timing model carries one buffer's input and not a trunk into the die. A trunk's
-# load sits lumped on the model's pin, where a chip top's driver lags by more than it does on
-# the block's wire, and the model comes out kinder than the block at the ports.
-export CTS_ROOT_AT_PIN = clk ring_clk
+# A buffer beside each clock pin drives the trunk to its tree's root, so that each clock pin
+# of the timing model carries one small input and not the trunk. A trunk's load sits lumped on
+# the model's pin, where a chip top's driver lags by more than it does on the block's wire, and
+# the model comes out kinder than the block at the ports. The clk pin's buffer is sized with the
+# root, among cells whose input is at most 2.5 fF.
+export CTS_PIN_BUFFER_PORTS = clk ring_clk
+export CTS_PIN_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_PIN_BUFFER_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # Clock-pin slew at TT that the stage reports stop at, below the sign-off limit of 60 ps
 export CLOCK_SLEW_LIMIT = 55
 
 # Power recovery
-# The final stage reads the layout of the power recovery stage (flow/power.tcl), which must
-# leave every scene with at least these slacks in ps.
+# The final stage reads the layout of the power recovery stage (flow/power.tcl). Its repair
+# keeps the setup and hold margins in ps; SLVT cells with at least POWER_VT_SLACK ps of setup
+# slack then take their LVT twins; and every scene must keep at least the floors in ps.
 export FINAL_FROM = 5_1_power
+export POWER_SETUP_MARGIN = 10
+export POWER_HOLD_MARGIN = 10
+export POWER_VT_SLACK = 30
 export POWER_SETUP_FLOOR = 5
 export POWER_HOLD_FLOOR = 3
 

@@ -30,7 +30,14 @@ export BUMP_MAP = signoff/prm_portrait.bumps.toml
 # perimeter of their box. The input stage's counters spread over 17 by 46 um beside the lanes,
 # and an ICGx5 driving 24 of them gave 56.7 ps at TT after the clock tree stage (run portrait-01).
 export CTS_GATE_MAX_SPAN = 50
-# Both clock roots stand beside their pins, as in the build (CTS_ROOT_AT_PIN).
+# Both clock pins have a buffer beside them, as in the build (CTS_PIN_BUFFER_PORTS).
+
+# Port buffers
+# Each port's buffer stands beside its pin and no repair touches it (flow/place.tcl). The
+# derivative's ring pins lie low on the west and east edges, far from the ring registers, and
+# repair had left ring_in_data[6]'s first cell 88 um from its pin, a wire that the timing
+# model holds as a lumped load on its pin, 2.1 ps kinder than the block at hold.
+export PORT_BUFFERS_KEPT = 1
 
 # Routing
 export ROUTE_OVERFLOW_EDGES = 0

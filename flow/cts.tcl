@@ -34,24 +34,40 @@ if {[info exists ::env(CTS_GATE_MAX_LEAVES)]} {
     report_cts
 }
 
-# Root at the pin
-# Where CTS_ROOT_AT_PIN names clock ports, the buffer that each drives moves beside its pin. The
-# port then sees the buffer's input alone, not a trunk up to the middle of the die: a timing
-# model holds that trunk as a lumped load on its clock pin, so a chip top's driver would lag
-# there and the model would come out kinder than the block at the ports. The root moves before
-# it is sized, so that the sizing below measures the arrival through the trunk it now drives.
-if {[info exists ::env(CTS_ROOT_AT_PIN)]} {
+# Buffers at the clock pins
+# Where CTS_PIN_BUFFER_PORTS names clock ports, a CTS_PIN_BUFFER cell goes beside each pin on
+# the south edge, between the port and the tree's root, which stays where the tree builder put
+# it. The port then sees that buffer's input alone, not a trunk into the die: a timing model
+# holds such a trunk as a lumped load on its clock pin, where a chip top's driver lags by more
+# than it does on the block's resistive wire, so the model would come out kinder than the block
+# at the ports. The buffers go in ahead of the root sizing, which measures the arrival through them.
+if {[info exists ::env(CTS_PIN_BUFFER_PORTS)]} {
     set block [ord::get_db_block]
-    foreach port $::env(CTS_ROOT_AT_PIN) {
+    set master [[ord::get_db] findMaster $::env(CTS_PIN_BUFFER)]
+    if {$master eq "NULL"} { error "no cell $::env(CTS_PIN_BUFFER) for the clock pin buffers" }
+    foreach port $::env(CTS_PIN_BUFFER_PORTS) {
         set bterm [$block findBTerm $port]
-        set loads [[$bterm getNet] getITerms]
+        set port_net [$bterm getNet]
+        set loads [$port_net getITerms]
         if {[llength $loads] != 1} { error "$port drives [llength $loads] pins, not one root buffer" }
-        set root [[lindex $loads 0] getInst]
         set pin [$bterm getBBox]
-        if {[$pin yMax] > [[$block getCoreArea] yMin]} { error "$port is not on the south edge, where its root would stand" }
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
-        $root setLocation $x [[$block getCoreArea] yMin]
-        puts "root [$root getName] of $port moved to ([expr {double($x) / [$block getDbUnitsPerMicron]}], the core's south edge)"
+        if {[$pin yMax] > [[$block getCoreArea] yMin]} { error "$port is not on the south edge, where its buffer would stand" }
+        set trunk [odb::dbNet_create $block clknet_pin_$port]
+        $trunk setSigType CLOCK
+        set rule [$port_net getNonDefaultRule]
+        if {$rule ne "NULL"} { $trunk setNonDefaultRule $rule }
+        set buffer [odb::dbInst_create $block $master clkbuf_pin_$port]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+        $buffer setLocation $x [[$block getCoreArea] yMin]
+        $buffer setPlacementStatus PLACED
+        set load [lindex $loads 0]
+        $load disconnect
+        $load connect $trunk
+        foreach term [$buffer getITerms] {
+            if {[$term isInputSignal]} { $term connect $port_net }
+            if {[$term isOutputSignal]} { $term connect $trunk }
+        }
+        puts "[$master getName] clkbuf_pin_$port beside the $port pin drives [[$load getInst] getName]"
     }
     detailed_placement
 }
@@ -59,7 +75,8 @@ if {[info exists ::env(CTS_ROOT_AT_PIN)]} {
 # Root sized to release 1.1's mean arrival
 # A grade or build that the chip top clocks like release 1.1 reads that release's mean clock
 # arrival at this stage (CTS_ARRIVAL_REFERENCE, written below by its own clock tree stage), and
-# sizes its root, with a stage in front if need be, to come within the limit by the same estimate.
+# sizes its root and the buffer at its pin (CTS_PIN_BUFFER_CELLS), with a stage in front of the
+# root if need be, to come within the limit by the same estimate.
 if {[info exists ::env(CTS_ARRIVAL_REFERENCE)]} {
     source flow/gate_leaves.tcl
     set clock_tree_built 1
@@ -70,7 +87,8 @@ if {[info exists ::env(CTS_ARRIVAL_REFERENCE)]} {
     if {[llength $targets] != 2 * [llength $corners] || [catch {dict keys $targets} keys] || [lsort $keys] ne [lsort $corners]} {
         error "$::env(CTS_ARRIVAL_REFERENCE) gives no mean arrival for each of $corners: $targets"
     }
-    set off [size_clock_root $targets $::env(CTS_ROOT_CELLS) $::env(CTS_ARRIVAL_LIMIT)]
+    set pin_cells [expr {[info exists ::env(CTS_PIN_BUFFER_CELLS)] ? $::env(CTS_PIN_BUFFER_CELLS) : {}}]
+    set off [size_clock_root $targets $::env(CTS_ROOT_CELLS) $::env(CTS_ARRIVAL_LIMIT) $pin_cells]
     if {$off > $::env(CTS_ARRIVAL_LIMIT)} {
         error [format "the mean clock arrival lies %.2f ps from release 1.1's, over the limit of %s ps" $off $::env(CTS_ARRIVAL_LIMIT)]
     }

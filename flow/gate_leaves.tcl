@@ -75,9 +75,25 @@ proc remove_gate_heads {max_leaves max_flops {max_span ""}} {
     puts "removed $removed head buffers; gates resized: $sizes"
 }
 
+# The root of a clock's tree: the cell that its port drives, or where a buffer stands at the
+# pin (clkbuf_pin_PORT), the cell that the buffer drives
+proc clock_root {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while 1 {
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { lappend loads $term }
+        }
+        if {[llength $loads] != 1} { error "the $port tree has [llength $loads] cells where its root should be" }
+        set cell [[lindex $loads 0] getInst]
+        if {[$cell getName] ne "clkbuf_pin_$port"} { return $cell }
+        set net [[$cell findITerm Y] getNet]
+    }
+}
+
 # Root buffer
-# The buffer that the clk port drives is sized so that the mean arrival at the core registers
-# comes nearest to its target at both corners. A cell adds more delay at SS than at FF, so
+# The root of the clk tree, and the buffer at its pin if there is one, are sized so that the
+# mean arrival at the core registers comes nearest to its target at both corners. A cell adds more delay at SS than at FF, so
 # where no size comes within a quarter of the limit, one more buffer goes in front of the
 # root and both are sized together.
 proc mean_arrival_offset {targets} {
@@ -92,21 +108,30 @@ proc mean_arrival_offset {targets} {
     return [list $worst $means]
 }
 
-proc size_clock_root {targets cells limit} {
+proc size_clock_root {targets cells limit {pin_cells {}}} {
     set block [ord::get_db_block]
-    set port_net [[$block findBTerm clk] getNet]
-    set roots {}
-    foreach term [$port_net getITerms] { lappend roots [$term getInst] }
-    if {[llength $roots] != 1} { error "the clk port drives [llength $roots] cells, not one root buffer" }
-    set root [lindex $roots 0]
+    set root [clock_root clk]
+    foreach term [$root getITerms] {
+        if {[$term isInputSignal]} { set port_net [$term getNet] }
+    }
+    # A buffer at the clk pin is sized together with the root, from pin_cells.
+    set pin_buffer [$block findInst clkbuf_pin_clk]
+    if {$pin_buffer eq "NULL" || ![llength $pin_cells]} {
+        set pin_cells [expr {$pin_buffer eq "NULL" ? {{}} : [list [[$pin_buffer getMaster] getName]]}]
+    }
 
     set best {}
-    foreach cell $cells {
-        replace_cell [$root getName] $cell
-        lassign [mean_arrival_offset $targets] worst means
-        puts "root $cell: mean arrival $means"
-        if {$best eq "" || $worst < [lindex $best 0]} { set best [list $worst $cell] }
+    foreach pin_cell $pin_cells {
+        if {$pin_cell ne ""} { replace_cell clkbuf_pin_clk $pin_cell }
+        foreach cell $cells {
+            replace_cell [$root getName] $cell
+            lassign [mean_arrival_offset $targets] worst means
+            puts "[expr {$pin_cell ne "" ? "pin $pin_cell, " : ""}]root $cell: mean arrival $means"
+            if {$best eq "" || $worst < [lindex $best 0]} { set best [list $worst $cell $pin_cell] }
+        }
     }
+    if {[lindex $best 2] ne ""} { replace_cell clkbuf_pin_clk [lindex $best 2] }
+    set best [list [lindex $best 0] [lindex $best 1]]
 
     if {[lindex $best 0] > $limit / 4.0} {
         # The cell and its net take names of their own, since a netlist cannot give both one name.
@@ -149,8 +174,9 @@ proc size_clock_root {targets cells limit} {
     }
     replace_cell [$root getName] [lindex $best 1]
     estimate_parasitics -placement
-    puts [format "root %s%s, %.2f ps from the target at the worse corner" [lindex $best 1] \
-        [expr {[llength $best] > 2 ? " behind [lindex $best 2]" : ""}] [lindex $best 0]]
+    set pin_text [expr {$pin_buffer eq "NULL" ? "" : ", pin buffer [[$pin_buffer getMaster] getName]"}]
+    puts [format "root %s%s%s, %.2f ps from the target at the worse corner" [lindex $best 1] \
+        [expr {[llength $best] > 2 ? " behind [lindex $best 2]" : ""}] $pin_text [lindex $best 0]]
     return [lindex $best 0]
 }
 

@@ -19,6 +19,38 @@ foreach port [get_ports {scan_in[*] test_mode}] {
 }
 puts "held inputs buffered: $port_buffers"
 
+# Port buffers kept beside their pins
+# Where PORT_BUFFERS_KEPT is 1, each port's buffer moves beside its pin, and no repair of this
+# or a later stage touches the nets between the ports and their buffers, or the buffers.
+# Otherwise a port's first cell may stand by its loads, and a timing model holds the wire up to
+# it as a lumped load on its pin, where a chip top's driver lags by more than on the block's
+# wire. The clock ports get their buffers with the tree.
+if {[info exists ::env(PORT_BUFFERS_KEPT)] && $::env(PORT_BUFFERS_KEPT)} {
+    set kept 0
+    foreach port [get_ports *] {
+        if {[get_name $port] in {clk ring_clk}} continue
+        if {[[[ord::get_db_block] findBTerm [get_name $port]] getSigType] in {POWER GROUND}} continue
+        set net [get_nets -of_objects $port]
+        set direction [get_property $port direction]
+        set cells [get_cells -of_objects [get_pins -of_objects $net -filter "direction == [expr {$direction eq "input" ? "input" : "output"}]"]]
+        if {[llength $cells] != 1} { error "port [get_name $port] has [llength $cells] buffers, not one" }
+        set_dont_touch $net
+        set_dont_touch $cells
+        # The buffer moves to the pin, inside the core; repair_design and the legalizer follow.
+        set buffer [[ord::get_db_block] findInst [get_name $cells]]
+        set pin [[[ord::get_db_block] findBTerm [get_name $port]] getBBox]
+        set core [[ord::get_db_block] getCoreArea]
+        set box [$buffer getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $buffer setLocation $x $y
+        incr kept
+    }
+    puts "port nets and buffers kept beside their pins: $kept"
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -50,15 +50,79 @@ set_dont_touch $kept
 puts "stall and broadcast repeaters kept: [llength $kept]"
 
 # Recovery
-# One round of the router's repair gives the slack over the flow's setup and hold margins to
-# smaller and slower cells, and the round is undone if it misses them. The clock tree stays as
-# built.
-recover_routed_area $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+# One round of the router's repair gives the slack over the stage's setup and hold margins
+# (POWER_SETUP_MARGIN, POWER_HOLD_MARGIN) to smaller and slower cells, and the round is undone
+# if it misses them. The clock tree stays as built.
+recover_routed_area $::env(POWER_SETUP_MARGIN) $::env(POWER_HOLD_MARGIN)
 filler_placement $::env(FILL_CELLS)
 global_connect
 annotate
 
 check_placement -verbose
+
+# Threshold voltage by slack
+# An SLVT cell leaks about ten times as much as its LVT twin, which has the same footprint.
+# Combinational SLVT cells off the clock network (a register's or a gate's twin would load the
+# tree otherwise and move its arrivals) take their LVT twin one at a time, from the largest setup
+# slack down, where the worst slack of the paths through the cell stays at POWER_VT_SLACK ps or
+# more; otherwise the swap is undone. Every path that a swap slows runs through the swapped cell.
+# The swaps are undone as a whole if they leave a scene under the stage's setup margin or add a
+# pin over its slew or capacitance limit. No wire changes, so the parasitics stay as extracted.
+proc worst_setup {} {
+    tcl::mathfunc::min {*}[lmap scene [concat $::corners [lmap corner $::corners { string cat $corner _shift }]] {
+        worst_slack -max -scene $scene
+    }]
+}
+proc limit_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+proc cell_setup_slack {cell} {
+    set worst ""
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
+set violations [limit_violations]
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [regexp {^(FILLER|TAP|DECAP|DFF|SDF|ICG|DLL|DHL|ASYNC)} $master]
+        || [$inst isDoNotTouch]} continue
+    set twin [regsub {_SL$} $master _L]
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+    set cell [get_cells [$inst getName]]
+    set clocked 0
+    foreach pin [get_pins -of_objects $cell] {
+        if {[sta::is_clock $pin]} { set clocked 1 }
+    }
+    if {$clocked} continue
+    set slack [cell_setup_slack $cell]
+    if {$slack eq "" || $slack < $::env(POWER_VT_SLACK)} continue
+    lappend candidates [list $slack [$inst getName] $master $twin]
+}
+set swapped {}
+foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry - name master twin
+    replace_cell $name $twin
+    set slack [cell_setup_slack [get_cells $name]]
+    if {$slack eq "" || $slack < $::env(POWER_VT_SLACK)} {
+        replace_cell $name $master
+    } else {
+        lappend swapped [list $name $master]
+    }
+}
+set setup [worst_setup]
+set now [limit_violations]
+if {$setup < $::env(POWER_SETUP_MARGIN) || $now > $violations} {
+    foreach entry $swapped { replace_cell {*}$entry }
+    puts [format "threshold voltage: %d of %d SLVT cells swapped and undone (setup %.2f ps, %d pins over limits against %d)" \
+        [llength $swapped] [llength $candidates] $setup $now $violations]
+} else {
+    puts [format "threshold voltage: %d of %d SLVT cells with %s ps or more to LVT, setup %.2f ps" \
+        [llength $swapped] [llength $candidates] $::env(POWER_VT_SLACK) $setup]
+}
 
 report_slacks "after recovery"
 report_design_area

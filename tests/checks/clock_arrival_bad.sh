@@ -16,26 +16,33 @@ if [ -z "$layout" ] || [ ! -f "$layout" ]; then
 fi
 
 # Late clock root
-# The bad layout is the grade's with the cell that the clk port drives, the root of the
-# tree, swapped for a leaf buffer. On release 1.1's tree that delays the registers by 32 ps at
-# SS and 13 ps at FF. Nets and pins stay as they are, so the grade's SPEF still fits the copy.
-root_instance=$(awk '
-  /^NETS / { nets = 1 }
-  /^END NETS/ { nets = 0 }
-  nets && $1 == "-" && $2 == "clk" { open = 1 }
-  open {
-    line = $0
-    last = match(line, /(^| )[+;]/)
-    if (last) line = substr(line, 1, RSTART)
-    while (match(line, /\( [^ ]+ [^ ]+ \)/)) {
-      split(substr(line, RSTART + 2, RLENGTH - 4), pair, " ")
-      if (pair[1] != "PIN") print pair[1]
-      line = substr(line, RSTART + RLENGTH)
-    }
-    if (last) exit
-  }' "$layout")
+# The bad layout is the grade's with the root of the tree, the cell that the clk port drives or,
+# where a buffer stands at the pin (clkbuf_pin_clk), the cell that the buffer drives, swapped
+# for a leaf buffer. On release 1.1's tree that delays the registers by 32 ps at SS and 13 ps at
+# FF. Nets and pins stay as they are, so the grade's SPEF still fits the copy.
+loads() {
+  awk -v net="$1" '
+    /^NETS / { nets = 1 }
+    /^END NETS/ { nets = 0 }
+    nets && $1 == "-" && $2 == net { open = 1 }
+    open {
+      line = $0
+      last = match(line, /(^| )[+;]/)
+      if (last) line = substr(line, 1, RSTART)
+      while (match(line, /\( [^ ]+ [^ ]+ \)/)) {
+        split(substr(line, RSTART + 2, RLENGTH - 4), pair, " ")
+        if (pair[1] != "PIN" && !(pair[1] == driver && pair[2] == "Y")) print pair[1]
+        line = substr(line, RSTART + RLENGTH)
+      }
+      if (last) exit
+    }' driver="$2" "$layout"
+}
+root_instance=$(loads clk "")
+if [ "$root_instance" = "clkbuf_pin_clk" ]; then
+  root_instance=$(loads clknet_pin_clk clkbuf_pin_clk)
+fi
 if [ "$(echo "$root_instance" | grep -c .)" -ne 1 ]; then
-  echo "FAIL late_root: the clk port drives '$root_instance', not one root cell"
+  echo "FAIL late_root: the clk tree has '$root_instance' where its root should be"
   exit 1
 fi
 
