@@ -44,7 +44,7 @@ Views in ``handoff-1.0``, written from the final DEF ``flow/6_final.def``.
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       92042008 532a03d8adf0843d475ee1ee02ccfdf7 e31fee722e9af0e0cee1314ad70f8112 246 dates
+   ``prm.gds``       92042008 dd5855d8b7df97cb1e2828548b1a8494 e31fee722e9af0e0cee1314ad70f8112 246 dates
    ``prm.v``         6852671  2e6933d2751e624aedcb2a9feb67b844
    ``prm.lef``       53234    ea6b370234970dafb88e44632fb881db
    ``prm_func.sdc``  136578   1f377fee5846201f9e03547a44b8e1f7
@@ -66,7 +66,7 @@ Views in ``handoff``, written from the final DEF ``eco/flow/6_final.def``.
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       91848180 1ec1e17c8bbac0417d3253a2f20fddc4 63b9ec2267cf6e1786a3f8b31b3bad5b 242 dates
+   ``prm.gds``       91848180 50ad883f3ba0fc4d896e3cec51d62376 63b9ec2267cf6e1786a3f8b31b3bad5b 242 dates
    ``prm.v``         6887371  5653fd1aca9cbd956a31037576f0c913
    ``prm.lef``       53234    ea6b370234970dafb88e44632fb881db
    ``prm_func.sdc``  136176   dc34bc67e7591ee033a2f9396d633342
@@ -88,16 +88,16 @@ Views in ``handoff-1250``, written from the final DEF ``grade_1250/flow/6_final.
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       92952188 6407200a6a94363727d56f4cea7b45e0 7b01fb5d67613aaa9055c5db9eaed15f 273 dates
-   ``prm.v``         6801503  46db8e9faffc7539388cdeeb5b0fb686
+   ``prm.gds``       92580164 955c64ea1ebc44dc11e7da6cad7094dd d7ca857f7e38f836d5c81f311b46c662 267 dates
+   ``prm.v``         6819783  9731cf1710b8364b78ad866d813aab12
    ``prm.lef``       53234    ea6b370234970dafb88e44632fb881db
-   ``prm_func.sdc``  138290   8d49d93bd119822d9690723dd60c7ae5
-   ``prm_shift.sdc`` 142298   c4f830692f99273058b7b6365891077a
-   ``prm_SS.lib``    808870   25f2a9161b2079fe897d68940d9e4211
-   ``prm_FF.lib``    806220   e38cc4279fbb1ef64bf0c510f53c0b05
-   ``prm_SS.spef``   62084317 8e5f727bd1dbd0eb3508b496dc64cb58
-   ``prm_FF.spef``   62084361 2afda153bbdc62715aedcaeb7dc64575
-   final DEF         88230717 9924d4ac0be02e37d8d1ceeaf9b4305d
+   ``prm_func.sdc``  141000   e488b1484a919417e2a01125c7b08259
+   ``prm_shift.sdc`` 145366   459ee89ef59304e86a8fccdd44104ab5
+   ``prm_SS.lib``    797816   b5a9a882550a93acf1836a322a188274
+   ``prm_FF.lib``    789963   a8151ffbd6a8db10cb02a11b58c84b83
+   ``prm_SS.spef``   62782735 afad1f166b5c4e2d4372242b49f76747
+   ``prm_FF.spef``   62782793 c6fc149fc488c22e59a34e2e8b0bbc3f
+   final DEF         88038413 5347f6d57e744e9161142b72fa7b81e7
    ================= ======== ================================ ================================ =========
 
 Release 1.3
@@ -110,16 +110,16 @@ Views in ``handoff-lp``, written from the final DEF ``lp/flow/6_final.def``.
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       91280322 4356879740b06f45f87f4282671fb637 54c8d640a724622821f053d6e3b9e0cb 248 dates
-   ``prm.v``         6528964  952f6de75e86191dfef36a46e47075cb
+   ``prm.gds``       91594106 59695988f5e83ae4a38be1cfdae41ffc d45ea7ac4bfcd6bf32e7d83c420c51a2 237 dates
+   ``prm.v``         6551469  650e87e7c5a9635cf86122f303f40fac
    ``prm.lef``       53234    ea6b370234970dafb88e44632fb881db
-   ``prm_func.sdc``  143328   a1d2b9bb8226acc4905723486a21acc5
-   ``prm_shift.sdc`` 147746   6817f0455d22ea5eca6351727882ab17
-   ``prm_SS.lib``    809175   c87cc84ce16cfaaec50868b3941b04e4
-   ``prm_FF.lib``    836576   7d1583549b614048e9e1df8b1e417874
-   ``prm_SS.spef``   61609167 2b8ccff6febc88cf7da813653920bcf1
-   ``prm_FF.spef``   61609120 f139cdd550eb133c7702d34f54cda75f
-   final DEF         87233740 e4af63063cb0ca350f7293a16217dc92
+   ``prm_func.sdc``  141318   93212a8c32a6872dd869875a09cb4e5b
+   ``prm_shift.sdc`` 145566   e7ceabff2353840907c94a84196b7719
+   ``prm_SS.lib``    785465   8a4f13538cf2aec46036d93d430ad596
+   ``prm_FF.lib``    786799   2864a8aa7546566284263c8e9f88dd8e
+   ``prm_SS.spef``   62155107 89f9a16854405637f1282fc36b24b0a5
+   ``prm_FF.spef``   62155120 c938e63babe0d13bd3a3b5e6aafbb319
+   final DEF         87618237 5461b7400dd058cf15d4594cb6c0e04e
    ================= ======== ================================ ================================ =========
 
 Release 1.4
@@ -132,14 +132,14 @@ Views in ``handoff-portrait``, written from the final DEF ``portrait/flow/6_fina
    ================= ======== ================================ ================================ =========
    file              bytes    MD5                              MD5 without left-out fields      left out
    ================= ======== ================================ ================================ =========
-   ``prm.gds``       90378310 550969f53b4441dd0397107134a14b5f 666547dc3ddc1b944c3d579f0dda17c3 236 dates
-   ``prm.v``         6697531  c11d6ce985cb6a9e0ad5a728618d8a17
+   ``prm.gds``       89637870 f7b3a1948d38f5f5980c015d1cc3ceab 405c8fc2f00f9ae24e972486577e4bca 236 dates
+   ``prm.v``         6674259  942570d3766bb1b2f3b33f42665d5194
    ``prm.lef``       55748    b5129b971de29fa2cff958b514ab0e0b
-   ``prm_func.sdc``  139820   6e0fcaab647b5e2592040194f2f10123
-   ``prm_shift.sdc`` 144054   931e0f031b93c54253edc680e08d6183
-   ``prm_SS.lib``    798273   c621af586b94c87e39a1d01ab3a2bc1a
-   ``prm_FF.lib``    806764   f7aed258aa60233300fefbf3edf2d2c5
-   ``prm_SS.spef``   61349924 31b068632aad130e729bc02043802ea0
-   ``prm_FF.spef``   61349927 839d0b5c69b349639a4bfc023b8a13f8
-   final DEF         86460265 cc42f964a42a3117507290ded1aeaf9d
+   ``prm_func.sdc``  138238   5fc5ae7d9f64951c08e453270a77bbc8
+   ``prm_shift.sdc`` 142306   8a68e05ced8239b2e371078968a71905
+   ``prm_SS.lib``    753236   acb1e0e30061b5a4693a06d833e55d46
+   ``prm_FF.lib``    753049   188d9619a019fb7c87e3c160b76139ec
+   ``prm_SS.spef``   60981386 d73aa991ddd2aaed63baffab17587ac6
+   ``prm_FF.spef``   60981478 affaa88859fee5299bedc981d38996f3
+   final DEF         85906938 d404fa7202859c4f5b5ede6aaa2c0d7b
    ================= ======== ================================ ================================ =========
