@@ -28,19 +28,19 @@ prm_1250,bench_load_start_ns,8825.2
 prm_1250,bench_status_refresh_ring_cycles,13
 prm_1250,bench_sustained_lane_pct,99.81
 prm_1250,bench_sustained_pixels_per_cycle,7.984
-prm_1250,cell_area_um2,8405.15
+prm_1250,cell_area_um2,8405.02
 prm_1250,core_area_um2,23481.6
 prm_1250,die_area_um2,24162.3
 prm_1250,excepted_endpoints,722
 prm_1250,exceptions,16
-prm_1250,hold_slack_ns,0.008715
+prm_1250,hold_slack_ns,0.00791
 prm_1250,max_delays_ns,10.8
 prm_1250,period_ns,0.8
-prm_1250,power_mw,38.6739
-prm_1250,setup_slack_ns,0.041074
+prm_1250,power_mw,38.7025
+prm_1250,setup_slack_ns,0.027968
 prm_1250,synth_cells,44599
 prm_1250,timed_endpoints,47616
-prm_1250,wire_length_um,396214
+prm_1250,wire_length_um,395917
 prm_eco1,bench_cycles,24910
 prm_eco1,bench_idle_end_ns,16157.9
 prm_eco1,bench_idle_start_ns,13657.3
@@ -70,20 +70,20 @@ prm_lp,bench_load_start_ns,8992.28
 prm_lp,bench_status_refresh_ring_cycles,13
 prm_lp,bench_sustained_lane_pct,99.81
 prm_lp,bench_sustained_pixels_per_cycle,7.984
-prm_lp,cell_area_um2,8106.9
-prm_lp,cell_power_mw,10.3789
+prm_lp,cell_area_um2,8136.25
+prm_lp,cell_power_mw,10.3402
 prm_lp,core_area_um2,23481.6
 prm_lp,die_area_um2,24162.3
 prm_lp,excepted_endpoints,722
 prm_lp,exceptions,16
-prm_lp,hold_slack_ns,0.008374
+prm_lp,hold_slack_ns,0.009106
 prm_lp,max_delays_ns,10.909
 prm_lp,period_ns,0.909
-prm_lp,power_mw,32.654
-prm_lp,setup_slack_ns,0.025881
+prm_lp,power_mw,32.6167
+prm_lp,setup_slack_ns,0.023206
 prm_lp,synth_cells,43470
 prm_lp,timed_endpoints,47888
-prm_lp,wire_length_um,389625
+prm_lp,wire_length_um,391544
 prm_portrait,bench_cycles,24910
 prm_portrait,bench_idle_end_ns,16157.9
 prm_portrait,bench_idle_start_ns,13657.3
@@ -92,17 +92,17 @@ prm_portrait,bench_load_start_ns,8992.28
 prm_portrait,bench_status_refresh_ring_cycles,13
 prm_portrait,bench_sustained_lane_pct,99.81
 prm_portrait,bench_sustained_pixels_per_cycle,7.984
-prm_portrait,cell_area_um2,8226.94
-prm_portrait,cell_power_mw,10.1764
+prm_portrait,cell_area_um2,8186.2
+prm_portrait,cell_power_mw,10.1178
 prm_portrait,core_area_um2,23198.6
 prm_portrait,die_area_um2,23875.3
 prm_portrait,excepted_endpoints,722
 prm_portrait,exceptions,16
-prm_portrait,hold_slack_ns,0.012298
+prm_portrait,hold_slack_ns,0.012886
 prm_portrait,max_delays_ns,10.909
 prm_portrait,period_ns,0.909
-prm_portrait,power_mw,32.3435
-prm_portrait,setup_slack_ns,0.019833
+prm_portrait,power_mw,32.2848
+prm_portrait,setup_slack_ns,0.021698
 prm_portrait,synth_cells,43470
 prm_portrait,timed_endpoints,47888
-prm_portrait,wire_length_um,382583
+prm_portrait,wire_length_um,378732
