@@ -5,7 +5,7 @@ Berneray-PRM integration notes
 The chip carries 16 copies of ``prm``, one for each column group of the beam array. Each copy is one flat
 hard block with its own clock tree, power grid and scan chains. This note says what the chip top must give
 the block and what it gets back. The ports and registers are specified in the interface specification, and
-the figures below are those of release 1.1 in the release run signoff-14, unless a line says otherwise.
+the figures below are those of release 1.1 in the release run signoff-15, whose release 1.1 is signoff-14's layout with the same figures, unless a line says otherwise.
 Release 1.1 differs from release 1.0 in two things at the ports (a stripe mark off beat 63 is no longer
 counted, and ``ID`` reads 0x5052_4D02). It is laid out from its own sources by release 1.0's stages and
 settings, so its LEF abstract has release 1.0's outline, pins and M8 and M9 mesh, which sign-off's frozen
@@ -81,7 +81,7 @@ Release 1.2 adds the 1,250 MHz grade, which runs the core clock at 0.800 ns with
 handoff-1250`` writes the grade's views into ``build/handoff-1250``, with the same files as the table
 above.
 
-.. table:: The two grades at the top (signoff-14)
+.. table:: The two grades at the top (signoff-15)
 
    ================================= =============================== ===============================
    item                              1.1 GHz grade (release 1.1)     1,250 MHz grade
@@ -91,8 +91,8 @@ above.
    M8 and M9 mesh, bumps             as in section Power             the same
    function, registers, ``ID``       0x5052_4D02                     the same
    ``clk`` period                    0.909 ns                        0.800 ns
-   mean clock arrival, SS            228.6 ps                        228.5 ps
-   mean clock arrival, FF            135.5 ps                        133.7 ps
+   mean clock arrival, SS            228.6 ps                        227.5 ps
+   mean clock arrival, FF            135.5 ps                        136.7 ps
    timing models                     ``prm_SS.lib``, ``prm_FF.lib``  the grade's own, with other arcs
    power on the workload, TT         34.5 mW at 1.1 GHz              38.7 mW at 1.25 GHz
    macros' power in that figure      22.3 mW                         25.4 mW
@@ -102,7 +102,7 @@ above.
 The abstracts of the two grades have the same pins, shapes and layers (``make lef-pins``), and the
 sign-off's frozen check holds the grade's outline, pins, pin order and M8, V8 and M9 to release 1.0's
 layout. The mean clock arrival at the core registers, from which the port budgets count, lies within 5 ps
-of release 1.1's at SS and FF (-0.63 and -2.13 ps by the project's clock arrival check), so the top's
+of release 1.1's at SS and FF (-1.10 and +1.19 ps by the project's clock arrival check), so the top's
 clock tree can serve either grade with the same balance and the same port budgets in nanoseconds. The
 top must still time the slot with the timing models of the
 grade it places, since the arcs differ, and it must run ``clk`` at 0.800 ns for the faster grade. The
@@ -119,23 +119,23 @@ and bumps, which the sign-off's frozen check holds to release 1.0's layout, and 
 (``make lef-pins-lp``). ``make handoff-lp`` writes its views into ``build/handoff-lp``, with the same
 files as the table above.
 
-.. table:: Release 1.1 and the low-power build at the top (signoff-14)
+.. table:: Release 1.1 and the low-power build at the top (signoff-15)
 
    ================================= =============================== ===============================
    item                              release 1.1                     low-power build (release 1.3)
    ================================= =============================== ===============================
    function, registers, ``ID``       0x5052_4D02                     the same
    ``clk`` period                    0.909 ns                        the same
-   mean clock arrival, SS            228.6 ps                        224.9 ps
-   mean clock arrival, FF            135.5 ps                        132.6 ps
-   power on the workload, TT         34.5 mW                         32.7 mW
-   standard cells in that figure     12.19 mW                        10.379 mW
+   mean clock arrival, SS            228.6 ps                        228.0 ps
+   mean clock arrival, FF            135.5 ps                        133.4 ps
+   power on the workload, TT         34.5 mW                         32.6 mW
+   standard cells in that figure     12.19 mW                        10.340 mW
    static IR drop, worse rail        1.03%                           1.02%
    ================================= =============================== ===============================
 
 The insertion delay, the mean clock arrival at the core registers from which the port budgets count,
-lies within 5 ps of release 1.1's at SS and FF (-3.76 and -2.82 ps by the sign-off figures, -3.54 and
--2.74 ps by the project's clock arrival check), so the top's clock tree and port budgets serve either
+lies within 5 ps of release 1.1's at SS and FF (-0.61 and -2.03 ps by the sign-off figures, -0.55 and -2.00 ps by
+the project's clock arrival check), so the top's clock tree and port budgets serve either
 build. The build's tree is shaped differently below the root, so the top must time the slot with the
 build's own timing models, whose arcs differ from release 1.1's.
 
@@ -149,7 +149,7 @@ outline, pins, mesh and bumps are its own, and it is no drop-in for releases 1.0
 handoff-portrait`` writes its views into ``build/handoff-portrait``, with the same files as the table
 above. The abstract is 126.144 by 189.270 um with 330 signal pins.
 
-.. table:: The derivative at the top (signoff-14)
+.. table:: The derivative at the top (signoff-15)
 
    ================================= ==============================================================
    item                              derivative (release 1.4)
@@ -158,11 +158,11 @@ above. The abstract is 126.144 by 189.270 um with 330 signal pins.
    channel pitch against the grid    73 times 1.728 um, so every channel's tracks and pins stay on
                                      the site, M3, M5 and M7 grids
    ``clk`` period                    0.909 ns
-   mean clock arrival, SS            216.8 ps at the core registers
-   mean clock arrival, FF            140.0 ps
-   mean ``ring_clk`` arrival         240.1 ps at SS and 134.6 ps at FF at the ring's registers
-   power on the workload, TT         32.3 mW, 10.18 mW of it in standard cells
-   static IR drop, own bump map      1.02% VDD and 1.10% VSS at sign-off
+   mean clock arrival, SS            251.4 ps at the core registers
+   mean clock arrival, FF            148.7 ps
+   mean ``ring_clk`` arrival         261.1 ps at SS and 146.9 ps at FF at the ring's registers
+   power on the workload, TT         32.3 mW, 10.12 mW of it in standard cells
+   static IR drop, own bump map      1.03% VDD and 1.06% VSS at sign-off
    ================================= ==============================================================
 
 The insertion delay is the mean clock arrival above, from which the port budgets count. The top's clock
@@ -209,9 +209,9 @@ The frame path from one channel's ring output registers to the next channel's in
 through the seam alone, so its hold depends on the skew of ``ring_clk`` between neighbours. These notes
 assume at most 50 ps between two neighbours, either way. ``make top-check-portrait`` abuts two
 channels and times that path with the Liberty models and flat at SS and FF. With both clocks on time
-the seam has 129.5 ps of hold at FF and 277.9 ps at SS, so the east channel's clock may be up to
-129.5 ps later than the west channel's. With the assumed 50 ps it keeps 79.5 ps of hold at FF
-(signoff-14). Setup
+the seam has 133.2 ps of hold at FF and 264.5 ps at SS, so the east channel's clock may be up to
+133.2 ps later than the west channel's. With the assumed 50 ps it keeps 83.2 ps of hold at FF
+(signoff-15). Setup
 has over 8 ns, so an early east clock does not matter at 100 MHz.
 
 Bumps
@@ -235,7 +235,7 @@ Clocks and resets
 at 10 ns. The top should balance its own tree to the block's insertion delays, since the port budgets
 below count from the mean clock arrival at the block's registers.
 
-.. table:: Mean clock arrival at the registers, from the clock pin (signoff-14)
+.. table:: Mean clock arrival at the registers, from the clock pin (signoff-15)
 
    ========================= ======== ======== ========
    clock                     SS       TT       FF

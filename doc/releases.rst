@@ -3,10 +3,10 @@ Berneray-PRM releases
 =======================
 
 These are the releases of the ``prm`` block, newest first. All five are built and signed off by one
-``make release``. The first section below is the latest change, after which every release was laid out
-again and signed off in the release run signoff-14. The sections after it stay as the record of each
-release, and the sign-off runs, figures, final DEFs and pictures that they give were superseded by that
-change. We compare each release with release 1.1, because every later release keeps its function and
+``make release``. The first section below is the latest change, after which releases 1.2 to 1.4 were
+laid out again and all five signed off in the release run signoff-15. The sections after it stay as the
+record of each release, and the sign-off runs, figures, final DEFs and pictures that they give were
+superseded by the later changes. We compare each release with release 1.1, because every later release keeps its function and
 was planned against its figures.
 
 .. table:: Releases
@@ -23,6 +23,83 @@ was planned against its figures.
 
 ``ID`` reads 0x5052_4D01 in release 1.0 and 0x5052_4D02 in every later release.
 
+
+Hand-off views of releases 1.2 to 1.4
+=====================================
+
+The timing models of the 1,250 MHz grade, the low-power build and the derivative were kinder than the
+block at the ports of one clock each, by up to 1.6, 1.6 and 2.5 ps at FF against the top check's
+1.5 ps, so their views could not be handed off (run `views-02 <../runs/views-02.rst>`__). A model
+holds the wire from a pin to its first cell as one lumped load on the pin, which a chip top's driver
+drives more slowly than the block's resistive wire, and these clock pins carried the trunk into the
+die (9.9 to 13.7 fF). The three releases were laid out again with these changes; releases 1.0 and 1.1
+are unchanged.
+
+- A buffer stands beside each clock pin and drives the trunk to its tree's root. In the grade and the
+  build the clock tree stage sizes the ``clk`` pin's buffer together with the root, to hold the mean
+  arrival within 5 ps of release 1.1's (design review, row G2). The models' clock pins now carry
+  0.63 to 2.38 fF at SS, against 9.9 to 13.7 fF.
+- In the derivative each port's buffer stands beside its pin and no repair touches it or its net,
+  since repair had left ``ring_in_data[6]``'s first cell 88 um from its pin, 2.1 ps kinder at hold.
+- The build's and the derivative's power stage gives combinational SLVT cells off the clock network
+  their LVT twin where the paths through them keep 30 ps of setup slack. The buffer at the ``clk`` pin
+  charges the trunk in the block, about 5 uW, and had taken the build to 10.384 mW against its limit
+  of 10.38 mW.
+- A release's make that builds another release on the way, such as ``make top-check-lp`` building
+  release 1.1, starts that make without its own settings, and a stage runs again when a setting that
+  it reads changes, not only its input files.
+
+Sign-off
+--------
+
+The release run signoff-15 at commit 2f38874 gave SIGNOFF PASS for all five releases under the release
+bars, and every own check of the sign-offs passed (`signoff-15 <../runs/signoff-15.rst>`__). Every top
+check passed with its altered views caught; the kindest port of a model is now +0.1, +0.0 and +0.2 ps
+(grade, build, derivative) and +0.8 ps in release 1.1. The final DEFs of releases 1.0 and 1.1 are those
+of signoff-14.
+
+.. table:: Final DEFs of signoff-15
+
+   ================== ====================================
+   release            final DEF, MD5
+   ================== ====================================
+   1.0                ``c0faa8affcbcd30471e283eaece6be8f``
+   1.1                ``17b20990ab0a948589d455510eeeac53``
+   1.2 (grade)        ``5347f6d57e744e9161142b72fa7b81e7``
+   1.3 (low power)    ``5461b7400dd058cf15d4594cb6c0e04e``
+   1.4 (portrait)     ``d404fa7202859c4f5b5ede6aaa2c0d7b``
+   ================== ====================================
+
+.. table:: Main figures of releases 1.2 to 1.4, signoff-14 and signoff-15
+
+   ======= ========== ====== ====== ========= ========= ======== ======= ==============
+   release run        setup  hold   all power std cells IR drop  placed  clock arrival
+                      (ps)   (ps)   (mW)      (mW)      (worse)  cells   (ps)
+   ======= ========== ====== ====== ========= ========= ======== ======= ==============
+   1.2     signoff-14 +41.1  +8.7   38.67     13.31     1.19%    53,757  228.5, 133.7
+   1.2     signoff-15 +28.0  +7.9   38.70     13.33     1.19%    54,004  227.5, 136.7
+   1.3     signoff-14 +25.9  +8.4   32.65     10.379    1.02%    51,178  224.9, 132.6
+   1.3     signoff-15 +23.2  +9.1   32.62     10.340    1.02%    51,474  228.0, 133.4
+   1.4     signoff-14 +19.8  +12.3  32.34     10.18     1.10%    53,480  216.8, 140.0
+   1.4     signoff-15 +21.7  +12.9  32.28     10.12     1.06%    53,194  251.4, 148.7
+   ======= ========== ====== ====== ========= ========= ======== ======= ==============
+
+Setup is at SS in the functional mode, hold at FF in the worse of both modes, and the clock arrival the
+mean at the core registers at SS and FF by the sign-off figures. By the project's clock arrival check
+the grade lies -1.10 and +1.19 ps from release 1.1 at SS and FF, and the build -0.55 and -2.00 ps. The
+derivative's clock now arrives 34.6 ps later at SS than in signoff-14, through the ``BUFx4`` at its pin
+and the trunk that it drives; the derivative is no drop-in, and the integration notes give its new
+insertion delay. Its seam keeps 83.2 ps of hold at FF with the east clock 50 ps late.
+
+Open items
+----------
+
+- The standard cells of the build take 10.340 mW against 10.38 mW.
+- A model still holds the wire from a pin to its first cell as one lumped load. Releases 1.0 and 1.1
+  keep clock pins of 7.7 to 9.6 fF and some inputs whose first cell stands 20 to 48 um from the pin;
+  their top checks pass, release 1.1's with its kindest port at +0.8 ps.
+- The earlier open items of releases 1.0 to 1.4 stand as listed in the section below, apart from the
+  build's power margin and the top checks.
 
 Crossing mends: every release laid out again
 ============================================

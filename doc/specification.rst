@@ -781,6 +781,8 @@ the design needed a new review.
    outline and pin table     the 1.1 GHz grade's (section Floorplan and power), and every signal pin also
                              taken from release 1.0's final DEF
    skew bound 40 ps          5% of 800 ps, the window that sign-off gives port registers around the mean
+   clock pin buffers         a buffer beside each clock pin drives the trunk to its tree's root, so that
+                             the timing model's clock pins carry one small input, not the trunk
    clock root sized          the mean clock arrival within 5 ps of release 1.1's (review G2)
    hold repair after routing one round of the router's hold repair on extracted parasitics, since the flow's
                              repair on estimated wires left a scan input's shift path at -1.2 ps at FF
@@ -788,9 +790,13 @@ the design needed a new review.
 
 The clock root of the 1.1 GHz grade, a ``BUFx16f``, took 37.6 ps in the grade's tree against 32.5 ps in
 release 1.1's at SS, because it drives a heavier first level, and left the mean arrival 6.2 ps late. The
-grade's tree therefore starts from a ``BUFx24`` root, and the clock tree stage then sizes the root, with a
-stage in front of it if need be, until the mean arrival by the stage's own estimate lies within 5 ps of
-release 1.1's at both corners. Release 1.1's own clock tree stage writes its mean by the same estimate
+grade's tree therefore starts from a ``BUFx24`` root, and the clock tree stage then sizes the root
+together with the buffer at the ``clk`` pin, with a stage in front of the root if need be, until the
+mean arrival by the stage's own estimate lies within 5 ps of release 1.1's at both corners. The buffers
+at the clock pins are there for the hand-off views: a timing model puts the load of the wire from a
+pin to the first cell on that pin as one lumped load, which a chip top's driver drives more slowly than
+the block's resistive wire, so a model whose clock pin carries the trunk into the die comes out kinder
+than the block at every port of that clock (up to 1.5 ps at ``ring_clk``'s 9.9 fF in signoff-14). Release 1.1's own clock tree stage writes its mean by the same estimate
 to ``build/eco/flow/reports/clock_mean.txt``, which the grade's stage reads, so the grade's layout comes
 after release 1.1's. The project's clock arrival check measures both grades from their final layouts
 with parasitics of the same kind. It also shows that the check fails on a copy of the grade whose root is
@@ -948,8 +954,11 @@ made of (``flow/config_lp.mk``, ``flow/gate_leaves.tcl``).
    no head buffers                  a gate with up to 16 leaves drives them itself, and a gate with a
                                     single leaf of up to 24 flops drives the flops, sized by load up to
                                     ``ICGx5``; the trees are then evened out again
-   root sized, with a stage if      the mean arrival at the core registers is put back to the 1.1 GHz
-   needed                           grade's (review L2)
+   clock pin buffers                a buffer beside each clock pin drives the trunk to its tree's root,
+                                    as in the 1,250 MHz grade
+   root sized, with the ``clk``     the mean arrival at the core registers is put back to the 1.1 GHz
+   pin's buffer and a stage if      grade's (review L2)
+   needed
    ================================ ===================================================================
 
 A gate drives a weaker edge than a leaf buffer of its size. An ``ICGx5`` driving 32 flops gave 62.8 ps
@@ -957,9 +966,9 @@ at TT on lp-2, so a gate takes at most 24 flops: up to 4 as an ``ICGx2``, 12 as 
 ``ICGx4`` and 24 as an ``ICGx5``. The clock tree stage measures the mean arrival with its own estimate
 and stops if it lies over 5 ps from release 1.1's by the same estimate, which release 1.1's clock tree
 stage writes for it, as for the 1,250 MHz grade. Taking the heads off makes the tree earlier, and the
-root then adds the delay back. A cell adds about twice as much delay at SS as at FF, so where no root
-size comes within 1.25 ps at both corners, the stage puts one more buffer in front of the root and sizes
-both. The project's clock arrival check compares the final layout with release 1.1's, and
+root and the buffer at the ``clk`` pin, sized together, then add the delay back. A cell adds about twice
+as much delay at SS as at FF, so where no pair of sizes comes within 1.25 ps at both corners, the stage
+puts one more buffer in front of the root and sizes it with the root. The project's clock arrival check compares the final layout with release 1.1's, and
 ``make clock-slew-lp`` reads the largest register clock slew at TT after the clock tree stage and on
 the final layout, and stops over 55 ps.
 
@@ -971,8 +980,13 @@ of cells and macros, 3.7% fewer cells than at medium effort. A power recovery st
 runs on the routed layout before the final stage. It keeps the repeaters of the hold flops and the
 broadcast registers at their sizes, then lets one round of the router's repair give the slack over the
 flow's 10 ps setup and hold margins to smaller cells, routes and extracts the nets that changed, and
-stops if any scene falls under 5 ps of setup or 3 ps of hold. A change of threshold voltage in place was
-tried and gave up setup slack that a single pin's slack did not foretell (run power-02).
+then gives combinational SLVT cells off the clock network their LVT twin, which has the same footprint
+and leaks a tenth as much. It swaps one cell at a time, from the largest setup slack down, and keeps a
+swap only where the paths through the cell still have 30 ps; a swap of many cells at once gave up setup
+slack that a single pin's slack did not foretell (run power-02, and a counter chain that lost 39 ps in
+run views-02). The stage stops if any scene falls under 5 ps of setup or 3 ps of hold. The buffer at
+the ``clk`` pin charges the trunk that the chip top's driver charged before, about 5 uW, and the swap
+took the build's standard cells from 10.384 to 10.340 mW (run views-02).
 
 The build allows one gcell edge over the reserve for detailed routing in its final global route. In the
 signed-off layout it is an edge on M4 at the west edge of bank 3, one track over the reserve, where the
@@ -1099,13 +1113,16 @@ Clock tree
 ----------
 
 The derivative keeps the low-power build's tree settings (section Release 1.3), with three differences.
-Its root is not sized to another release's mean arrival, since the derivative is no drop-in. A gate drives
+Its root and its ``clk`` pin's buffer, a ``BUFx4``, are not sized to another release's mean arrival, since
+the derivative is no drop-in. A gate drives
 its flops without a head buffer only where they lie within 50 um, half the perimeter of their box, because
 the input stage's counters spread over 17 by 46 um beside the lanes, and one ``ICGx5`` driving 24 of them
-gave 56.7 ps at TT after the clock tree stage, over the project's stop at 55 ps. And the root buffer stands
-beside the ``clk`` pin, where the tree builder had put it 72 um north, so that the timing model's clock pin
-sees the buffer's input alone and not the trunk, whose load the chip top's driver would see lumped at the
-pin.
+gave 56.7 ps at TT after the clock tree stage, over the project's stop at 55 ps. And every port keeps its
+buffer beside its pin through every repair (``PORT_BUFFERS_KEPT``): the ring pins lie low on the west
+and east edges, far from the ring registers, and repair had left ``ring_in_data[6]``'s first cell 88 um
+from its pin, a wire that the timing model holds as a lumped load on its pin, 2.1 ps kinder than the
+block at hold (run views-02). The buffers at the clock pins and the threshold voltage swap are the
+build's.
 
 Checks and building
 -------------------

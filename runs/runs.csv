@@ -38,3 +38,4 @@ signoff-12,signoff,0.0207,0.0,0.0127,0,0,13614
 signoff-13,signoff,0.0207,0.0,0.0127,0,0,13614
 map-crossing-01,signoff,0.0379,0.0,0.0094,0,0,13685
 signoff-14,signoff,0.0198,0.0,0.0123,0,0,13586
+signoff-15,signoff,0.0217,0.0,0.0129,0,0,13546
