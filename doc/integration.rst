@@ -5,7 +5,8 @@ Berneray-PRM integration notes
 The chip carries 16 copies of ``prm``, one for each column group of the beam array. Each copy is one flat
 hard block with its own clock tree, power grid and scan chains. This note says what the chip top must give
 the block and what it gets back. The ports and registers are specified in the interface specification, and
-the figures below are those of release 1.1 in the release run signoff-15, whose release 1.1 is signoff-14's layout with the same figures, unless a line says otherwise.
+the figures below are those of release 1.1 in the release run signoff-15, whose release 1.1 is
+signoff-14's layout with the same figures, unless a line says otherwise.
 Release 1.1 differs from release 1.0 in two things at the ports (a stripe mark off beat 63 is no longer
 counted, and ``ID`` reads 0x5052_4D02). It is laid out from its own sources by release 1.0's stages and
 settings, so its LEF abstract has release 1.0's outline, pins and M8 and M9 mesh, which sign-off's frozen
